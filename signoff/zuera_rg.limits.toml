@@ -1,0 +1,88 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                         # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2.4                      # 3% at 1.25 times peak load; static drop is linear in current
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Peak load is the cancel burst with all eight lanes streaming
+[power]
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
+
+# SRAM power when active, estimates
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeregfile_64x64 = 2.0
+
+# CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "func_sw_off"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func", "func_sw_off", "scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.030]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["lane*"]
+modes = ["func", "func_sw_off"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["link*"]
+modes = ["func", "func_sw_off"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["func", "func_sw_off", "scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "func_sw_off"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# GOALS
+[[goal]]
+figure = "bench_fills_per_kcycle"
+min = 3200
+
+[[goal]]
+figure = "bench_fill_to_cancel_cycles"
+max = 14
