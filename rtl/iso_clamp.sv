@@ -1,0 +1,22 @@
+// Isolation clamps that hold signals of the switched domain at zero.
+module iso_clamp #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clamp,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic open;
+
+  assign open = ~clamp;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    AND2x2_ASAP7_75t_R u_and (
+      .A (data_in[i]),
+      .B (open),
+      .Y (data_out[i])
+    );
+  end
+
+endmodule
