@@ -94,6 +94,9 @@ module zuera_rg
   // RESETS
   logic core_reset;
   logic reg_reset;
+  logic [LANES-1:0] lane_ready;
+  logic [LINKS-1:0] link_valid;
+  logic             bridge_ack;
 
   reset_sync u_core_reset_sync (
     .clock   (core_clk),
@@ -123,7 +126,7 @@ module zuera_rg
     .clock        (core_clk),
     .reset        (core_reset),
     .in_valid     (lane0_valid),
-    .in_ready     (lane0_ready),
+    .in_ready     (lane_ready[0]),
     .in_data      (lane0_data),
     .ready_enable (1'b1),
     .queue_valid  (queue_valid[0]),
@@ -139,7 +142,7 @@ module zuera_rg
     .clock        (core_clk),
     .reset        (core_reset),
     .in_valid     (lane1_valid),
-    .in_ready     (lane1_ready),
+    .in_ready     (lane_ready[1]),
     .in_data      (lane1_data),
     .ready_enable (1'b1),
     .queue_valid  (queue_valid[1]),
@@ -155,7 +158,7 @@ module zuera_rg
     .clock        (core_clk),
     .reset        (core_reset),
     .in_valid     (lane2_valid),
-    .in_ready     (lane2_ready),
+    .in_ready     (lane_ready[2]),
     .in_data      (lane2_data),
     .ready_enable (1'b1),
     .queue_valid  (queue_valid[2]),
@@ -171,7 +174,7 @@ module zuera_rg
     .clock        (core_clk),
     .reset        (core_reset),
     .in_valid     (lane3_valid),
-    .in_ready     (lane3_ready),
+    .in_ready     (lane_ready[3]),
     .in_data      (lane3_data),
     .ready_enable (1'b1),
     .queue_valid  (queue_valid[3]),
@@ -285,7 +288,7 @@ module zuera_rg
     .clamped_queue_valid  (queue_valid[7:4]),
     .clamped_queue_entry0 (queue_entry0[7:4]),
     .clamped_queue_entry1 (queue_entry1[7:4]),
-    .clamped_in_ready     ({lane7_ready, lane6_ready, lane5_ready, lane4_ready}),
+    .clamped_in_ready     (lane_ready[7:4]),
     .clamped_gap          (lane_gap[7:4]),
     .clamped_reject       (lane_reject[7:4]),
     .clamped_scan_out     (switched_scan_out)
@@ -551,8 +554,7 @@ module zuera_rg
     .cfg_rdata      (sequencer_cfg_rdata),
     .link_credit    ({link7_credit, link6_credit, link5_credit, link4_credit,
                       link3_credit, link2_credit, link1_credit, link0_credit}),
-    .link_valid     ({link7_valid, link6_valid, link5_valid, link4_valid,
-                      link3_valid, link2_valid, link1_valid, link0_valid}),
+    .link_valid     (link_valid),
     .link_last      ({link7_last, link6_last, link5_last, link4_last,
                       link3_last, link2_last, link1_last, link0_last}),
     .link_data      ({link7_data, link6_data, link5_data, link4_data,
@@ -576,7 +578,7 @@ module zuera_rg
     .csr_write    (csr_write),
     .csr_addr     (csr_addr),
     .csr_wdata    (csr_wdata),
-    .csr_ack      (csr_ack),
+    .csr_ack      (bridge_ack),
     .csr_rdata    (csr_rdata),
     .csr_error    (csr_error),
     .core_clock   (core_clk),
@@ -641,5 +643,27 @@ module zuera_rg
   // keeps the clamp for the stitch to connect.
   assign scan_out[6:0] = '0;
   assign scan_out[7] = switched_scan_out & scan_en;
+
+  // PORT HANDSHAKES IN RESET
+  // The synchronized resets assert asynchronously, so masking the registered ready, valid and
+  // acknowledge with them keeps every port from taking or offering a transfer at the edge where
+  // a reset lands.
+  assign lane0_ready = lane_ready[0] & ~core_reset;
+  assign lane1_ready = lane_ready[1] & ~core_reset;
+  assign lane2_ready = lane_ready[2] & ~core_reset;
+  assign lane3_ready = lane_ready[3] & ~core_reset;
+  assign lane4_ready = lane_ready[4] & ~core_reset;
+  assign lane5_ready = lane_ready[5] & ~core_reset;
+  assign lane6_ready = lane_ready[6] & ~core_reset;
+  assign lane7_ready = lane_ready[7] & ~core_reset;
+  assign link0_valid = link_valid[0] & ~core_reset;
+  assign link1_valid = link_valid[1] & ~core_reset;
+  assign link2_valid = link_valid[2] & ~core_reset;
+  assign link3_valid = link_valid[3] & ~core_reset;
+  assign link4_valid = link_valid[4] & ~core_reset;
+  assign link5_valid = link_valid[5] & ~core_reset;
+  assign link6_valid = link_valid[6] & ~core_reset;
+  assign link7_valid = link_valid[7] & ~core_reset;
+  assign csr_ack = bridge_ack & ~reg_reset;
 
 endmodule
