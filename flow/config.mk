@@ -1,0 +1,56 @@
+DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(DESIGN_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = zuera_rg
+export DESIGN_NICKNAME = zuera_rg
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/zuera_rg.v
+export SDC_FILE ?= $(PROJECT_DIR)/build/synth/zuera_rg.sdc
+
+# LIBRARIES
+# Flops and the clock tree are LVT, bulk logic RVT, and repair may take SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The L outline is sized in flow/floorplan.tcl from the scan-replaced netlist and the macros.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.909
+export CORE_MARGIN = 0
+export NOTCH_SHARE = 0.30
+export LINK_BAND = 12
+export BANK_CHANNEL = 10
+export SWITCHED_UTILIZATION = 50
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/keep.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(DESIGN_DIR)/taps.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/region_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/region_buffers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

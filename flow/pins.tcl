@@ -1,0 +1,98 @@
+set pin_length 0.192
+
+# Slots on every second track of two layers along one edge, from low to high.
+proc edge_slots {low high layers} {
+  set slots {}
+  foreach {layer offset pitch} $layers {
+    set k [expr {int(ceil(($low - $offset) / (2 * $pitch)))}]
+    for {set position [expr {$offset + 2 * $k * $pitch}]} {$position <= $high} \
+        {set position [expr {$position + 2 * $pitch}]} {
+      lappend slots [list $position $layer]
+    }
+  }
+  return [lsort -real -index 0 $slots]
+}
+
+# Ports whose names match, in bit order within each bus.
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp $pattern $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins spread evenly over a run of slots; side is the edge the pin shape reaches in from.
+proc place_group {names slots side edge length} {
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    utl::error FLW 902 "[llength $slots] slots cannot hold $count pins on the $side edge."
+  }
+  set step [expr {double([llength $slots]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $slots [expr {int(($i + 0.5) * $step)}]] position layer
+    set width [expr {$layer eq "M4" || $layer eq "M5" ? 0.024 : 0.032}]
+    switch $side {
+      west  { set location [list [expr {$edge + $length / 2}] $position]; set size [list $length $width] }
+      east  { set location [list [expr {$edge - $length / 2}] $position]; set size [list $length $width] }
+      south { set location [list $position [expr {$edge + $length / 2}]]; set size [list $width $length] }
+      north { set location [list $position [expr {$edge - $length / 2}]]; set size [list $width $length] }
+    }
+    place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
+  }
+}
+
+set horizontal_layers {M4 0.012 0.048 M6 0.016 0.064}
+set vertical_layers {M5 0.012 0.048 M7 0.016 0.064}
+set die_width [dict get $::floorplan die_width]
+set die_height [dict get $::floorplan die_height]
+set arm_width [dict get $::floorplan arm_width]
+set arm_height [dict get $::floorplan arm_height]
+
+# LANES
+# West edge, packed from the south corner: lane 7 lowest, so lanes 4 to 7 face the switched region.
+set lane_pins {}
+foreach lane {7 6 5 4 3 2 1 0} {
+  lappend lane_pins {*}[ports_matching "^lane${lane}_(valid|ready)$"] {*}[ports_matching "^lane${lane}_data\\\["]
+}
+set slots [lrange [edge_slots 1.0 $arm_height $horizontal_layers] 0 [expr {[llength $lane_pins] - 1}]]
+place_group $lane_pins $slots west 0.0 $pin_length
+lassign [lindex $slots end] lane_top
+puts [format "Pins: %d lane pins on the west edge from 1.0 to %.1f um" [llength $lane_pins] $lane_top]
+
+# CREDIT LINKS
+# Links 0 to 3 leave on the notch's vertical edge (link 0 north), links 4 to 7 on its horizontal
+# edge (link 4 west), each link on its own stretch.
+set span [expr {($die_height - $arm_height - 2.0) / 4}]
+foreach link {0 1 2 3} {
+  set high [expr {$die_height - 1.0 - $link * $span}]
+  set names [concat [ports_matching "^link${link}_(valid|last|credit)$"] [ports_matching "^link${link}_data\\\["]]
+  place_group $names [edge_slots [expr {$high - $span + 0.5}] $high $horizontal_layers] east $arm_width $pin_length
+}
+set span [expr {($die_width - $arm_width - 2.0) / 4}]
+foreach link {4 5 6 7} {
+  set low [expr {$arm_width + 1.0 + ($link - 4) * $span}]
+  set names [concat [ports_matching "^link${link}_(valid|last|credit)$"] [ports_matching "^link${link}_data\\\["]]
+  place_group $names [edge_slots $low [expr {$low + $span - 0.5}] $vertical_layers] north $arm_height $pin_length
+}
+
+# REGISTER PORT, CLOCKS, RESETS, SCAN AND POWER HANDSHAKE
+# South edge, between the switched region and the macro columns of banks 2 and 3.
+set low [expr {[dict get $::floorplan region_width] + 2.0}]
+set high [expr {$die_width - [dict get $::floorplan bank_width] - 2.0}]
+set names [concat {reg_clk reg_rst_n csr_req csr_write csr_ack csr_error} \
+  [ports_matching {^csr_addr\[}] [ports_matching {^csr_wdata\[}] [ports_matching {^csr_rdata\[}] \
+  {core_clk core_rst_n sw_off_req sw_off_ack test_mode scan_en} \
+  [ports_matching {^scan_in\[}] [ports_matching {^scan_out\[}]]
+place_group $names [edge_slots $low $high $vertical_layers] south 0.0 $pin_length
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    incr placed
+  }
+}
+puts "Pins: $placed of [llength [$block getBTerms]] ports placed"
