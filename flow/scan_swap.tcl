@@ -42,3 +42,24 @@ puts "Scan: $swapped flops replaced by scan flops"
 if {[llength $left] > 0} {
   utl::error FLW 904 "Scan: [llength $left] flops have no scan twin, such as [lindex $left 0]"
 }
+
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the test enable of the clock gates it infers low, which would stop those
+# registers' clocks during shift whenever their enable is low. They take scan_en instead, so
+# they are open in shift and follow their function in capture. The switched domain's own gate
+# keeps test_mode from the RTL.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && [$net getName] eq "test_mode"} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "Scan: $opened clock gates take scan_en as test enable"
