@@ -1,0 +1,184 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed before any design work, from the requirements and the plan
+alone, by working concrete cases through it. Rows DR-1 to DR-14 are its findings.
+Rows SR-1 to SR-6 are the cases of a second review, which held for the plan and were
+settled in the specification. Bench runs are named as in the testbench, and layout
+runs by their step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A buy of 40,000 contracts at delta +50 should add +2,000,000. A 16 by 16
+       signed multiplier reads the contracts as -25,536 and adds -1,276,800, so a
+       fill that must trip does not. Every fill of 32,768 contracts or more takes the
+       wrong sign
+     - serious
+     - contracts zero-extended, 17 by 16 signed multiply. The worst product, 65,535
+       times -32,768 as a sell, fits 32 bits signed
+     - reference model, bank_hazards (32,768 and 65,535 contracts, delta -32,768 and
+       +32,767, buy and sell)
+   * - DR-2
+     - An entry with four closed buckets of 1,000 contracts and 500 open is cleared.
+       The closed words keep 4,000, and each later RETIRE subtracts a bucket from
+       before the clear, so the window reads low for good. The firm totals never see
+       the clear, and a CLEAR one to three cycles after a RETIRE of the same entry
+       lets the RETIRE's late write restore an old bucket
+     - serious
+     - four closed-slot valid bits per entry, cleared by CLEAR and reset, set by
+       RETIRE, changed in op order. RETIRE subtracts zero for an invalid slot. CLEAR's
+       old window is subtracted from the firm totals, and a saturated window
+       saturates them until CLEAR ALL
+     - bank_hazards (fills, CLEAR, two rotations, CLEAR one to three cycles after a
+       RETIRE), bank pipeline model
+   * - DR-3
+     - A head-of-line crossbar gives 3.26 fills a cycle with all lanes streaming, 2.45
+       during a rotation, and under 3.2 for bucket periods below about 3,500 cycles.
+       Bank selection by ``underlying[7:6]`` sends underlyings 0 to 63 all to bank 0
+     - serious
+     - queues show two entries and an arbiter takes the older for its bank (3.6 and
+       2.7), bank from ``underlying[1:0]``, bucket period at least 4,096 cycles
+     - workload (``fills_per_kcycle`` over a whole bucket period at the shortest
+       period)
+   * - DR-4
+     - A READ of closed word (slot s, entry e) issued one or two cycles after the
+       RETIRE that writes it reads the macro before the write, and the single-port
+       macro has no forwarding, so the READ is out of op order
+     - minor
+     - the READ waits while a RETIRE of the same slot and entry is in flight
+     - bank_hazards, bank pipeline model
+   * - DR-5
+     - With the rail off, the request and ``sw_off_ack`` high and the clamps on, a
+       pulse on ``core_rst_n`` resets an edge-driven controller. Reset to on opens
+       the clamps onto an unpowered domain. Reset to off leaves lanes 4 to 7 clamped
+       for good after a reset with the rail on
+     - serious
+     - the controller acts on the level of ``sw_off_req``, resets to off with its
+       synchronizer at 1, and powers up after reset only if the request is low
+     - resets and power (core reset in every controller state, rail on and off),
+       four-state power simulation
+   * - DR-6
+     - Ready falls at s+1, so fill F is taken at s+1 and still sits in the input and
+       decode registers while the queue reads empty at s+1 and s+2. The clamps close
+       at s+2 and the reset lands at s+3, so F is lost without an error
+     - serious
+     - drain on a lane-idle signal that covers the input, decode and queue
+       registers, sampled at least a cycle after ready is low
+     - power (a fill on each of lanes 4 to 7 in every cycle from s-2 to s+3)
+   * - DR-7
+     - The clamp enable comes from a register on VDD that is itself in a chain.
+       During shift it takes pattern bits, so the VDD_SW chain's output reads 0 in
+       those cycles and the shift simulation through that chain fails
+     - serious
+     - clamp enable is the clamp register ANDed with NOT ``test_mode``, and scan runs
+       with the rail on
+     - scan shift simulation through every chain, four-state power simulation with
+       ``test_mode`` at 0
+   * - DR-8
+     - After a core reset alone, a register READ or CLEAR reaches a bank within about
+       100 cycles, while initialization still writes the macros. It either skips a
+       word, which keeps power-up contents, or collides on the macro's single enable
+     - serious
+     - initialization goes before every op and covers only the window and open
+       words. Bank ops hold ``csr_ack`` until every bank is done, shown in STATUS
+     - resets and registers (an access in the first cycle after core reset and after
+       initialization ends)
+   * - DR-9
+     - The outline was sized on plain flops. SDFHx1 is 0.3645 um2 against 0.2916 for
+       DFFHQNx1, so at 6,500 to 10,000 flops the start lands at 54 to 56% and the
+       floorplan check fails on the frozen outline
+     - serious
+     - the outline is sized on the netlist after scan replacement, about 22,500 um2
+       of L in a box of about 188 by 171 um
+     - CI floorplan check (utilization of the L on the scan-replaced placed netlist)
+   * - DR-10
+     - A bank's three macros stacked are 98 um tall, more than the south arm's east
+       edge of about 76 um. Six macros along the north edge leave 15 um for six pin
+       channels, with pin edges facing east and west instead of toward the logic.
+       About 920 live macro inputs each need room for hold buffers
+     - serious
+     - columns of 70 um (a 256x64 over a 64x64) and 56 um (two 64x64), three for
+       the two banks of an arm, R0 or MY, each pin edge toward a channel of at least
+       6 um or the open logic area. Lanes use only the south part of the west edge,
+       and the notch's aspect is chosen with the arrangement before freeze
+     - placed floorplan with its picture, CI floorplan check (orientation, channels)
+   * - DR-11
+     - A 50 um grid gives 8 to 12 sites on the L. With one or two for VDD_SW, VDD gets
+       three to five, about 13 to 21 mA each, over twice the per-bump current of the
+       measured ASAP7 case. Extrapolated, the drop is 2.2% to 2.9% against 2.4%
+     - serious
+     - bump map fixed by script at the floorplan, VDD and VSS sites over the macro
+       columns, pads centred on M9 straps, the VDD_SW region holding a site, and a
+       static IR analysis at 1.25 times the load with the first floorplan
+     - early IR analysis, then sign-off IR on every supply net
+   * - DR-12
+     - The plan said the first beat leaves one cycle after the trip register, while
+       its table gives two edges (10 to 12)
+     - minor
+     - text fixed to two edges
+     - latency (``fill_to_cancel_cycles``)
+   * - DR-13
+     - The cell ceiling of 100,000 was to be lowered to 50,000, because sign-off
+       allows 1.5 times the figure
+     - serious as raised
+     - not adopted. The 50,000 is an estimate and synthesis settings alone move the
+       count by half, so the ceiling is twice the estimate. ``CLASS_COUNT`` brings
+       the size to 50,000 at the first synthesis
+     - none, the README reports logic cells against 50,000
+   * - DR-14
+     - Sign-off adds the macro power estimate to the macros' own Liberty power,
+       about 0.13 mW each, so the load is overstated by about 1.6 mW of 48
+     - minor
+     - not adopted, the overstatement is on the safe side for IR
+     - none
+   * - SR-1
+     - Rotation RETIRE decrements applied to the firm totals one by one make them dip
+       in the middle of a rotation, while fills are still counted in the buckets
+       being closed
+     - held
+     - decrements collect in a pending register and are applied in one step when all
+       four banks finish the rotation. CLEAR ALL zeroes the register
+     - workload (rotations with fills), errors (firm limits across a rotation)
+   * - SR-2
+     - Lanes 4 to 7 showing ready before their clamps open take records that the
+       crossbar cannot see
+     - held
+     - ready held low from reset through clamp release by ``ready_enable``
+     - power
+   * - SR-3
+     - An open bucket whose delta saturates while closed buckets of the other sign
+       keep the window inside its range leaves a window that no longer equals the sum
+       of its buckets
+     - held
+     - the window's delta saturates in the same op
+     - errors, bank pipeline model
+   * - SR-4
+     - A cause in the cycle of a trip clear is lost, or a clear drops unsent cancel
+       messages
+     - held
+     - such a cause is a new trip with a new number and a full cancel round. A clear
+       drops nothing and the new round follows
+     - errors
+   * - SR-5
+     - CLEAR and CLEAR ALL setting class 0 move cleared underlyings to the wrong
+       limits
+     - held
+     - CLEAR and CLEAR ALL zero only the three totals and keep the class, and only
+       reset sets class 0
+     - registers
+   * - SR-6
+     - The first record after a lane reset shows a gap against the reset value, and a
+       gap or rejected record leaves the expected number behind
+     - held
+     - the first record sets the expected number without a gap, and after every
+       record the next expected number is the received one plus one
+     - errors, resets

@@ -1,0 +1,425 @@
+=====================
+Zuera-RG interface
+=====================
+
+This is what is seen at the ports and registers of ``zuera_rg``. The design behind
+it is in the specification. Every port is a scalar or a packed vector, N runs from 0
+to 7, and every output is driven by a flop unless the table says otherwise.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.0 GHz, 100 MHz in scan shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 40 core_clk cycles
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - 100 MHz, asynchronous to core_clk
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low, at least 4 reg_clk cycles
+   * - ``laneN_valid``
+     - in
+     - 1
+     - core_clk
+     - record offered
+   * - ``laneN_ready``
+     - out
+     - 1
+     - core_clk
+     - record taken when valid and ready are both high
+   * - ``laneN_data``
+     - in
+     - 96
+     - core_clk
+     - fill record, held with valid
+   * - ``linkN_valid``
+     - out
+     - 1
+     - core_clk
+     - beat on the link
+   * - ``linkN_last``
+     - out
+     - 1
+     - core_clk
+     - high on beat 1 of a message
+   * - ``linkN_data``
+     - out
+     - 64
+     - core_clk
+     - beat data
+   * - ``linkN_credit``
+     - in
+     - 1
+     - core_clk
+     - one-cycle pulse, one beat freed in the receiver
+   * - ``csr_req``
+     - in
+     - 1
+     - reg_clk
+     - register request
+   * - ``csr_write``
+     - in
+     - 1
+     - reg_clk
+     - 1 write, 0 read
+   * - ``csr_addr``
+     - in
+     - 12
+     - reg_clk
+     - word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - reg_clk
+     - one-cycle pulse, transfer done
+   * - ``csr_rdata``
+     - out
+     - 32
+     - reg_clk
+     - read data, valid with ``csr_ack``
+   * - ``csr_error``
+     - out
+     - 1
+     - reg_clk
+     - error, valid with ``csr_ack``
+   * - ``sw_off_req``
+     - in
+     - 1
+     - async
+     - request to switch VDD_SW off, level
+   * - ``sw_off_ack``
+     - out
+     - 1
+     - core_clk
+     - VDD_SW is off and clamped, level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, clock gates open and clamps released
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - chain outputs, low in the functional modes
+
+Reset values are ``laneN_ready`` 0, ``linkN_valid`` 0, ``linkN_last`` 0,
+``linkN_data`` 0, ``csr_ack`` 0, ``csr_rdata`` 0, ``csr_error`` 0 and ``sw_off_ack``
+1. ``scan_out`` is tied low in the RTL and is stitched after placement.
+
+Lanes
+-----
+
+A lane takes a record at an edge where ``laneN_valid`` and ``laneN_ready`` are both
+high, and the sender keeps valid and data until then. ``laneN_ready`` does not
+depend on ``laneN_valid`` in the same cycle. A lane sustains one record a cycle while
+its queue drains. Ready is low while the core is in reset, during initialization of
+the lane's registers, and, for lanes 4 to 7, whenever the switched domain is not on
+(from ``ready_enable`` low until the clamps open and ``ready_enable`` rises).
+
+A record is rejected at decode when ``underlying`` is above 255 or ``contracts`` is
+zero. It then counts in its lane's reject counter and reaches no bank. The sequence
+rule is in the specification, section Fill record and bank word. A gap counts in the
+lane's gap counter, sets the lane's bit of ``GAP_STATUS`` and, with its bit of
+``GAP_ENABLE`` set and the trip armed, is a trip cause.
+
+Credit links
+------------
+
+A message is two beats in consecutive cycles on one link, beat 0 with
+``linkN_last`` low and beat 1 with it high. Beat 0 is the venue's template beat 0
+with bits [15:0] replaced by the trip number. Beat 1 is the template beat 1. At most
+one link carries a beat in a cycle. A link sends no beat unless it holds a credit for
+it, and starts a message only with two. The receiver returns one ``linkN_credit``
+pulse for each beat it frees, and starts with room for ``LINK_CREDITS`` (4) beats
+after the shared core reset. Each venue's messages go out in trip order, with at
+most one message after the one being sent, which carries the newest trip number.
+
+Register port
+-------------
+
+The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
+stable, and holds all four until ``csr_ack``. ``csr_ack`` is high for exactly one
+reg_clk cycle, with ``csr_rdata`` and ``csr_error`` valid in that cycle. The master
+then lowers ``csr_req``, and the next transfer starts only after ``csr_req`` has been
+low for at least one reg_clk cycle. The master lowers ``csr_req`` while
+``reg_rst_n`` is low. A read of a write-only register returns 0 with no error.
+An address that no register decodes returns ``csr_error`` 1 and read data 0, and a
+write to it changes nothing. Writes to read-only registers are ignored without error.
+
+``csr_ack`` comes about four reg_clk cycles after ``csr_req`` when the register
+answers at once. Bank ops wait for initialization and for the op itself, so a
+BANK_CMD transfer can take longer by up to the 64 cycles of initialization and the 64
+of a CLEAR ALL.
+
+Power handshake
+---------------
+
+``sw_off_req`` is synchronized to core_clk and acted on by level. ``sw_off_ack`` is
+high when the switched domain is off, clamped and in reset, and low when it is on.
+The sequences and their step order are in the specification, section Switched
+domain. The rail may be switched off only while ``sw_off_ack`` is high, and must be
+up before ``sw_off_req`` falls.
+
+Registers
+=========
+
+``csr_addr`` is a 12-bit word address and data are 32 bits. Bits not listed read as
+0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields and reset
+   * - 0x000
+     - ID
+     - RO
+     - 0x5A524701
+   * - 0x001
+     - STATUS
+     - RO
+     - [0] init done (every bank), [1] tripped, [2] switched domain on (clamps open),
+       [3] ``sw_off_ack``, [4] cancel busy (any message pending), [5] rotation busy
+       (any bank), [6] firm totals saturated
+   * - 0x002
+     - CONTROL
+     - RW
+     - [0] ``trip_arm``, reset 0. [1] ``sweep_enable``, reset 1, the bucket timer
+       runs
+   * - 0x003
+     - TRIP_CLEAR
+     - WO
+     - a write with [0] = 1 clears the trip and TRIP_CAUSE
+   * - 0x004
+     - TRIP_NUMBER
+     - RO
+     - [15:0] newest trip number, reset 0, the first trip is 1
+   * - 0x005
+     - TRIP_CAUSE
+     - RO
+     - [0] class limit, [1] firm limit, [2] saturation, [3] sequence gap, sticky
+       until TRIP_CLEAR, reset 0
+   * - 0x006
+     - GAP_ENABLE
+     - RW
+     - [7:0] gap trip per lane, reset 0
+   * - 0x007
+     - GAP_STATUS
+     - RW1C
+     - [7:0] gap seen per lane, sticky, reset 0
+   * - 0x008
+     - BUCKET_PERIOD
+     - RW
+     - [31:0] cycles, reset 4,096. A write below 4,096 is taken as 4,096
+   * - 0x009
+     - VENUE_ENABLE
+     - RW
+     - [7:0] venues that get a message, reset 0xFF
+   * - 0x00A
+     - PRIORITY
+     - RW
+     - [23:0] rank r in bits [3r+2:3r] names a venue, rank 0 first, reset 0xFAC688
+       (rank r is venue r). A write that is not a permutation of 0 to 7 returns
+       ``csr_error`` and leaves the register unchanged
+   * - 0x010 + N
+     - LANE_COUNTS N
+     - RO, write clears
+     - [15:0] rejected records, [31:16] sequence gaps, both saturating at 0xFFFF,
+       reset 0
+   * - 0x020
+     - BANK_ADDR
+     - RW
+     - [5:0] entry, [7:6] bank, [10:8] word for READ (0 window, 1 open bucket, 4 to 7
+       closed slot 0 to 3), reset 0
+   * - 0x021
+     - BANK_CMD
+     - WO
+     - [1:0] op (0 READ, 1 CLASS, 2 CLEAR, 3 CLEAR ALL of every bank), [12:8] class
+       for CLASS. A class of ``CLASS_COUNT`` or more returns ``csr_error`` and issues
+       no op. ``csr_ack`` comes when the op has completed
+   * - 0x022
+     - BANK_DATA_LO
+     - RO
+     - last READ word [31:0], reset 0
+   * - 0x023
+     - BANK_DATA_HI
+     - RO
+     - last READ word [63:32], reset 0
+   * - 0x030
+     - FIRM_FILLS
+     - RO
+     - [18:0] firm fills total
+   * - 0x031
+     - FIRM_CONTRACTS
+     - RO
+     - [27:0] firm contracts total
+   * - 0x032
+     - FIRM_DELTA
+     - RO
+     - firm delta total, saturated to 32 bits signed for reading
+   * - 0x038 to 0x03B
+     - FIRM_LIMIT
+     - RW
+     - fills [18:0], contracts [27:0], long delta [31:0], short delta [31:0], reset
+       all ones of their width
+   * - 0x100 + 4c + k
+     - CLASS_LIMIT c
+     - RW
+     - k 0 fills [10:0], 1 contracts [19:0], 2 long delta [26:0], 3 short delta
+       [26:0], reset all ones. Class c of ``CLASS_COUNT`` or more is unmapped
+   * - 0x200 + 4v + w
+     - TEMPLATE v
+     - RW
+     - w 0 beat 0 [31:0], 1 beat 0 [63:32], 2 beat 1 [31:0], 3 beat 1 [63:32].
+       Writes go to one staging register shared by every venue, and venue v's
+       template takes the staged words in the cycle after its word 3 is written.
+       The four words of a template are therefore written in order, 0 to 3, with
+       no word of another template between them. Reads return the active
+       template. Reset 0
+
+A bank READ fills BANK_DATA_LO and BANK_DATA_HI before its ``csr_ack``. Word codes 2
+and 3 read the window and the open bucket, and a closed slot whose valid bit is clear
+reads as zero. The class field of a READ word is bits [63:59] of BANK_DATA_HI.
+
+Long delta limits apply to ``delta`` and short delta limits to ``-delta``. A limit is
+exceeded when the value is strictly greater. The firm delta total is 36 bits wide and
+is compared in full.
+
+Where requests meet
+===================
+
+Each row is a place where two requests can meet on one address or resource, with the
+outcome, or with the statement that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - register op and a fill on one entry
+     - the bank applies them in its arbiter's order, and a register op presented in
+       the same cycle as a fill goes first. A fill reaches the bank at least five
+       core_clk cycles after its lane took it, and later under contention, so seen
+       from the pins the order of a register op and a recent fill is free. The result
+       is that of one of the two orders
+   * - CLEAR and RETIRE of one entry
+     - applied in op order at any spacing. A CLEAR after the RETIRE leaves window and
+       open bucket zero and every slot invalid. A RETIRE after the CLEAR subtracts
+       nothing and closes a zero bucket
+   * - closed-word READ and RETIRE of that slot and entry
+     - a READ taken first returns the expiring bucket. Otherwise the READ waits until
+       the RETIRE has written the slot and returns the newly closed bucket
+   * - CLASS or READ and a RETIRE of one entry
+     - applied in op order. The class of the window and open bucket is kept by the
+       RETIRE
+   * - two fills to one entry in consecutive cycles
+     - both are added, in the order the bank takes them, which for one lane is the
+       lane's order
+   * - fills during CLEAR ALL
+     - held, no fill is taken while the 64 CLEARs issue. Fills taken before are
+       cleared, fills taken after count in the new totals and in the firm totals
+   * - CLEAR ALL during a rotation
+     - CLEAR ALL goes first, the rotation resumes after it, and its later RETIREs
+       subtract nothing. The pending firm decrement is zeroed
+   * - BANK_CMD before ``init_done``
+     - the access waits, without ``csr_ack``, until every bank is initialized, and
+       the op is then issued
+   * - BANK_CMD READ and a write of BANK_ADDR
+     - never meet, since transfers are one at a time. The op uses BANK_ADDR as it was
+       when BANK_CMD was written
+   * - trip clear and a new cause in one cycle
+     - a new trip, with a new number, ``trip_event`` and a full cancel round. TRIP_CAUSE
+       holds the new cause bits only
+   * - trip clear and messages still unsent
+     - nothing is dropped, and the next round follows them
+   * - trip while a venue's message is pending
+     - one follow-on is queued, with the newest trip number. Further trips only
+       renew its number
+   * - credit pulse and a beat on one link in one cycle
+     - the counter is unchanged
+   * - template write during a burst
+     - a message uses the template that is active when its beat 0 is chosen, and both
+       beats come from one version. A write of word 3 activates the staged template
+       in the next cycle, in which no message starts
+   * - PRIORITY write during a burst
+     - applies to the next choice of a message. A message already started completes
+   * - VENUE_ENABLE write and a trip
+     - applies to trips from the cycle after the write's access. A message already
+       pending is sent even if its venue is disabled
+   * - limit write and a result that uses it
+     - a result compared in the cycle after the write's ``csr_ack`` is compared with
+       the new limit. For results in flight during the write the order is free
+   * - GAP_STATUS clear and a new gap on that lane in one cycle
+     - the bit stays set
+   * - LANE_COUNTS write and a new reject or gap in one cycle
+     - the counter is cleared and the new event is counted, so it reads 1
+   * - BUCKET_PERIOD write during a period
+     - the timer restarts, so the next rotation comes a whole new period later. The
+       timer also restarts while ``sweep_enable`` is low, and a rotation in progress
+       completes
+   * - power-down request during power-up
+     - during the 16 cycles with the domain reset held, the domain clock stops and the
+       controller returns to off with ``sw_off_ack`` high. After the domain reset is
+       released, power-up completes and power-down follows
+   * - power-up request during power-down
+     - while the controller waits for the lanes to be idle, it returns to on and
+       ready rises again. After the clamps close, power-down completes with
+       ``sw_off_ack`` high and power-up follows
+   * - record offered on lanes 4 to 7 as ready falls
+     - a record taken while ready was high is drained into the banks before the
+       clamps close, and none is lost
+   * - ``sw_off_req`` during a core reset
+     - the controller is off during the reset and acts on the level afterwards
+   * - core reset during a transfer
+     - if the core side had not raised its acknowledge, the access is made after the
+       reset ends and ``csr_ack`` carries its reply. If it had, ``csr_ack`` may carry
+       the reply of the access made before the reset, and the access is not made
+       again
+   * - reg reset during a transfer
+     - the transfer ends without ``csr_ack``, and its access may or may not have been
+       made, at most once. The next transfer after the reset gets its own reply
+   * - access in the first cycle after a reset ends
+     - after a reg reset, ``csr_req`` is taken once the core side is seen idle, at
+       most three reg_clk cycles later. After a core reset, register accesses are
+       served at once, and bank ops wait for initialization

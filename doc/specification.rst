@@ -1,0 +1,883 @@
+=========================
+Zuera-RG specification
+=========================
+
+Zuera-RG is the aggregate risk gate of the options market-making gateway. Eight
+drop-copy lanes bring fill records from the session engines. A crossbar steers each
+fill by underlying to one of four ledger banks, and each bank keeps sliding-window
+totals for its 64 underlyings in SRAM. A threshold unit compares every updated
+total with per-class and firm-wide limits. A trip starts the mass-cancel sequencer,
+which sends each venue's cancel message over its credit link to the order-entry
+engine in the notch of the block. Limits, templates and status are reached through
+a request and acknowledge register port on its own clock.
+
+The block is flat, in ASAP7, and closes at 1.0 GHz at SS (0.63 V, 100 C). It holds
+about 50,000 standard cells and 12 SRAM macros. Lanes 4 to 7 and their queues sit
+on the switched supply VDD_SW, and everything else is on VDD. The ports and
+registers are given in full in the interface specification, and the findings of the
+design review are kept in the design review table.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 20 26
+
+   * - Unit
+     - Module
+     - Instances
+     - Domain
+     - Contents
+   * - Drop-copy lane
+     - ``drop_copy_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - VDD (0 to 3), VDD_SW (4 to 7)
+     - input register, sequence check, decode, 4-entry queue
+   * - Crossbar
+     - ``fill_crossbar``
+     - ``u_crossbar``
+     - VDD
+     - four round-robin arbiters, output register
+   * - Ledger bank
+     - ``ledger_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - VDD
+     - op arbiter, multiplier, read-add-write pipeline, sweep, three macros
+   * - Threshold unit
+     - ``threshold_unit``
+     - ``u_threshold``
+     - VDD
+     - class limits in flops, firm totals, trip
+   * - Cancel sequencer
+     - ``cancel_sequencer``
+     - ``u_cancel``
+     - VDD
+     - templates in flops, priority order, credit counters
+   * - Register bridge and file
+     - ``csr_bridge``, ``register_file``
+     - ``u_csr``, ``u_regs``
+     - VDD, reg_clk and core_clk
+     - handshake crossing, decode, bucket timer
+   * - Power controller
+     - ``power_controller``
+     - ``u_power``
+     - VDD
+     - VDD_SW sequencing, clamps, domain clock gate
+
+Every kit cell and macro sits behind a wrapper: ``ram_1r1w_64x64``
+(fakeregfile_64x64), ``ram_sp_256x64`` (fakeram_256x64), ``clock_gate``
+(ICGx1_ASAP7_75t_R), ``sync_2ff``, ``reset_sync`` and ``iso_clamp``
+(AND2x2_ASAP7_75t_R). The lane module contains its queue, so the switched domain is
+exactly the cells under ``u_lane4`` to ``u_lane7``. The clamps stand in ``u_power``,
+outside it.
+
+The sizing parameter is ``CLASS_COUNT``, the number of threshold classes. It is 16
+in the plan and may be set from 8 to 24 after the first synthesis, to bring the
+block nearest 50,000 cells.
+
+Fill record and bank word
+=========================
+
+A lane takes one 96-bit record a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:64
+     - ``seq_num``
+     - per-lane sequence number, one more for each record
+   * - 63:48
+     - ``underlying``
+     - 0 to 255 are served, larger values are rejected at decode
+   * - 47
+     - ``side``
+     - 0 buy, 1 sell
+   * - 46:32
+     - reserved
+     - ignored
+   * - 31:16
+     - ``contracts``
+     - unsigned, zero is rejected at decode
+   * - 15:0
+     - ``delta``
+     - signed per-contract delta
+
+``underlying[1:0]`` selects the bank and ``underlying[7:2]`` the entry, so
+consecutive underlyings spread over the banks. The first record after a lane's reset
+sets the expected sequence number and shows no gap. After every record, including
+one that shows a gap and one that is rejected, the next expected number is the
+received number plus one. A rejected record still takes part in the sequence check
+but reaches no bank.
+
+The contribution of a fill is ``contracts * delta``, negated for a sell. The
+contracts are zero-extended to 17 bits, so the multiplier is 17 by 16 signed, in two
+pipeline stages. The largest magnitude, 65,535 times -32,768, fits 32 bits signed
+after negation (``PRODUCT_WIDTH`` 32).
+
+Window totals, open bucket and closed buckets share one 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Range
+   * - 63:59
+     - class
+     - 0 to ``CLASS_COUNT`` - 1
+   * - 58:48
+     - fills
+     - unsigned, saturates at 2,047
+   * - 47:28
+     - contracts
+     - unsigned, saturates at 1,048,575
+   * - 27:0
+     - delta
+     - signed, saturates at +134,217,727 and -134,217,728
+
+Each field saturates on its own and stays at its limit until the entry is cleared.
+Because the window is the sum of its buckets, a saturated open fills or contracts
+field always saturates the window's field too. The signed delta is different, since
+closed buckets of the other sign can hold the window below the limit. When the open
+bucket's delta saturates, we therefore saturate the window's delta in the same op,
+so the window never again claims to be the sum of its buckets. Every programmable
+limit lies at or below the saturation value, and a saturated window field is a trip
+cause of its own.
+
+The firm totals are wider, with fills of 19 bits, contracts of 28 bits and a signed
+delta of 36 bits, each saturating, and one sticky saturated flag for the three.
+
+Pipeline and latency
+====================
+
+Latency counts core_clk edges from the edge at which a lane takes a fill (valid and
+ready high) to the edge after which ``linkN_valid`` of the top-priority link is
+high. The requirement is 14 or fewer without contention, and the plan gives 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Register
+     - Unit
+   * - 0
+     - lane input register, next to the pins
+     - lane
+   * - 1
+     - sequence check and decode
+     - lane
+   * - 2
+     - queue head, with an empty queue bypassed into the head
+     - lane
+   * - 3
+     - grant and data mux, crossbar output register
+     - crossbar
+   * - 4
+     - bank input B0
+     - bank
+   * - 5
+     - SRAM read address taken inside the macros, multiplier stage 1
+     - bank
+   * - 6
+     - read register and product, increment outputs ``inc_*``
+     - bank
+   * - 7
+     - result register (window after the update), result outputs ``res_*``
+     - bank
+   * - 8
+     - class limits selected, firm increments summed
+     - threshold
+   * - 9
+     - compares
+     - threshold
+   * - 10
+     - trip register and ``trip_event``
+     - threshold
+   * - 11
+     - first beat of the top-priority venue chosen
+     - sequencer
+   * - 12
+     - link output register, next to the pins
+     - sequencer
+
+The two spare cycles are kept for wire stages that placement may show are needed,
+and no unit adds an edge on its own. The firm totals are summed from the increments
+of FILL and RETIRE, which are known at edge 6, so they reach the trip register at
+edge 10 as the per-bank checks do. A CLEAR only lowers the firm totals, a cycle
+later from the result stage. A sequence gap reaches the trip register earlier.
+
+Ledger bank
+===========
+
+Each bank holds two 64x64 1R1W macros for the window totals and the open bucket,
+both indexed by entry, and one 256x64 single-port macro for the four closed buckets,
+addressed by slot and entry. Every op passes through one pipeline, so the order of
+ops on one entry is the order in which the bank's arbiter took them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Op
+     - Source
+     - Effect
+   * - FILL
+     - crossbar
+     - adds the contribution and one fill to the open bucket and the window, each
+       field saturating
+   * - RETIRE
+     - sweep
+     - subtracts the expiring closed bucket from the window (zero for an invalid
+       slot), writes the open bucket into that slot, sets the slot's valid bit and
+       clears the open bucket, keeping its class
+   * - CLASS
+     - register file
+     - sets the class of the window and the open bucket
+   * - CLEAR
+     - register file
+     - zeroes the three totals of the window and the open bucket, keeps the class,
+       clears the four valid bits
+   * - CLEAR ALL
+     - register file
+     - a CLEAR of every entry, 64 in consecutive cycles, with no fill taken
+       meanwhile
+   * - READ
+     - register file
+     - returns the window, the open bucket or one closed slot
+
+Only reset sets class 0. A READ of a closed slot whose valid bit is clear returns
+zero in all 64 bits.
+
+Arbiter and stages
+------------------
+
+After reset each bank zeroes its 64 window and open words, one a cycle, before any
+other op. The closed words need no zeroing, because the valid bits are cleared by
+reset. ``init_done`` rises when the last zeroing write is done. Register ops to the
+banks are held until every bank shows ``init_done``.
+
+After initialization the arbiter takes register ops first, then RETIRE, then FILL.
+Fills are held back only in those cycles. A fill that the crossbar granted while
+``fill_ready`` was high arrives two edges later and is always accepted, so the bank
+keeps a small skid FIFO behind B0 and lowers ``fill_ready`` early enough that no
+granted fill can be lost. The FIFO is bypassed when empty and adds no latency, and
+with no other op competing the bank takes one fill a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Bank stage
+   * - 4
+     - B0, the fill from the crossbar register
+   * - 5
+     - issue, read addresses taken by the three macros, valid bits read and changed
+   * - 6
+     - read registers, product, increments for the firm totals
+   * - 7
+     - result register, with window and open word after the op
+   * - 8
+     - window and open words written from the result register, closed word written
+       by a RETIRE
+
+The 1R1W macros are read by every op and written from the result register one cycle
+after the add, so the adder drives flops only. An op therefore misses the writes of
+the three ops issued before it, and the read of an entry in the cycle in which that
+entry is written is undefined. Forwarding covers those three ops from the result
+register and two delay registers, newest first. The entry compares are made one
+stage early, so the forward select is a register and the loop is result register,
+4:1 mux, saturating adders, result register.
+
+The closed-slot valid bits are flops, read and changed at issue, so they change in
+op order. A CLEAR that follows a RETIRE of the same entry clears the bit that the
+RETIRE has just set, and the late closed write of that RETIRE leaves an invalid slot
+that is never subtracted.
+
+The single-port macro is read by RETIRE at issue (edge 5) and written at edge 8, so
+the sweep issues a RETIRE at most every fourth cycle. A register READ of a closed
+word uses the port in the other cycles. It waits while a RETIRE of the same slot and
+entry is between issue and its write, because this macro has no forwarding, and it
+is never issued at the edge at which a RETIRE writes.
+
+Sweep
+-----
+
+The bucket timer in the register file counts ``BUCKET_PERIOD`` cycles (at least
+4,096) while ``sweep_enable`` is set, and pulses ``rotate_start`` to all four banks
+in one cycle. Each bank then issues a RETIRE for entries 0 to 63 in order, at most
+one every fourth cycle, which takes 256 cycles when no register op intervenes. Fills
+keep three cycles in four. ``rotation_busy`` stays high until the increment of the
+last RETIRE has been presented. The 2-bit slot pointer resets to 0 and advances
+when the last RETIRE of a rotation issues. A fill that reaches an entry before its RETIRE counts in
+the bucket being closed. The window therefore covers the open bucket and the four
+closed buckets, between four and five bucket periods.
+
+Crossbar
+========
+
+Each lane queue shows its two oldest entries, with their banks, to four arbiters in
+``u_crossbar``. Each arbiter grants at most one lane a cycle, round-robin, and only
+in a cycle in which its bank's ``fill_ready`` is high. If both shown entries of a
+lane are for the same bank, the older one is taken, so one lane's fills to one bank
+keep their order. A lane gives at most one entry a cycle. When two arbiters want
+different entries of one lane, a fixed rule with a rotating first choice picks one.
+The grant pops the queue in the same cycle (``queue_take`` is combinational from
+registered queue outputs), because the queues and arbiters both sit in the west arm
+and the path is short. The granted fill is registered at edge 3 and again at the
+bank input at edge 4, which covers the reach to banks around the L.
+
+A cycle model of this crossbar with all lanes streaming uniform underlyings gives
+about 3.6 fills a cycle, 2.7 during a rotation and about 3.55 averaged over the
+shortest bucket period. The sustained requirement is 3.2 fills a cycle
+(``fills_per_kcycle`` of at least 3,200), measured by the workload run over at least
+one whole bucket period at the shortest period.
+
+Threshold unit and trip
+=======================
+
+Limits are held in flops, four per class (fills, contracts, long delta, short delta)
+and four firm-wide, all reset to all ones of their width. At edge 8 each bank's
+result selects the limits of its class. A trip cause is any of these:
+
+* a window's fills, contracts or delta above its class limit, or the negated delta
+  above the short limit
+* the firm fills, contracts or delta above the firm limits, or the negated firm delta
+  above the firm short limit
+* a saturated window field, or saturated firm totals
+* a sequence gap on a lane whose bit in ``GAP_ENABLE`` is set
+
+Causes count only while ``trip_arm`` is set. A new trip is a cause in a cycle in
+which the unit is not tripped, or in which a trip clear takes effect. It raises
+``trip_event`` for one cycle at edge 10, increments ``trip_number`` (the first trip
+after reset is 1) and sets ``tripped``. The cause bits are sticky until the clear,
+and a clear in the same cycle as a new cause leaves the unit tripped, with the new
+cause bits only and a new number. Fills keep updating the ledger while tripped.
+
+The firm totals equal the sum of every entry's window. Each cycle they add the four
+banks' FILL increments. The RETIRE decrements of a rotation collect in a pending
+register and are subtracted in one step when all four banks' ``rotation_busy`` are
+low, so the totals never dip in the middle of a rotation. A CLEAR subtracts the old
+window given on ``res_old_*``. When ``res_clear_all_last`` arrives, the firm totals,
+their saturated flag and the pending register take the value of that cycle's FILL
+increments alone. A saturated window saturates the firm totals until CLEAR ALL.
+
+Cancel sequencer and credit links
+=================================
+
+Each venue has a template of two 64-bit beats in flops. Beat 0 bits [15:0] are
+replaced by the trip number when sent. On ``trip_event`` every venue enabled in
+``VENUE_ENABLE`` gets a message. Per venue there is one pending message and one
+queued follow-on. A trip while a message is pending queues a follow-on, which carries
+the newest trip number when it goes out, and a trip clear drops nothing.
+
+The sequencer sends one beat a cycle over all links. A message's two beats go in
+consecutive cycles on its link, with ``linkN_last`` on beat 1. A message starts only
+when its link has at least two credits. Venues without credit are passed over and
+served when credit returns, and waiting venues keep their priority order. The
+top-priority venue's beat 0 is prepared every cycle from its active template, so the
+first beat of a burst is in the link register at edge 12.
+
+Each link has a credit counter, set to ``LINK_CREDITS`` (4) at reset, decremented for
+each beat and incremented for each ``linkN_credit`` pulse. A beat and a credit pulse
+in one cycle leave it unchanged. The order-entry engine shares ``core_rst_n``, so both
+sides start with empty buffers and a full count.
+
+Register port
+=============
+
+The port runs on reg_clk and every register lives on core_clk. ``csr_bridge``
+carries each transfer by a four-phase handshake whose payload is held.
+
+#. The reg side takes ``csr_req`` with the write flag, address and data into holding
+   registers and raises its request.
+#. The core side sees the request through a two-flop synchronizer, copies the payload
+   into its own registers and gives the register file one ``access_valid`` pulse.
+#. When the register file answers with ``access_done``, the core side loads the read
+   data and error flag into its reply registers and raises its acknowledge.
+#. The reg side sees the acknowledge through its synchronizer, pulses ``csr_ack`` for
+   one reg_clk cycle with ``csr_rdata`` and ``csr_error`` taken from the reply
+   registers, and drops its request.
+#. The core side drops its acknowledge when it sees the request low, and the reg side
+   starts no new transfer until it sees the acknowledge low.
+
+The payload holding registers on the reg side and the reply registers on the core
+side have no reset. The far side may still be taking a request or an acknowledge
+that was in its synchronizer when the near side was reset, and a reset of these
+registers would hand it a word of zeros (see Protocol checks). The reg side's
+acknowledge synchronizer resets to 1, so after a reg reset no transfer starts until
+the core side is seen idle. If the request falls while the core side is still
+performing an access, the access completes without an acknowledge, because its
+transfer was dropped by a reg reset.
+
+The register file holds bank ops, without ``access_done``, until every bank shows
+``init_done``. A BANK_CMD write is done when its op has completed, which for CLEAR
+ALL is when all four banks have reported. Limits take effect on their single write,
+and a template on the write of its last word.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns, 10 ns in scan shift
+     - everything but the reg side of the bridge
+   * - ``reg_clk``
+     - 10 ns, asynchronous to core_clk
+     - reg side of ``csr_bridge``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. The two clocks
+meet only in ``csr_bridge``, through the two synchronizers and the held payload and
+reply.
+
+Resets
+------
+
+Each clock has its reset, active low, asserted asynchronously and released through
+a two-stage ``reset_sync`` on its own clock. The outputs ``core_reset`` and
+``reg_reset`` are active high and every other flop resets synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. Lanes 4 to 7 take the domain reset
+``sw_reset`` from ``u_power`` instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``core_rst_n``
+     - 40 core_clk cycles (4 reg_clk periods)
+     - every core flop resets at the first edge, but the reg side may still be
+       taking an acknowledge raised before the reset. It needs up to three reg_clk
+       edges to take it and drop its request, and the core side must not start the
+       access again or load its reply meanwhile. The model needs two reg_clk
+       periods, and we keep one more for the reset synchronizer and one for the
+       phase of the clocks
+   * - ``reg_rst_n``
+     - 4 reg_clk cycles
+     - the core side must see the request low, end the access without an
+       acknowledge and drop its acknowledge before the reg side starts again. The
+       model needs two reg_clk cycles at the slowest core_clk it allows
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - core alone
+     - every unit on core_clk returns to its reset state, the banks initialize
+       again, the firm totals, trip number, templates and limits return to reset
+       values, and ``u_power`` goes to OFF (clamps on, domain reset held, domain
+       clock stopped). A transfer in progress completes. If the core side had not
+       raised its acknowledge, the access is made after the reset ends and
+       ``csr_ack`` carries its reply. If it had, ``csr_ack`` may carry the reply of
+       the access made before the reset
+   * - reg alone
+     - the reg side of the bridge returns to idle and waits to see the acknowledge
+       low. A transfer in progress is dropped without ``csr_ack``, and its access may
+       or may not have been made. Nothing on core_clk changes
+   * - both
+     - as core alone, with no transfer left
+
+No port accepts a transfer while the logic behind it is in reset. ``laneN_ready`` is
+low, ``linkN_valid`` is low and ``csr_ack`` waits.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` 0, ``test_mode`` 0, VDD_SW on
+     - core_clk 1 ns, reg_clk 10 ns
+   * - ``func_sw_off``
+     - as func, clamps on, domain clock gate off
+     - as func
+   * - ``scan_shift``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - both 10 ns
+
+Switched domain
+===============
+
+The board power manager asks for VDD_SW to go off with ``sw_off_req``. ``u_power``
+synchronizes it (the synchronizer resets to 1) and acts on its level, not its edges.
+Its reset state is OFF, with the clamps on, the domain reset held, the domain clock
+stopped, ``sw_off_ack`` high and ``ready_enable`` low. After a core reset it
+therefore powers the domain up only if the request is low, and a reset with the rail
+off never opens the clamps.
+
+Power-up starts in OFF when the synchronized request is low, which means the rail is
+up. Each step follows the one before by one cycle.
+
+#. The domain clock gate is enabled, with the domain reset held for 16 cycles.
+#. The domain reset is released.
+#. The clamps open.
+#. ``ready_enable`` to lanes 4 to 7 rises.
+#. ``sw_off_ack`` falls.
+
+Power-down starts in ON when the synchronized request is high.
+
+#. ``ready_enable`` falls, and the lanes' ready falls with it in the next cycle.
+#. From the third cycle after that, the controller waits until lanes 4 to 7 are idle
+   (input, decode and queue registers empty) and no entry of theirs is taken by the
+   crossbar in that cycle. A record taken while ready was still high is seen by then.
+#. The clamps close.
+#. The domain reset is asserted.
+#. The domain clock gate is stopped.
+#. ``sw_off_ack`` rises, after which the rail may be switched off.
+
+A request that rises during the 16 reset cycles of a power-up stops the domain clock
+and returns to OFF. Once the domain reset is released, power-up completes and
+power-down follows. A request that falls during the wait for idle returns to ON and
+raises ``ready_enable`` again. Once the clamps have closed, power-down completes and
+power-up follows.
+
+The lanes' ready output is low from reset through clamp release, so lane and port
+always see the same ready. The clamps hold valid and ready low and data at zero on
+every signal that leaves the domain (queue valid and entries, lane ready, gap, reject
+and idle), about 400, and on the domain's scan output. Their enable is the clamp
+register ANDed with NOT ``test_mode``, because scan runs with the rail on and the
+clamp register itself shifts. The domain clock gate takes ``test_mode`` as its test
+enable.
+
+Test
+====
+
+The design is full scan. Every clock gate's test enable is ``test_mode``. The eight
+chains stay within one clock and one power domain, so one chain is core_clk on
+VDD_SW, one is reg_clk, and six are core_clk on VDD, balanced. Scan flops (SDFH, QN
+only) replace plain flops after the floorplan, and chains are stitched by location
+after the first global placement. ``scan_out`` is gated by ``scan_en``, so it is
+constant in the functional modes. The RTL has the scan ports, with the outputs tied
+low.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. The bounding box is 1.1:1 wide to high, and the notch that
+holds the order-entry engine takes its north-east 30%. We size the L so that the
+netlist after scan replacement and the macros fill 52% of it at the start.
+
+* Scan flops are 25% larger than plain ones (SDFHx1 0.3645 um2 against 0.2916 um2 for
+  DFFHQNx1). At 6,500 to 10,000 flops that adds 470 to 730 um2, which is why the
+  outline is sized on the scan-replaced netlist and not on the first synthesis.
+* The cells take about 7,000 um2 after scan replacement.
+* The macros take 4 x (16.72 x 42 + 2 x 8.36 x 28) = 4,682 um2.
+* (7,000 + 4,682) / 0.52 gives an L of about 22,500 um2.
+* The box is 22,500 / 0.7 = 32,100 um2, so about 188 by 171 um, and the notch about
+  9,650 um2.
+
+Macro columns
+-------------
+
+The macros have their pins on M4 along one vertical edge, so they take R0 or MY and
+are never turned. R0 puts the pins on the west edge and MY on the east. Each arm of
+the L holds two banks in three columns of equal footprint height.
+
+* The outer column is the first bank's 256x64 (16.72 x 42 um) over one of its 64x64
+  (8.36 x 28 um), 70 um tall, against the arm's outer edge.
+* The middle column is the other 64x64 of each bank, 56 um tall. Its pin edge faces
+  the outer column's pin edge across a channel that holds the macro-side logic and
+  the hold buffers of the macro inputs. The channel must be at least 6 um wide, and
+  we give it 10 um, because about 920 live macro inputs need hold buffers.
+* The inner column is the second bank's 256x64 over its 64x64, 70 um tall, back to
+  back with the middle column and with its pin edge toward the open logic area.
+* The columns of one arm are then 2 x 16.72 + 8.36 + 10 = 51.8 um wide and 70 um
+  tall.
+
+Banks 0 and 1 hang from the north edge of the west arm, flush with its west edge,
+with the outer and inner columns in MY and the middle column in R0. Banks 2 and 3
+stand on the south edge of the south arm, flush with its east edge, mirrored (outer
+and inner columns in R0, middle column in MY).
+
+The notch's aspect follows from the south arm. That arm must hold a 70 um column and,
+above it, a 12 um band for the output registers of links 4 to 7 along the notch's
+horizontal edge, so it is 82 um tall (rounded to whole rows). With the box of 188 by
+171 um the notch is then 171 - 82 = 89 um tall and 0.3 x 32,100 / 89 = about 108 um
+wide, and the west arm is about 80 um wide. That leaves about 28 um beside the west
+arm's columns for the bank logic and for the output registers of links 0 to 3 along
+the notch's vertical edge, and the floorplan script stops if the west arm cannot
+hold the 51.8 um of columns with 4 um to spare. The arrangement and the notch are
+fixed together before the outline is frozen, and the CI floorplan check holds
+orientation and channels.
+
+Pins and regions
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west, south part
+     - ``lane0`` to ``lane7``, lanes 4 to 7 within the VDD_SW region
+     - 784 on every second track of two layers, about 40 um
+   * - notch, vertical edge
+     - ``link0`` to ``link3``
+     - 268
+   * - notch, horizontal edge
+     - ``link4`` to ``link7``
+     - 268
+   * - south, between the VDD_SW region and banks 2 and 3
+     - register port, clocks, resets, scan, ``sw_off_req``, ``sw_off_ack``
+     - 104
+
+The crossbar sits in the west arm east of the lanes. The threshold unit and the
+sequencer sit at the inner corner of the L, between the banks and the link edges.
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+The VDD_SW region is a rectangle at the south-west corner, about as tall as it is
+wide. It holds lanes 4 to 7 with
+their input buffers and queues, about 4,800 cells, sized at 50% utilization after
+scan replacement, and it is never smaller than the first bump site at (20, 20) um
+with its 16 um pad and 4 um of margin. Its rows end a few sites short of the VDD rows,
+so the two supplies' rails stay apart. The clamps sit in a band just outside it.
+
+Bumps
+-----
+
+Bumps stand at a 50 um pitch over the L, from a grid origin at (20, 20) um, and a
+site is used when its 16 um pad lies inside the L. That gives 8 to 12 sites, shared
+between VDD, VSS and VDD_SW. The bump map is part of the floorplan and is fixed by
+script. The site in the VDD_SW region feeds VDD_SW, the others take VDD and VSS in a
+checkerboard, which puts both nets over the macro columns of each arm, and each pad
+is centred on M9 straps.
+
+Power grid and IR
+=================
+
+The grid runs M1 rails, M2 to M7 straps as the kit needs, and a dense M8 and M9 mesh
+that gives most of those two layers to power, since M9 has about 0.4 ohm a square.
+The SRAMs' M4 supply pins are crossed by straps above them. VDD_SW has its own M8
+and M9 mesh over its region and the bumps above it, and VSS is one net joined in
+metal across both regions.
+
+Peak load is the workload with all eight lanes streaming and a cancel burst under
+way. We take each 256x64 at 3 mW and each 64x64 at 2 mW when active, both estimates,
+and the logic at about 20 mW, so the peak is about 48 mW. The requirement is a static
+drop under 3% at 1.25 times peak load on VDD, VDD_SW and VSS. Static drop is linear
+in current, so we check 3% / 1.25 = 2.4% at the peak load itself, on every supply
+net. The block is flat, so the whole budget belongs to this level. The workload
+prints ``burst_start_ns`` and ``burst_end_ns``, and power is averaged between them.
+A static IR analysis of the placed design at 1.25 times the estimated load comes with
+the first floorplan, since the outline cannot grow to add bumps.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - Interface
+     - Modes
+     - Input delay
+     - Output delay
+   * - lanes
+     - func, func_sw_off
+     - 450 ps
+     - 450 ps (ready crosses the die too)
+   * - credit links
+     - func, func_sw_off
+     - 350 ps
+     - 350 ps
+   * - register port
+     - every mode
+     - 4 ns
+     - 4 ns
+   * - everything else
+     - every mode
+     - 40% of its clock
+     - 40% of its clock
+
+Port delays count from the mean clock arrival at the registers, so a port path is
+budgeted against the tree's average insertion delay and not against an ideal clock.
+Inputs are driven by a BUFx4 of the kit and outputs see 10 fF. Every lane and link
+port has a flop next to its pin.
+
+Setup and hold are closed at SS and FF with 5% derates on cells and nets. The SRAM
+Liberty models are typical only, so their arcs take 10% more. The macros'
+clock-to-output of 218 ps becomes 240 ps and their setup and hold of 50 ps become
+55 ps, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at 1.0 ns
+   * - bank read-add-write loop
+     - about 450 ps of logic (result register, 4:1 mux, saturating adders), the
+       planned critical path
+   * - macro output to read register
+     - 240 ps clock-to-output (estimate) and the wire from the column's pin edge
+   * - macro inputs
+     - 55 ps setup (estimate), and about 55 ps of hold that hold buffers in the
+       channels must supply at FF
+
+Flops and the clock tree use LVT, bulk logic RVT, and SLVT goes only where repair
+needs it, on at most 35% of instances.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells (estimate)
+   * - lanes and queues
+     - 9,600
+   * - crossbar with two-entry lookahead
+     - 7,000
+   * - four banks with closed-slot valid bits
+     - 19,000
+   * - threshold unit (16 classes)
+     - 9,000
+   * - cancel sequencer
+     - 5,000
+   * - register bridge and file
+     - 2,500
+   * - power controller and clamps
+     - 1,000
+   * - total
+     - about 53,000
+
+The threshold unit grows by an estimated 500 cells a class, so ``CLASS_COUNT`` brings the
+total nearest 50,000 after the first synthesis. The cell ceiling of sign-off is twice
+the planned figure.
+
+Protocol checks
+===============
+
+The bank pipeline and the register port were model-checked in Murphi before their
+RTL was written, and ``make model`` runs both models outside CI. The bank pipeline
+model steps the bank cycle by cycle on two entries. The register port and link model
+follows the messages of the bridge handshake across both clocks and of one credit
+link, in which a message that a state does not expect is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 14 20
+
+   * - Model
+     - Checked
+     - States
+     - Time (2 threads)
+   * - bank pipeline
+     - window equals open bucket plus valid closed buckets, no op uses a stale or
+       undefined read, READ data in op order, bounded wait of a closed READ, single
+       port never read and written at once, no deadlock
+     - 1,441,233
+     - 65 s
+   * - register port and link
+     - payload and reply stable while owned, the access made is the one requested,
+       order, at most one ``csr_ack`` per request, no access twice without a core
+       reset, credit conservation, no beat without credit, message framing, no
+       deadlock, progress
+     - 29,207
+     - under 1 s
+
+To write the bank model we decided the following, and the bank follows it.
+
+* The valid bits are read and changed at issue, so every op sees them in op order.
+* Every op writes the window and open words back, and forwarding compares every op
+  kind.
+* A closed READ of an invalid slot returns zero.
+* The model has one closed slot, totals mod 2 with one saturation bit, and class
+  changes, saturating fills and register ops on entry 0 only, so that it finishes in
+  about a minute. A forward
+  select that picks a wrong stage misses at least one update in some interleaving
+  where only one op of that entry is in flight, so totals mod 2 still expose it, and
+  a select that misses all three shows as a use of the undefined read. The other
+  closed slots, the skid FIFO and initialization are left out.
+
+To write the register port model we decided the following, and the bridge follows
+it.
+
+* Payload and reply registers have no reset.
+* The core side copies the payload when it starts the access, and ends an access
+  whose request fell without an acknowledge.
+* Reset minimum lengths as given in the section Resets.
+* The clocks are modelled with at least two core_clk edges per reg_clk edge, and the
+  synchronizers as two-stage delays. At most three resets are taken in one run, so
+  the progress check cannot rest on resets.
+
+With one decision or rule removed at a time, the models gave these counterexamples.
+Each is a case of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Rule removed
+     - Counterexample
+     - Bench run
+   * - forward from the second delay register
+     - op three cycles after an op of the same entry uses the read of the entry being
+       written
+     - bank_hazards
+   * - closed READ waits for a RETIRE of its slot and entry
+     - READ issued one or two cycles after the RETIRE returns the expired bucket
+     - bank_hazards
+   * - closed READ waits for the RETIRE's write cycle
+     - READ of another slot collides with the write on the single port
+     - bank_hazards
+   * - RETIRE spacing of four cycles
+     - RETIRE three cycles after a RETIRE collides with its write
+     - bank_hazards
+   * - CLEAR clears the valid bits
+     - RETIRE after CLEAR subtracts a bucket from before the CLEAR
+     - bank_hazards
+   * - window delta saturates with the open delta
+     - window no longer equals the sum of its buckets
+     - errors
+   * - reply registers not reset
+     - core reset just after the acknowledge, ``csr_ack`` returns zero
+     - resets
+   * - payload registers not reset
+     - reg reset one cycle after the request, the core makes an access to address 0
+     - resets
+   * - access ended without acknowledge after the request fell
+     - reg reset during a long bank op, and the acknowledge of the dropped access
+       reaches the reg side after it is idle again
+     - resets
+   * - core reset of 4 reg_clk periods
+     - core reset of one reg_clk period after the acknowledge, the repeated access
+       changes the reply while the reg side takes it
+     - resets
+   * - message starts with two credits
+     - a message started on one credit sends beat 1 without credit
+     - workload
+   * - beat and credit pulse in one cycle
+     - counter loses a credit when both come in one cycle
+     - workload
