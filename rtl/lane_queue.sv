@@ -49,10 +49,14 @@ module lane_queue
   end
 
   // ENTRIES
+  // Entries reset to zero although the crossbar reads them only when valid, because the
+  // switched lanes' entries pass the clamps and must be known once the clamps open.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     if (i < DEPTH - 1) begin : g_shifting
       always_ff @(posedge clock) begin
-        if (push_slot[i]) begin
+        if (reset) begin
+          entry[i] <= '0;
+        end else if (push_slot[i]) begin
           entry[i] <= push_entry;
         end else if (shift[i]) begin
           entry[i] <= entry[i+1];
@@ -60,7 +64,9 @@ module lane_queue
       end
     end else begin : g_top
       always_ff @(posedge clock) begin
-        if (push_slot[i]) begin
+        if (reset) begin
+          entry[i] <= '0;
+        end else if (push_slot[i]) begin
           entry[i] <= push_entry;
         end
       end
