@@ -6,12 +6,14 @@ all: synth
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/checks.mk
 -include model/model.mk
 
 # SIGN-OFF
 signoff: synth
 	$(MAKE) final
-	signoff run signoff/zuera_rg.toml
+	signoff run signoff/zuera_rg.toml; status=$$?; \
+	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

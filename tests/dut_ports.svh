@@ -1,0 +1,85 @@
+// PORTS
+logic        core_clk = 1'b0;
+logic        core_rst_n = 1'b0;
+logic        reg_clk = 1'b0;
+logic        reg_rst_n = 1'b0;
+logic        lane0_valid = 1'b0;
+logic        lane1_valid = 1'b0;
+logic        lane2_valid = 1'b0;
+logic        lane3_valid = 1'b0;
+logic        lane4_valid = 1'b0;
+logic        lane5_valid = 1'b0;
+logic        lane6_valid = 1'b0;
+logic        lane7_valid = 1'b0;
+logic [95:0] lane0_data = '0;
+logic [95:0] lane1_data = '0;
+logic [95:0] lane2_data = '0;
+logic [95:0] lane3_data = '0;
+logic [95:0] lane4_data = '0;
+logic [95:0] lane5_data = '0;
+logic [95:0] lane6_data = '0;
+logic [95:0] lane7_data = '0;
+wire         lane0_ready;
+wire         lane1_ready;
+wire         lane2_ready;
+wire         lane3_ready;
+wire         lane4_ready;
+wire         lane5_ready;
+wire         lane6_ready;
+wire         lane7_ready;
+wire         link0_valid;
+wire         link1_valid;
+wire         link2_valid;
+wire         link3_valid;
+wire         link4_valid;
+wire         link5_valid;
+wire         link6_valid;
+wire         link7_valid;
+wire         link0_last;
+wire         link1_last;
+wire         link2_last;
+wire         link3_last;
+wire         link4_last;
+wire         link5_last;
+wire         link6_last;
+wire         link7_last;
+wire  [63:0] link0_data;
+wire  [63:0] link1_data;
+wire  [63:0] link2_data;
+wire  [63:0] link3_data;
+wire  [63:0] link4_data;
+wire  [63:0] link5_data;
+wire  [63:0] link6_data;
+wire  [63:0] link7_data;
+logic        link0_credit = 1'b0;
+logic        link1_credit = 1'b0;
+logic        link2_credit = 1'b0;
+logic        link3_credit = 1'b0;
+logic        link4_credit = 1'b0;
+logic        link5_credit = 1'b0;
+logic        link6_credit = 1'b0;
+logic        link7_credit = 1'b0;
+logic        csr_req = 1'b0;
+logic        csr_write = 1'b0;
+logic [11:0] csr_addr = '0;
+logic [31:0] csr_wdata = '0;
+wire         csr_ack;
+wire  [31:0] csr_rdata;
+wire         csr_error;
+logic        sw_off_req = 1'b0;
+wire         sw_off_ack;
+logic        scan_en = 1'b0;
+logic        test_mode = 1'b0;
+logic [7:0]  scan_in = '0;
+wire  [7:0]  scan_out;
+
+zuera_rg dut (.*);
+
+// CONTROL OUTPUTS
+wire [7:0] lane_ready = {lane7_ready, lane6_ready, lane5_ready, lane4_ready,
+                         lane3_ready, lane2_ready, lane1_ready, lane0_ready};
+wire [7:0] link_valid = {link7_valid, link6_valid, link5_valid, link4_valid,
+                         link3_valid, link2_valid, link1_valid, link0_valid};
+wire [7:0] link_last = {link7_last, link6_last, link5_last, link4_last,
+                        link3_last, link2_last, link1_last, link0_last};
+wire [26:0] control_outputs = {lane_ready, link_valid, link_last, csr_ack, csr_error, sw_off_ack};
