@@ -325,6 +325,12 @@ Long delta limits apply to ``delta`` and short delta limits to ``-delta``. A lim
 exceeded when the value is strictly greater. The firm delta total is 36 bits wide and
 is compared in full.
 
+Class limits are checked on each FILL, RETIRE and CLASS result. Firm limits are checked
+in every cycle on the current firm totals, so a firm total over its limit stays a cause.
+A TRIP_CLEAR while a firm total is over its limit therefore starts a new trip at once,
+with a new trip number and a full cancel round. Software raises the limit or clears the
+totals before it clears the trip.
+
 Where requests meet
 ===================
 
