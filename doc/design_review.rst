@@ -25,8 +25,8 @@ runs by their step.
      - serious
      - contracts zero-extended, 17 by 16 signed multiply. The worst product, 65,535
        times -32,768 as a sell, fits 32 bits signed
-     - reference model, bank_hazards (32,768 and 65,535 contracts, delta -32,768 and
-       +32,767, buy and sell)
+     - bank run, steps on large fills (32,768 and 65,535 contracts, delta -32,768
+       and +32,767, buy and sell) and the saturation trip
    * - DR-2
      - An entry with four closed buckets of 1,000 contracts and 500 open is cleared.
        The closed words keep 4,000, and each later RETIRE subtracts a bucket from
@@ -38,8 +38,9 @@ runs by their step.
        RETIRE, changed in op order. RETIRE subtracts zero for an invalid slot. CLEAR's
        old window is subtracted from the firm totals, and a saturated window
        saturates them until CLEAR ALL
-     - bank_hazards (fills, CLEAR, two rotations, CLEAR one to three cycles after a
-       RETIRE), bank pipeline model
+     - bank run (CLEARs placed one to three cycles after a RETIRE in rotations 1 to
+       8 and checked after later rotations, core reset clearing the closed slots),
+       bank pipeline model
    * - DR-3
      - A head-of-line crossbar gives 3.26 fills a cycle with all lanes streaming, 2.45
        during a rotation, and under 3.2 for bucket periods below about 3,500 cycles.
@@ -55,7 +56,8 @@ runs by their step.
        macro has no forwarding, so the READ is out of op order
      - minor
      - the READ waits while a RETIRE of the same slot and entry is in flight
-     - bank_hazards, bank pipeline model
+     - bank run (open and closed READs at set offsets after their RETIRE in
+       rotations 9 to 16), bank pipeline model
    * - DR-5
      - With the rail off, the request and ``sw_off_ack`` high and the clamps on, a
        pulse on ``core_rst_n`` resets an edge-driven controller. Reset to on opens
@@ -64,8 +66,8 @@ runs by their step.
      - serious
      - the controller acts on the level of ``sw_off_req``, resets to off with its
        synchronizer at 1, and powers up after reset only if the request is low
-     - resets and power (core reset in every controller state, rail on and off),
-       four-state power simulation
+     - power runs (core reset in each controller state, core reset with the rail
+       off, request pulses), four-state power simulation
    * - DR-6
      - Ready falls at s+1, so fill F is taken at s+1 and still sits in the input and
        decode registers while the queue reads empty at s+1 and s+2. The clamps close
@@ -73,7 +75,8 @@ runs by their step.
      - serious
      - drain on a lane-idle signal that covers the input, decode and queue
        registers, sampled at least a cycle after ready is low
-     - power (a fill on each of lanes 4 to 7 in every cycle from s-2 to s+3)
+     - power runs (power-down under traffic with fills offered on lanes 4 to 7 around
+       the request, every entry read back)
    * - DR-7
      - The clamp enable comes from a register on VDD that is itself in a chain.
        During shift it takes pattern bits, so the VDD_SW chain's output reads 0 in
@@ -90,8 +93,8 @@ runs by their step.
      - serious
      - initialization goes before every op and covers only the window and open
        words. Bank ops hold ``csr_ack`` until every bank is done, shown in STATUS
-     - resets and registers (an access in the first cycle after core reset and after
-       initialization ends)
+     - resets runs (core reset alone in traffic with an access waiting, a bank op in
+       the first cycle after initialization ends)
    * - DR-9
      - The outline was sized on plain flops. SDFHx1 is 0.3645 um2 against 0.2916 for
        DFFHQNx1, so at 6,500 to 10,000 flops the start lands at 54 to 56% and the
@@ -147,38 +150,40 @@ runs by their step.
      - held
      - decrements collect in a pending register and are applied in one step when all
        four banks finish the rotation. CLEAR ALL zeroes the register
-     - workload (rotations with fills), errors (firm limits across a rotation)
+     - bank run (firm totals across a rotation of opposite deltas)
    * - SR-2
      - Lanes 4 to 7 showing ready before their clamps open take records that the
        crossbar cannot see
      - held
      - ready held low from reset through clamp release by ``ready_enable``
-     - power
+     - power runs (start-up with records offered from reset, ready monitor on lanes
+       4 to 7)
    * - SR-3
      - An open bucket whose delta saturates while closed buckets of the other sign
        keep the window inside its range leaves a window that no longer equals the sum
        of its buckets
      - held
      - the window's delta saturates in the same op
-     - errors, bank pipeline model
+     - bank run (open bucket delta saturation), bank pipeline model
    * - SR-4
      - A cause in the cycle of a trip clear is lost, or a clear drops unsent cancel
        messages
      - held
      - such a cause is a new trip with a new number and a full cancel round. A clear
        drops nothing and the new round follows
-     - errors
+     - errors run (trip clear with a cause present)
    * - SR-5
      - CLEAR and CLEAR ALL setting class 0 move cleared underlyings to the wrong
        limits
      - held
      - CLEAR and CLEAR ALL zero only the three totals and keep the class, and only
        reset sets class 0
-     - registers
+     - bank run (class kept after CLEAR and after CLEAR ALL)
    * - SR-6
      - The first record after a lane reset shows a gap against the reset value, and a
        gap or rejected record leaves the expected number behind
      - held
      - the first record sets the expected number without a gap, and after every
        record the next expected number is the received one plus one
-     - errors, resets
+     - errors run (first record after reset, sequence gaps with and without the gap
+       trip)
