@@ -228,14 +228,15 @@ module zuera_rg_tb;
     end
   end
 
-  // The bank run lets reg_clk drift against core_clk, so that register requests reach every core phase.
+  // The bank and sweep runs let reg_clk drift against core_clk, so that register requests reach every core
+  // phase.
   initial begin
     string name = "workload";
     int number = 1;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", number));
     reg_phase_ns = 1.0 + (number % 7) * 1.17;
-    reg_period_ns = name == "bank" ? 10.03 : 10.0;
+    reg_period_ns = name == "bank" ? 10.03 : name == "sweep" ? 10.09 : 10.0;
     #(reg_phase_ns);
     forever begin
       #(reg_period_ns / 2.0) reg_clk = 1'b1;
@@ -1517,10 +1518,19 @@ module zuera_rg_tb;
       model.reset_lane(l);
   endtask
 
+  // From the request's fall, two synchronizer stages, the domain reset held for 16 cycles and one cycle
+  // for each later step put the fall of sw_off_ack at the 22nd edge.
+  localparam int POWER_UP_EDGES = 22;
+
   task automatic power_up();
+    longint request_edge;
     @(negedge core_clk);
     sw_off_req = 1'b0;
+    request_edge = core_edge;
     wait_ack(1'b0, 2000);
+    if (core_edge - request_edge != POWER_UP_EDGES)
+      fail($sformatf("sw_off_ack fell %0d edges after the request, expected %0d", core_edge - request_edge,
+                     POWER_UP_EDGES));
   endtask
 
   task automatic test_power();
@@ -1861,13 +1871,17 @@ module zuera_rg_tb;
       firm_limit_case(kind);
   endtask
 
-  // The entry is cleared before and after, so that its window starts at zero and the firm totals stay small
-  task automatic limit_case(int bank, int kind, int klass, int entry);
+  // The entry is cleared before and after, so that its window starts at zero and the firm totals stay small.
+  // A delta limit is met twice, with a bit pattern and its complement, so that every bit of the limit that
+  // the bank's result selects is both 0 and 1 in some case.
+  task automatic limit_case(int bank, int kind, int klass, int entry, bit inverted = 1'b0);
     int limit;
     int contracts;
     int delta;
     int trips;
     step = $sformatf("limit %0d of class %0d, bank %0d entry %0d", kind, klass, bank, entry);
+    if (inverted)
+      step = {step, ", inverted"};
     bank_command(OP_CLEAR, bank, entry, 0);
     bank_command(OP_CLASS, bank, entry, klass);
     contracts = random_range(1, 65535);
@@ -1875,15 +1889,25 @@ module zuera_rg_tb;
     case (kind)
       0: limit = random_range(1, 6);
       1: limit = contracts;
-      default: limit = contracts * delta;
+      default: begin
+        limit = klass % 2 == 0 ? 27'h555_5555 : 27'h333_3333;
+        if (inverted)
+          limit = limit ^ 27'h7FF_FFFF;
+        contracts = limit / 32767;
+        delta = limit % 32767;
+      end
     endcase
     reg_write(ADDR_CLASS_LIMIT + 4 * klass + kind, limit);
     trips = model.trip_number;
     if (kind == 0) begin
       for (int i = 0; i < limit; i++)
         lane_push(bank, 4 * entry + bank, 1'b0, 1, 0, 0);
+    end else if (kind == 1) begin
+      lane_push(bank, 4 * entry + bank, 1'b0, contracts, 0, 0);
     end else begin
-      lane_push(bank, 4 * entry + bank, kind == 3, contracts, kind == 1 ? 0 : delta, 0);
+      lane_push(bank, 4 * entry + bank, kind == 3, contracts, 32767, 0);
+      if (delta > 0)
+        lane_push(bank, 4 * entry + bank, kind == 3, delta, 1, 0);
     end
     wait_lanes_idle(30);
     reg_check(ADDR_TRIP_NUMBER);
@@ -2128,8 +2152,11 @@ module zuera_rg_tb;
     // Each class meets its four limits in the order short, long, contracts, fills, so that a limit
     // already lowered never holds a later case.
     for (int c = 0; c < CLASS_COUNT; c++)
-      for (int kind = 3; kind >= 0; kind--)
+      for (int kind = 3; kind >= 0; kind--) begin
         limit_case((c + kind) % BANKS, kind, c, (4 * c + kind) % ENTRIES);
+        if (kind >= 2)
+          limit_case((c + kind) % BANKS, kind, c, (4 * c + kind) % ENTRIES, 1'b1);
+      end
     reg_write(ADDR_CONTROL, 32'h0);
 
     step = "registers meetings";
@@ -2152,6 +2179,68 @@ module zuera_rg_tb;
     reg_check(ADDR_FIRM_FILLS);
     word_check(0, 3, WORD_WINDOW);
     word_check(2, 17, WORD_WINDOW);
+  endtask
+
+  // TEST: SWEEP
+  // Each late rotation expires two buckets whose deltas cancel, in entry 63 of bank 0 and of a bank that
+  // register ops hold back, so that its last RETIRE comes after those of the other banks. The firm totals
+  // take the pair only as a whole, and a firm limit below either delta shows any part taken alone.
+  task automatic test_sweep();
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int held_bank;
+    int contracts;
+    longint start_estimate;
+
+    step = "sweep start-up";
+    start_up(CORE_RESET_MIN, REG_RESET_MIN);
+    untracked_rotations = 1'b0;
+    model.rotation_active = 1'b0;
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_write(ADDR_FIRM_LIMIT + 2, 32'd4000);
+    reg_write(ADDR_FIRM_LIMIT + 3, 32'd4000);
+
+    for (int k = 0; k < 10; k++) begin
+      step = $sformatf("sweep before rotation %0d", k + 1);
+      held_bank = k % 2 == 0 ? 2 : 3;
+      if (k < 6) begin
+        contracts = 100 + 7 * k;
+        lane_push(0, 4 * 63, 1'b0, contracts, 100, 0);
+        lane_push(1, 4 * 63 + held_bank, 1'b1, contracts, 100, 0);
+        wait_lanes_idle(40);
+        firm_check();
+      end
+      reg_write(ADDR_BANK_ADDR, {3'd0, 2'(held_bank), 6'(random_range(0, 63))});
+      model.rotation_active = 1'b1;
+      if (k == 0) begin
+        reg_write(ADDR_CONTROL, 32'h2);
+        wait_rotation_start(9000);
+        wait_rotation_end();
+        continue;
+      end
+      if (k >= 4)
+        reg_write(ADDR_CONTROL, 32'h3);
+
+      step = $sformatf("sweep rotation %0d, bank %0d held", k + 1, held_bank);
+      start_estimate = (rotation_low + rotation_high) / 2 + rotations_tracked * rotation_period;
+      while (core_edge + 15 < start_estimate - 150)
+        @(negedge reg_clk);
+      while (core_edge < start_estimate + 360)
+        csr_raw(1'b1, ADDR_BANK_CMD, {30'd0, OP_READ}, rdata, error, done);
+      model.bank_data_known = 1'b0;
+      wait_rotation_end();
+
+      step = $sformatf("sweep after rotation %0d", k + 1);
+      reg_check(ADDR_TRIP_NUMBER);
+      reg_check(ADDR_TRIP_CAUSE);
+      if (k >= 4)
+        reg_write(ADDR_CONTROL, 32'h2);
+      firm_check();
+      word_check(0, 63, WORD_WINDOW);
+      word_check(held_bank, 63, WORD_WINDOW);
+    end
+    reg_write(ADDR_CONTROL, 32'h0);
   endtask
 
   // RUN
@@ -2200,6 +2289,7 @@ module zuera_rg_tb;
       "power": test_power();
       "errors": test_errors();
       "registers": test_registers();
+      "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
