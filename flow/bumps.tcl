@@ -3,27 +3,28 @@ set dbu [$block getDbUnitsPerMicron]
 set region_box [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
 
 # GROUND ACROSS THE REGION EDGE
-# pdngen cuts the VSS straps of the two grids apart at the region's edge. Each pair that lines up
-# across the cut is bridged on its own layer, so that VSS is one net in metal.
+# pdngen cuts the VSS rails and straps of the two grids apart at the region's edge. Each pair that
+# lines up across the cut is bridged on its own layer, so that VSS is one net in metal and no rail
+# ends a few nanometres short of the next one.
 set bridges 0
-foreach layer_name {M7 M8 M9} {
+foreach layer_name {M1 M2 M7 M8 M9} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set tracks [dict create]
   foreach swire [[$block findNet VSS] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $layer} {
         continue
       }
-      if {$horizontal} {
-        dict lappend tracks "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax] $swire]
+      # A shape runs along its longer side, which on M1 is not the layer's preferred direction.
+      if {[$box getDX] >= [$box getDY]} {
+        dict lappend tracks "1 [$box yMin] [$box yMax]" [list [$box xMin] [$box xMax] $swire]
       } else {
-        dict lappend tracks "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax] $swire]
+        dict lappend tracks "0 [$box xMin] [$box xMax]" [list [$box yMin] [$box yMax] $swire]
       }
     }
   }
   dict for {track pieces} $tracks {
-    lassign $track low high
+    lassign $track horizontal low high
     set pieces [lsort -integer -index 0 $pieces]
     for {set i 1} {$i < [llength $pieces]} {incr i} {
       lassign [lindex $pieces [expr {$i - 1}]] - end swire

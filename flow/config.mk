@@ -50,7 +50,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/region_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/region_buffers.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# ROUTING
+# Setup and hold are repaired again on the global routes, with the margins above.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route.tcl

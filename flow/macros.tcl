@@ -27,25 +27,34 @@ proc bank_macros {bank master} {
 
 # A column of macros from y_start, down from a top edge or up from a bottom edge. place_macro puts
 # the M4 pins on tracks, so each position is first taken to the 0.048 um track pitch away from
-# the macro already placed.
+# the macro already placed. Macros of a column stand 0.48 um apart, since abutting ones break the
+# M4 spacing between their pins and obstructions. A narrow macro keeps to the column's back edge,
+# so that the room beside it opens on the pin side and is not closed in by macros.
 proc place_column {names x y_start direction orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set gap 0.48
+  set column_width 0.0
+  foreach name $names {
+    set column_width [expr {max($column_width, [[[$block findInst $name] getMaster] getWidth] / double($dbu))}]
+  }
   set y $y_start
   foreach name $names {
     set inst [$block findInst $name]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     if {$direction eq "down"} {
       set y [expr {floor(($y - $height) / 0.048) * 0.048}]
     } else {
       set y [expr {ceil($y / 0.048) * 0.048}]
     }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set left [expr {$orient eq "R0" ? $x + $column_width - $width : $x}]
+    place_macro -macro_name $name -location [list $left $y] -orientation $orient
     set box [$inst getBBox]
     if {$direction eq "down"} {
-      set y [expr {[$box yMin] / double($dbu)}]
+      set y [expr {[$box yMin] / double($dbu) - $gap}]
     } else {
-      set y [expr {[$box yMax] / double($dbu)}]
+      set y [expr {[$box yMax] / double($dbu) + $gap}]
     }
     $inst setPlacementStatus FIRM
   }

@@ -1,5 +1,19 @@
 set pin_length 0.192
 
+# SUPPLY STRAPS AT THE EDGES
+# The straps of pdn.tcl reach the die edge, so a pin beside one breaks the end-of-line spacing. Each
+# layer's strap pair spans low to high in every period, and slots keep 0.1 um clear of it.
+set ::strap_spans {M5 {0.24 0.552 5.4} M7 {2.128 2.672 5.4}}
+
+proc clear_of_straps {position layer} {
+  if {![dict exists $::strap_spans $layer]} {
+    return 1
+  }
+  lassign [dict get $::strap_spans $layer] low high period
+  set phase [expr {fmod($position, $period)}]
+  return [expr {$phase < $low - 0.12 || $phase > $high + 0.12}]
+}
+
 # Slots on every second track of two layers along one edge, from low to high.
 proc edge_slots {low high layers} {
   set slots {}
@@ -7,7 +21,9 @@ proc edge_slots {low high layers} {
     set k [expr {int(ceil(($low - $offset) / (2 * $pitch)))}]
     for {set position [expr {$offset + 2 * $k * $pitch}]} {$position <= $high} \
         {set position [expr {$position + 2 * $pitch}]} {
-      lappend slots [list $position $layer]
+      if {[clear_of_straps $position $layer]} {
+        lappend slots [list $position $layer]
+      }
     }
   }
   return [lsort -real -index 0 $slots]
@@ -53,15 +69,29 @@ set arm_width [dict get $::floorplan arm_width]
 set arm_height [dict get $::floorplan arm_height]
 
 # LANES
-# West edge, packed from the south corner: lane 7 lowest, so lanes 4 to 7 face the switched region.
-set lane_pins {}
+# West edge: lanes 4 to 7 take the slots just below the top of the switched region, lane 7 lowest,
+# and lanes 0 to 3 the slots above it, so that no lane's wires pass over the other domain's rows.
+set switched_pins {}
+set other_pins {}
 foreach lane {7 6 5 4 3 2 1 0} {
-  lappend lane_pins {*}[ports_matching "^lane${lane}_(valid|ready)$"] {*}[ports_matching "^lane${lane}_data\\\["]
+  set names [concat [ports_matching "^lane${lane}_(valid|ready)$"] [ports_matching "^lane${lane}_data\\\["]]
+  if {$lane >= 4} {
+    lappend switched_pins {*}$names
+  } else {
+    lappend other_pins {*}$names
+  }
 }
-set slots [lrange [edge_slots 1.0 $arm_height $horizontal_layers] 0 [expr {[llength $lane_pins] - 1}]]
+set slots [edge_slots 1.0 $arm_height $horizontal_layers]
+set split 0
+while {[lindex $slots $split 0] < [dict get $::floorplan region_height]} {
+  incr split
+}
+set first [expr {max(0, $split - [llength $switched_pins])}]
+set lane_pins [concat $switched_pins $other_pins]
+set slots [lrange $slots $first [expr {$first + [llength $lane_pins] - 1}]]
 place_group $lane_pins $slots west 0.0 $pin_length
-lassign [lindex $slots end] lane_top
-puts [format "Pins: %d lane pins on the west edge from 1.0 to %.1f um" [llength $lane_pins] $lane_top]
+puts [format "Pins: %d lane pins on the west edge from %.1f to %.1f um" [llength $lane_pins] \
+  [lindex $slots 0 0] [lindex $slots end 0]]
 
 # CREDIT LINKS
 # Links 0 to 3 leave on the notch's vertical edge (link 0 north), links 4 to 7 on its horizontal

@@ -1,34 +1,119 @@
 set block [ord::get_db_block]
-
-# BUFFERS OF THE SWITCHED DOMAIN
-# Repair buffers join no group. One whose input is driven from the VDD_SW group carries a signal
-# of the domain and joins it, so that legalization moves it into the region and it takes VDD_SW.
 set region_group [$block findGroup VDD_SW]
+set region_box [lindex [[$block findRegion VDD_SW] getBoundaries] 0]
+set switched_net [$block findNet VDD_SW]
+
+# Cells made by the tree builder and the repairs, which join no group.
+proc new_cell {inst} {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    return 0
+  }
+  return [expr {[$master getType] in {CORE CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW}}]
+}
+
+# Signal pins of one direction with a net.
+proc signal_iterms {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $direction && [$iterm getNet] ne "NULL" &&
+        [$iterm getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc driven_from_group {inst group} {
+  foreach iterm [signal_iterms $inst INPUT] {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [[$driver getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc loads_in_group {inst group} {
+  set outputs [signal_iterms $inst OUTPUT]
+  if {[llength $outputs] == 0} {
+    return 0
+  }
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT" && [[$load getInst] getGroup] ne $group} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc inside {inst box} {
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+# CELLS OF THE SWITCHED DOMAIN
+# A new buffer whose input comes from the VDD_SW group carries a signal of the domain. A new cell
+# in the region whose loads all lie in the group, such as a leaf of the domain's clock tree or a
+# hold buffer of its inputs, is part of the domain too. Both join the group, so that legalization
+# keeps them in the region and they take VDD_SW.
 set joined 1
 set total 0
 while {$joined > 0} {
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    if {![new_cell $inst]} {
       continue
     }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $region_group} {
-          $region_group addInst $inst
-          [$inst findITerm VDD] connect [$block findNet VDD_SW]
-          incr joined
-          break
-        }
-      }
+    set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    if {($buffer && [driven_from_group $inst $region_group]) ||
+        ([inside $inst $region_box] && [loads_in_group $inst $region_group])} {
+      $region_group addInst $inst
+      incr joined
     }
   }
   incr total $joined
 }
-puts "Power: $total repair buffers joined the VDD_SW group"
+
+# ALWAYS-ON CELLS OUT OF THE REGION
+# Any other new cell that stands in the region is set just past its nearer inner edge, because
+# the region is exclusive and legalization fails on cells left deep inside it.
+set moved 0
+set first_row [lindex [$block getRows] 0]
+set site [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![new_cell $inst] || ![inside $inst $region_box]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set east [expr {[$region_box xMax] - [$cell xMin]}]
+  set north [expr {[$region_box yMax] - [$cell yMin]}]
+  if {$east <= $north} {
+    $inst setLocation [expr {$x + $east + 2 * $site}] $y
+  } else {
+    $inst setLocation $x [expr {$y + $north + $row_height}]
+  }
+  incr moved
+}
+
+set connected 0
+foreach inst [$region_group getInsts] {
+  set power [$inst findITerm VDD]
+  if {$power ne "NULL" && [$power getNet] ne $switched_net} {
+    $power connect $switched_net
+    incr connected
+  }
+}
+puts "Power: $total new cells joined the VDD_SW group, $moved always-on cells moved out of its region,\
+  $connected cells put on VDD_SW"

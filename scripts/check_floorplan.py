@@ -201,8 +201,10 @@ def main():
                 check.expect(False, f"lane pin {name}", f"not on the west edge ({x:.2f}, {y:.2f})")
     check.expect(max(max(lane_y[n]) for n in range(4, 8)) < min(min(lane_y[n]) for n in range(4)),
                  "lane order", "lanes 4 to 7 at the south end of the west edge")
-    check.expect(max(max(v) for v in lane_y.values()) - min(min(v) for v in lane_y.values()) < 50.0,
-                 "lane span", f"{max(max(v) for v in lane_y.values()):.1f} um of the west edge")
+    lane_low = min(min(v) for v in lane_y.values())
+    lane_high = max(max(v) for v in lane_y.values())
+    check.expect(lane_high - lane_low < 50.0, "lane span",
+                 f"{lane_high - lane_low:.1f} um of the west edge, from {lane_low:.1f} to {lane_high:.1f} um")
     link_misses = []
     for name, (layer, x, y) in pins.items():
         match = re.match(r"link(\d)_", name)
@@ -302,7 +304,10 @@ def main():
                 enabled.add(load)
             elif pin == "A" and master.startswith("BUF"):
                 queue.append(net_of.get((load, "Y")))
-    check.expect(enabled == scan_flops, "scan enable", f"{len(enabled & scan_flops)} of {len(scan_flops)} SE pins reached from scan_en")
+    # The inferred clock gates take scan_en as their test enable too.
+    gates = {c for c in enabled if components[c][0].startswith("ICG")}
+    check.expect(enabled - gates == scan_flops, "scan enable",
+                 f"{len(enabled & scan_flops)} of {len(scan_flops)} SE pins reached from scan_en, and {len(gates)} clock gates")
 
     print(f"{'FAILED' if check.failures else 'PASSED'}: {check.failures} checks failed")
     return 1 if check.failures else 0

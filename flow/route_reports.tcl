@@ -1,0 +1,73 @@
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FINAL_ODB)
+read_spef $::env(SPEF)
+
+# TIMING OF ONE MODE AND CORNER
+# The mode's constraints are read as sign-off reads them, with port budgets from the mean clock
+# arrival of the built tree.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set ::clock_tree_built 1
+source $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+proc figure {command} {
+  with_output_to_variable text $command
+  return [lindex [regexp -all -inline -- {-?[0-9]+\.?[0-9]*(?:e-?[0-9]+)?} $text] end]
+}
+puts [format "timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $mode $corner \
+  [figure {report_worst_slack -max -digits 1}] [figure {report_tns -max -digits 1}] \
+  [figure {report_worst_slack -min -digits 1}] [figure {report_tns -min -digits 1}]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+foreach clock {core_clk reg_clk} {
+  with_output_to_variable text {report_clock_latency -clocks $clock -digits 1}
+  puts $text
+  if {[regexp {([-0-9.]+)\s+([-0-9.]+) latency\s+([-0-9.]+) skew} $text -> early late skew]} {
+    puts [format "clock %s %s %s latency %s to %s ps skew %s ps" $mode $corner $clock $early $late $skew]
+  }
+}
+
+# CELLS, AREA AND THRESHOLD FLAVOURS
+if {$mode eq "func" && $corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set flavors [dict create L 0 R 0 SL 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+      dict incr flavors $flavor
+    }
+  }
+  set points [[$block getDieAreaPolygon] getPoints]
+  set die_area 0.0
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x1 y1
+    lassign [lindex $points [expr {($i + 1) % [llength $points]}]] x2 y2
+    set die_area [expr {$die_area + (double($x1) * $y2 - double($x2) * $y1) / 2}]
+  }
+  set die_area [expr {abs($die_area) / ($dbu * $dbu)}]
+  puts [format "cells %d cell_area %.0f um2 macro_area %.0f um2 die_area %.0f um2 utilization %.1f %%" \
+    $cells $cell_area $macro_area $die_area [expr {100.0 * ($cell_area + $macro_area) / $die_area}]]
+  puts [format "threshold LVT %d RVT %d SLVT %d slvt_share %.1f %%" [dict get $flavors L] [dict get $flavors R] \
+    [dict get $flavors SL] [expr {100.0 * [dict get $flavors SL] / $cells}]]
+}
