@@ -9,10 +9,14 @@ FLOW_SDC ?= build/synth/zuera_rg.sdc
 FLOW_RESULTS = $(FLOW_OUT)/results/asap7/zuera_rg/base
 FLOW_NETLIST = $(FLOW_OUT)/zuera_rg_placed.v
 PLACED_DEF = $(FLOW_OUT)/placed.def
+# A trial in another folder keeps its excerpts and pictures there.
+RUNS_DIR = $(if $(filter build/flow,$(FLOW_OUT)),runs,$(FLOW_OUT))
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
-PNR_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[0-9]*1[12]0.lib.gz $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_220122.lib.gz)) \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+KIT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) \
     $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+PNR_LIBS = $(call KIT_LIBS,SS)
+PNR_LIBS_FAST = $(call KIT_LIBS,FF)
 PNR_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
@@ -25,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(CURDIR)/$(FLOW_OUT) \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
     SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_INPUT) SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
-    DONT_USE_CELLS='$(PNR_DONT_USE)'
+    DONT_USE_CELLS='$(PNR_DONT_USE)' PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/pnr_parts.tcl
 ORFS_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_INPUT) $(FLOW_SDC)
@@ -36,8 +40,15 @@ floorplan: $(FLOW_RESULTS)/1_synth.odb
 	EXPORT_ODB=$(FLOW_RESULTS)/2_floorplan.odb EXPORT_DEF=$(FLOW_OUT)/floorplan.def EXPORT_NETLIST=$(FLOW_OUT)/zuera_rg_floorplan.v \
 	    $(PNR_EXE) -threads $(PNR_CORES) -exit tools/pnr_export.tcl > $(FLOW_OUT)/export.log 2>&1
 
-place: $(FLOW_RESULTS)/1_synth.odb
-	$(ORFS) $(ORFS_KEEP_SYNTH) place
+# Floorplan and placement run anew whenever the netlist or one of their scripts changed.
+PLACE_SCRIPTS = flow/config.mk flow/keep.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+    flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/region_buffers.tcl \
+    tools/pnr_parts.tcl
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_synth.odb $(PLACE_SCRIPTS)
+	$(ORFS) $(ORFS_KEEP_SYNTH) do-floorplan do-place
 	EXPORT_ODB=$(FLOW_RESULTS)/3_place.odb EXPORT_DEF=$(PLACED_DEF) EXPORT_NETLIST=$(FLOW_NETLIST) \
 	    $(PNR_EXE) -threads $(PNR_CORES) -exit tools/pnr_export.tcl > $(FLOW_OUT)/export.log 2>&1
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_OUT)/scan_chains.txt
@@ -52,11 +63,85 @@ place-reports:
 	    || { tail -20 $(FLOW_OUT)/place_reports.log; exit 1; }
 	grep -h 'Final overflow' $(FLOW_OUT)/logs/asap7/zuera_rg/base/3_3_place_gp.log | sed 's/.*Final overflow: */overflow /' >> $(FLOW_OUT)/place_reports.log
 	grep -E '^(wns|tns|hold_wns|setup_violations|utilization|die_area|overflow|ir_)' $(FLOW_OUT)/place_reports.log
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/runs/zuera_rg_placed.png LEFS="$(PNR_LEFS)" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/$(RUNS_DIR)/zuera_rg_placed.png LEFS="$(PNR_LEFS)" \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
 	    --config flow/config.mk --chains $(FLOW_OUT)/scan_chains.txt --bumps $(FLOW_OUT)/bumps.csv
 
-.PHONY: floorplan place place-reports check-floorplan
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database that the stage before it saved. The tree is bounded in skew
+# and in slew at the register pins, and is built of LVT buffers without inverters.
+PNR_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -no_inverters -max_skew 40 -max_slew 70
+ORFS_LAYOUT = $(ORFS) $(ORFS_KEEP_SYNTH) CTS_ARGS='$(PNR_CTS_ARGS)'
+FINAL_FILES = $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/region_buffers.tcl \
+    flow/parasitics.tcl flow/region_legalize.tcl
+	$(ORFS_LAYOUT) do-cts > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
+	$(ORFS_LAYOUT) do-route > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
+
+# The ECO round repairs what still misses on the extracted routes, and passes the database on
+# unchanged where nothing does.
+PNR_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	SLOW_LIBS="$(PNR_LIBS)" FAST_LIBS="$(PNR_LIBS_FAST)" ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DRC=$(FLOW_OUT)/eco_drc.rpt \
+	    CONSTRAINTS_SDC=$(CURDIR)/$(FLOW_SDC) PLATFORM_DIR=$(KIT_DIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    DONT_USE_CELLS='$(PNR_DONT_USE)' FILL_CELLS='$(PNR_FILL_CELLS)' \
+	    HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk) \
+	    /usr/bin/time -f 'Elapsed time: %E' $(PNR_EXE) -threads $(PNR_CORES) -exit flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/eco.log; exit 1; }
+	grep '^ECO:' $(FLOW_OUT)/eco.log
+
+# Final database, DEF, netlist and SPEF, then the GDS streamed by the flow from that DEF
+$(FINAL_FILES) &: $(FLOW_RESULTS)/5_4_eco.odb flow/final.tcl flow/final_supply.tcl scripts/gds_pin_metal.py
+	FINAL_INPUT=$< FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_DEF=$(FLOW_RESULTS)/6_final.def \
+	    FINAL_NETLIST=$(FLOW_RESULTS)/6_final.v FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    /usr/bin/time -f 'Elapsed time: %E' $(PNR_EXE) -threads $(PNR_CORES) -exit flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/final.log; exit 1; }
+	grep '^Power:' $(FLOW_OUT)/final.log
+	$(ORFS_LAYOUT) do-gds > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_OUT)/final.def
+	python3 scripts/gds_pin_metal.py $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_OUT)/final.v
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+final: $(FINAL_FILES)
+	$(MAKE) --no-print-directory route-reports
+
+# Timing of every mode at both corners on the extracted final layout, the picture and the run times
+ROUTE_MODES := func func_sw_off scan_shift
+route-reports:
+	rm -f $(FLOW_OUT)/route_summary.txt
+	for mode in $(ROUTE_MODES); do for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(PNR_LIBS)"; else libs="$(PNR_LIBS_FAST)"; fi; \
+	    MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc LIBS="$$libs" \
+	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    $(PNR_EXE) -threads $(PNR_CORES) -exit flow/route_reports.tcl > $(FLOW_OUT)/timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -hE '^(timing|clock|cells|threshold) ' $(FLOW_OUT)/timing_$${mode}_$$corner.log >> $(FLOW_OUT)/route_summary.txt; \
+	done; done
+	{ grep -h 'GRT-9010' $(FLOW_OUT)/logs/asap7/zuera_rg/base/5_1_grt.log | tail -1 \
+	    | sed 's/.*GRT-9010. \([0-9]*\) gcell edges.* by \([0-9]*\) tracks.*/overflow \1 gcell edges, \2 tracks/' \
+	    | grep . || echo 'overflow 0 gcell edges, 0 tracks'; } >> $(FLOW_OUT)/route_summary.txt
+	{ grep -h 'DRT-9910' $(FLOW_OUT)/logs/asap7/zuera_rg/base/5_2_route.log | sed 's/.*DRT-9910. \([0-9]*\) .*/router violations \1/' \
+	    | grep . || echo 'router violations 0'; } >> $(FLOW_OUT)/route_summary.txt
+	grep -H 'Elapsed time' $(FLOW_OUT)/logs/asap7/zuera_rg/base/[2345]_*.log $(FLOW_OUT)/eco.log $(FLOW_OUT)/final.log \
+	    $(FLOW_OUT)/logs/asap7/zuera_rg/base/6_1_merge.log \
+	    | sed 's|.*/\([0-9a-z_]*\)\.log:Elapsed time: \([0-9:.]*\).*|runtime \1 \2|' >> $(FLOW_OUT)/route_summary.txt
+	{ echo '# Generated by make route-reports: the routed layout, timed on its final extraction'; \
+	    cat $(FLOW_OUT)/route_summary.txt; } > $(RUNS_DIR)/zuera_rg_route.txt
+	cat $(RUNS_DIR)/zuera_rg_route.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE=$(CURDIR)/$(FLOW_OUT)/routed.png LEFS="$(PNR_LEFS)" \
+	    openroad -no_init -exit flow/route_picture.tcl > $(FLOW_OUT)/route_picture.log 2>&1 \
+	    || { tail -5 $(FLOW_OUT)/route_picture.log; exit 1; }
+	magick $(FLOW_OUT)/routed.png -resize 760x -colors 64 -set comment 'Generated by make route-reports' \
+	    PNG8:$(RUNS_DIR)/zuera_rg_routed.png
+
+.PHONY: floorplan place place-reports check-floorplan cts route eco final route-reports
