@@ -7,6 +7,7 @@ all: synth
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/views.mk
 -include model/model.mk
 
 # SIGN-OFF
