@@ -141,8 +141,12 @@ runs by their step.
      - Sign-off adds the macro power estimate to the macros' own Liberty power,
        about 0.13 mW each, so the load is overstated by about 1.6 mW of 48
      - minor
-     - not adopted, the overstatement is on the safe side for IR
-     - none
+     - not adopted, the overstatement is on the safe side for IR. The first full
+       sign-off run measured more: the macros' Liberty internal power at 1 GHz is about
+       2.7 mW for a 256x64 and 5.4 mW for a 64x64, 55.4 mW for the twelve, so the load
+       of the cancel burst is 109.8 mW instead of 48 mW and the static drop misses
+       its limit. It stays open in the pending list
+     - sign-off power and ir (runs F1 and F2)
    * - SR-1
      - Rotation RETIRE decrements applied to the firm totals one by one make them dip
        in the middle of a rotation, while fills are still counted in the buckets
