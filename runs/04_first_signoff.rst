@@ -52,3 +52,22 @@ The workload's cancel burst gave 109.8 mW at the typical corner, against the pla
 48 mW: 83.5 mW in the macros, whose Liberty internal power at 1 GHz comes on top of the
 specification's per-macro estimates, 6.7 mW in the clock and 1.7 mW of leakage. The IR budget
 of the plan rests on the lower figure, so the drop is expected above its early analysis.
+
+IR with the real feed points (F2)
+---------------------------------
+
+Sign-off's power and ir checks ran again on the same layout, with the feed points taken from
+the straps (36 on VDD, 6 on VDD_SW, 60 on VSS):
+
+=======  ===========  =======================================
+Net      Drop         Worst node
+=======  ===========  =======================================
+VDD      6.83%        47.8 mV, u_bank3.u_open_ram.u_macro
+VSS      6.75%        47.3 mV, u_bank3.u_open_ram.u_macro
+VDD_SW   under 2.4%
+=======  ===========  =======================================
+
+The macros draw 83.5 mW of the 109.8 mW through their M4 supply pins. Around bank 3's 64x64
+the cells sit about 30 mV down and the macro's pin about 18 mV further, so both the spread over
+M8 and M9 from the bumps and the path down into each macro's pins count. At the plan's 48 mW the
+same grid would drop about 3%, still over the limit.

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are the worst over modes and corners,
+from sign-off where it ran and from the flow's own report otherwise. Overflow is in gcell edges
+over capacity at global routing (placement: the placer's density overflow). DRC counts the
+router's markers and sign-off's routing and deck faults.
+
+====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
+Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
+====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
+S1    synthesis (f56b4a7)                     +19 est.   --           --       --         --              12,274 (synthesis)    01_first_synthesis.rst
+P1    placement, trial netlist                -23.5      -172         +9.1     0.0995     --              7,655 um2             02_trial_placement.rst
+P2    placement, CI (b69af21)                 +28.1      0            +6.7     --         --              53.9% of the L        02_trial_placement.rst
+R1    first detailed route                    +18.1      0            -3.4     96         2,156 router    --                    03_route_closure.rst
+R2    routed and merged (65ba287)             +23.7      0            +8.3     4          0 router        9,579 um2, 55.6%      03_route_closure.rst
+F1    full sign-off on R2                     +23.7      0            +8.3     4          2 routing, 0    9,579 um2             04_first_signoff.rst
+F2    sign-off power and ir on R2             --         --           --       --         --              IR 6.83% VDD          04_first_signoff.rst
+====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
