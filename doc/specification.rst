@@ -881,3 +881,12 @@ Each is a case of the testbench.
    * - beat and credit pulse in one cycle
      - counter loses a credit when both come in one cycle
      - workload
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 2008fce, the last change to ``rtl/``, once the full sign-off run
+had passed every check of function, logic and timing on it. The outline is fixed with it: a box
+of 200.88 by 182.52 um, a notch of 109.62 by 100.44 um at the north-east corner, 25,654 um2 of
+L, and the bump map of the integration notes. From here an RTL change needs a reason from a
+report, a review finding or a failing test, and coverage is part of every CI run.
