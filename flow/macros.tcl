@@ -30,10 +30,9 @@ proc bank_macros {bank master} {
 # the macro already placed. Macros of a column stand 0.48 um apart, since abutting ones break the
 # M4 spacing between their pins and obstructions. A narrow macro keeps to the column's back edge,
 # so that the room beside it opens on the pin side and is not closed in by macros.
-proc place_column {names x y_start direction orient} {
+proc place_column {names x y_start direction orient {gap 0.48}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set gap 0.48
   set column_width 0.0
   foreach name $names {
     set column_width [expr {max($column_width, [[[$block findInst $name] getMaster] getWidth] / double($dbu))}]
@@ -84,12 +83,16 @@ place_column [list [lindex $regfiles(0) 1] [lindex $regfiles(1) 1]] $x $die_heig
 set x [expr {$x + $regfile_width}]
 place_column [list [lindex $rams(1) 0] [lindex $regfiles(1) 0]] $x $die_height down MY
 
+# The three columns of the south arm meet at one height, and there they stand 2.2 um apart. Bank 3
+# has more logic than its channel holds, and the wires to its part west of the columns cross in
+# the gap on M4 as well as on M6. No row fits between the halos of a 2.2 um gap, so it needs no taps.
+set gap 2.2
 set x [expr {$die_width - $ram_width}]
-place_column [list [lindex $regfiles(3) 0] [lindex $rams(3) 0]] $x 0.0 up R0
+place_column [list [lindex $regfiles(3) 0] [lindex $rams(3) 0]] $x 0.0 up R0 $gap
 set x [expr {$x - $channel - $regfile_width}]
-place_column [list [lindex $regfiles(3) 1] [lindex $regfiles(2) 1]] $x 0.0 up MY
+place_column [list [lindex $regfiles(3) 1] [lindex $regfiles(2) 1]] $x 0.0 up MY $gap
 set x [expr {$x - $ram_width}]
-place_column [list [lindex $regfiles(2) 0] [lindex $rams(2) 0]] $x 0.0 up R0
+place_column [list [lindex $regfiles(2) 0] [lindex $rams(2) 0]] $x 0.0 up R0 $gap
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

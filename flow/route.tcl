@@ -7,8 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 # the router counts as spacing faults that no wire can mend. So on each layer a strip of 0.2 um
 # along both notch edges is blocked only between that layer's pins, with 0.1 um of room beside
 # each pin, and the rest of the notch stays blocked.
+# A window lets a via land beside its pin as close to the edge as the layer below or above
+# allows. A VIA45 on the last M4 track under the horizontal edge put its M5 pad 0.061 um from the
+# notch, inside the 0.072 um that sign-off holds to it. So on a pin layer without pins on an edge,
+# the strip along that edge reaches 0.012 um into the L, which keeps its last track short of the
+# edge by the via pad's overhang of the wire.
 set setback [expr {round(0.2 * $dbu)}]
 set room [expr {round(0.1 * $dbu)}]
+set inset [expr {round(0.012 * $dbu)}]
 
 # Pieces of the span low to high that lie outside the windows, each a {low high} pair.
 proc outside_windows {low high windows} {
@@ -24,6 +30,20 @@ proc outside_windows {low high windows} {
     lappend pieces [list $low $high]
   }
   return $pieces
+}
+
+# Layers that carry any of the block's pins.
+proc pin_layer {layer} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin [$bpin getBoxes] {
+        if {[$pin getTechLayer] eq $layer} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 set rebuilt 0
@@ -49,11 +69,13 @@ foreach obstruction [$block getObstructions] {
   }
   odb::dbObstruction_destroy $obstruction
   odb::dbObstruction_create $block $layer [expr {$x0 + $setback}] [expr {$y0 + $setback}] $x1 $y1
+  set left [expr {$x0 - ([llength $vertical_edge] || ![pin_layer $layer] ? 0 : $inset)}]
   foreach piece [outside_windows $y0 $y1 $vertical_edge] {
-    odb::dbObstruction_create $block $layer $x0 [lindex $piece 0] [expr {$x0 + $setback}] [lindex $piece 1]
+    odb::dbObstruction_create $block $layer $left [lindex $piece 0] [expr {$x0 + $setback}] [lindex $piece 1]
   }
+  set bottom [expr {$y0 - ([llength $horizontal_edge] || ![pin_layer $layer] ? 0 : $inset)}]
   foreach piece [outside_windows [expr {$x0 + $setback}] $x1 $horizontal_edge] {
-    odb::dbObstruction_create $block $layer [lindex $piece 0] $y0 [lindex $piece 1] [expr {$y0 + $setback}]
+    odb::dbObstruction_create $block $layer [lindex $piece 0] $bottom [lindex $piece 1] [expr {$y0 + $setback}]
   }
   incr rebuilt
 }

@@ -100,3 +100,50 @@ passed on the same tree before the last change to routing; the slack check fails
 item for setup, which no longer fails. Sign-off's placement, macro and grid checks pass. Not
 checked in these runs: IR drop, DRC and LVS of sign-off. The early IR analysis of the placed
 design reads 3.0 % on VSS at 1.25 times the estimated load, at the limit.
+
+Notch spacing and the south arm's macro wall (R3)
+-------------------------------------------------
+
+Sign-off's two M5 faults at y = 82.049 um were VIA45 pads on the last M4 track under the notch's
+horizontal edge (81.996 um). Such a pad reaches 0.023 um above the track, so its M5 end lay
+0.061 um from the notch, against the 0.072 um that sign-off holds to it. The router allowed it
+because the M5 obstruction is opened in the windows beside the link pins, and the M4 obstruction
+was flush with the edge, where the M4 wire alone keeps its spacing. On a layer without pins on an
+edge, the obstruction's strip along that edge now reaches 0.012 um into the L, which takes the
+last M4 track under the horizontal edge out of reach. On the other layers the last free track
+already lay far enough from the notch. Sign-off's routing check then passed with no fault.
+
+The steady overflow at bank 2's window RAM came from the traffic over the macro wall of the
+south arm, where M6 is the only horizontal layer. Bank 3 has more logic than its channel holds,
+and about half of its cells sit west of the columns, so some 440 nets cross the wall below its
+top. With the RAM's data pins at the bottom of its east edge, the rows from 28.5 to 43 um were
+full of them. Two changes:
+
+* Bank 2's window RAM was turned by 180 degrees (pins still facing east), so that its read and
+  write data left at the top of the column. Alone, this moved the overflow to the pin edge of
+  bank 2's 64x64 below, at y = 20 um, where bank 3's wires then crossed. The specification allows
+  the macros R0 and MY only, so the turn was taken out again before the layout was kept.
+* The three columns of the south arm stand 2.2 um apart where their macros meet (at 28 um), so
+  that wires cross there on M4 as well. No row fits in the gap between the halos, so it needs no
+  taps. The band of link registers above these columns is 1.7 um lower.
+
+With both changes one gcell edge stayed one track over, at x = 118.56 um in the open logic under the link band. It
+has been there in every run so far (y between 69 and 80 um). Its demand (22 tracks over M2, M4
+and M6) is lower than at x = 111 um (25), so it is a dip in capacity. The M5 strap pair at
+x = 119.1 um has M2 to M5 via stacks at every rail, and their M4 pads cross the gcell boundary
+at 119.13 um. We have not changed this yet.
+
+=======================================  ==============  ==============  ==============
+Figure                                   R2              Notch fix       R3 (both)
+=======================================  ==============  ==============  ==============
+Global routing overflow (gcell edges)    4               4               1
+Router faults                            0               0               0
+Sign-off routing faults                  2               0               0
+Setup WNS, func, slow (flow)             +18.1 ps        +16.6 ps        +13.6 ps
+Setup WNS (sign-off)                     +23.7 ps        +22.4 ps        +18.8 ps
+Hold WNS, fast (flow / sign-off)         +8.5 / +8.3 ps  +8.7 / +8.2 ps  +8.8 / +6.4 ps
+Early IR drop, VSS at 1.25 times load    3.0 %           3.01 %          2.97 %
+=======================================  ==============  ==============  ==============
+
+Sign-off's routing and slack checks ran on R3 alone. The routing check passed with no fault, and
+slack passed in every mode and corner. IR, DRC, LVS and the clock checks were not run on R3.

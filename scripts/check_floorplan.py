@@ -172,13 +172,14 @@ def main():
         check.expect(orient in MACRO_ORIENTS, f"orientation {name}", orient)
         legal = x0 >= 0 and y0 >= 0 and x1 <= width and y1 <= height and not in_notch(x1, y1)
         check.expect(legal, f"inside die {name}", f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
-        pin_x = x0 if orient == "N" else x1
-        reach = (pin_x - MIN_CHANNEL, pin_x) if orient == "N" else (pin_x, pin_x + MIN_CHANNEL)
+        west = orient == "N"
+        pin_x = x0 if west else x1
+        reach = (pin_x - MIN_CHANNEL, pin_x) if west else (pin_x, pin_x + MIN_CHANNEL)
         blocked = reach[0] < 0 or reach[1] > width or any(
             other != name and b[0] < reach[1] and b[2] > reach[0] and b[1] < y1 and b[3] > y0
             for other, b in boxes.items())
         check.expect(not blocked, f"pin channel {name}",
-                     f"pins on the {'west' if orient == 'N' else 'east'} edge, {MIN_CHANNEL:.0f} um free")
+                     f"pins on the {'west' if west else 'east'} edge, {MIN_CHANNEL:.0f} um free")
     bank_arms = {bank: ("west" if bank in "01" else "south") for bank in "0123"}
     for name, (x0, y0, x1, y1) in boxes.items():
         bank = re.match(r"u_bank(\d)", name).group(1)
