@@ -134,16 +134,17 @@ x = 119.1 um has M2 to M5 via stacks at every rail, and their M4 pads cross the 
 at 119.13 um. We have not changed this yet.
 
 =======================================  ==============  ==============  ==============
-Figure                                   R2              Notch fix       R3 (both)
+Figure                                   R2              Notch fix       R3
 =======================================  ==============  ==============  ==============
-Global routing overflow (gcell edges)    4               4               1
+Global routing overflow (gcell edges)    4               4               2
 Router faults                            0               0               0
 Sign-off routing faults                  2               0               0
-Setup WNS, func, slow (flow)             +18.1 ps        +16.6 ps        +13.6 ps
-Setup WNS (sign-off)                     +23.7 ps        +22.4 ps        +18.8 ps
-Hold WNS, fast (flow / sign-off)         +8.5 / +8.3 ps  +8.7 / +8.2 ps  +8.8 / +6.4 ps
-Early IR drop, VSS at 1.25 times load    3.0 %           3.01 %          2.97 %
+Setup WNS, func, slow (flow)             +18.1 ps        +16.6 ps        +16.2 ps
+Setup WNS (sign-off)                     +23.7 ps        +22.4 ps        +23.7 ps
+Hold WNS, fast (flow / sign-off)         +8.5 / +8.3 ps  +8.7 / +8.2 ps  +6.6 / +6.2 ps
+Early IR drop, VSS at 1.25 times load    3.0 %           3.01 %          2.99 %
 =======================================  ==============  ==============  ==============
 
-Sign-off's routing and slack checks ran on R3 alone. The routing check passed with no fault, and
-slack passed in every mode and corner. IR, DRC, LVS and the clock checks were not run on R3.
+R3 is the layout kept, with the notch fix and the 2.2 um gaps and without the turned macro. Its
+sign-off figures come from the full run F3. Two gcell edges stay one track over, and the detailed
+router closes both without a fault.

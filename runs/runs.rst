@@ -16,4 +16,6 @@ R1    first detailed route                    +18.1      0            -3.4     9
 R2    routed and merged (65ba287)             +23.7      0            +8.3     4          0 router        9,579 um2, 55.6%      03_route_closure.rst
 F1    full sign-off on R2                     +23.7      0            +8.3     4          2 routing, 0    9,579 um2             04_first_signoff.rst
 F2    sign-off power and ir on R2             --         --           --       --         --              IR 6.83% VDD          04_first_signoff.rst
+R3    routed, notch and macro wall (33ef566)  +16.2      0            +6.6     2          0 router        9,590 um2, 55.6%      03_route_closure.rst
+F3    full sign-off on R3, recorded           +23.7      0            +6.2     2          0 routing, 0    9,590 um2             05_second_signoff.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================

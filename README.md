@@ -16,8 +16,8 @@ arm, lanes on the west edge, credit links on the notch edges.
 The RTL is frozen at commit 2008fce, with the outline (a 200.88 by 182.52 um box, a 109.62 by
 100.44 um notch, 25,654 um2 of L) and the bump map fixed with it.
 
-**Status: not signed off.** The last full sign-off run gave SIGNOFF FAIL, with the open items in
-[signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The last full sign-off run (F3) passed every check but the static IR
+drop, which stands in [signoff/pending](signoff/pending) and below.
 
 ## Targets
 
@@ -25,17 +25,17 @@ Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, all three modes, SS and FF | slack >= 0 | +23.7 ps (func, SS) | F1 |
-| Hold, all three modes, SS and FF | slack >= 0 | +8.3 ps (FF) | F1 |
-| SLVT share of instances | at most 35% | 10.7% | F1 |
-| Lane input delay | 450 ps | constrained at 450 ps, met | F1 |
-| Credit link output delay | 350 ps | constrained at 350 ps, met | F1 |
-| Register port budget | 4 ns | constrained at 4 ns, met | F1 |
-| Fill arrival to first cancel beat | at most 14 cycles | 12 cycles | F1 |
-| Sustained fills | at least 3,200 per 1,000 cycles | 3,522 | F1 |
-| Static IR drop at 1.25 times peak | under 3% (2.4% at peak) on VDD, VDD_SW, VSS | VDD 6.83%, VSS 6.75%, VDD_SW within, at 109.8 mW | F2 |
-| Power-down and power-up, four-state, final netlist | no unknown passes a clamp | pass | F1 |
-| Size | about 50,000 cells | 49,879 logic cells | F1 |
+| Setup, all three modes, SS and FF | slack >= 0 | +23.7 ps (func and func_sw_off, SS) | F3 |
+| Hold, all three modes, SS and FF | slack >= 0 | +6.2 ps (FF) | F3 |
+| SLVT share of instances | at most 35% | 11.2% | F3 |
+| Lane input delay | 450 ps | constrained at 450 ps, met | F3 |
+| Credit link output delay | 350 ps | constrained at 350 ps, met | F3 |
+| Register port budget | 4 ns | constrained at 4 ns, met | F3 |
+| Fill arrival to first cancel beat | at most 14 cycles | 12 cycles | F3 |
+| Sustained fills | at least 3,200 per 1,000 cycles | 3,522 | F3 |
+| Static IR drop at 1.25 times peak | under 3% (2.4% at peak) on VDD, VDD_SW, VSS | VDD 6.84%, VSS 6.76%, VDD_SW within, at 109.7 mW | F3 |
+| Power-down and power-up, four-state, final netlist | no unknown passes a clamp | pass | F3 |
+| Size | about 50,000 cells | 49,879 logic cells | F3 |
 | Starting utilization | 52% | 52% by sizing, 53.9% placed | P2 |
 
 Flat timing across a hierarchy does not apply, since the block is flat. The SRAM views are
@@ -50,9 +50,8 @@ estimates.
   at its estimate. The burst's load is therefore 109.8 mW against the plan's 48 mW. The grid
   would still drop about 3% at the plan's load, so the grid over the macro columns needs work
   too.
-- Sign-off's routing check finds two M5 spacing faults where wires beside a link pin end
-  0.031 um inside the notch edge.
-- `runs/signoff.csv` is written by the next full run with `--record`.
+- Global routing leaves two gcell edges one track over its 20% reserve, which the detailed
+  router closes without a fault.
 
 ## Building
 
