@@ -48,23 +48,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SWITCHED -region VDD_SW -power VDD_SW -ground VSS
 
 # STANDARD CELL GRIDS
-# Rails on M1 and M2, the kit's straps on M5 and M6, light straps on M7 and a dense mesh on M8 and
-# M9, one per domain. On M8 and M9 each net has groups of three 0.99 um straps, 1.5 um apart, whose
-# centres repeat every 10 um: at 0 for VDD and VDD_SW and at 5 for VSS. Every site of the 50 um
-# bump grid from (20, 20) is then centred on a group of its own net, whichever net it takes, and
-# the mesh gives 59 % of both layers to power. Straps under 1 um wide need only 0.5 um of spacing.
+# Rails on M1 and M2, the kit's straps on M5 and M6, M7 straps every 5.4 um and a dense mesh on M8
+# and M9, one per domain. On M8 and M9 the nets alternate in 2 um straps at a pitch of 6.25 um,
+# which divides the 50 um bump grid: a VSS strap lies under the centre of every site and a supply
+# strap 3.125 um to either side, and the mesh gives 64 % of both layers to power. Straps 1 um wide
+# or more need 1 um of spacing.
+# Several add_pdn_stripe calls for one net on one layer lose straps without a message, so each
+# layer takes a single call for both nets.
 foreach {grid domain} {core CORE switched SWITCHED} {
   define_pdn_grid -name $grid -voltage_domains $domain -pins {M9}
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.4
   set power [expr {$grid eq "core" ? "VDD" : "VDD_SW"}]
   foreach layer {M8 M9} {
-    foreach {net offset} [list $power 8.5 $power 10.0 $power 11.5 VSS 3.5 VSS 5.0 VSS 6.5] {
-      add_pdn_stripe -grid $grid -layer $layer -width 0.99 -pitch 10.0 -offset $offset -nets $net
-    }
+    add_pdn_stripe -grid $grid -layer $layer -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.25 -nets [list VSS $power]
   }
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
@@ -75,6 +75,12 @@ foreach {grid domain} {core CORE switched SWITCHED} {
 }
 
 # MACRO GRIDS
-# The SRAMs' supply pins run east-west on M4 and are crossed by the M5 straps above them.
+# The SRAMs draw most of the current through thin M4 pins, so each macro gets its own dense grid:
+# M5 straps every 0.29 um across the pins and M6 straps above them, tied to the M7 straps of the
+# core grid. M7 straps of their own would meet those of the next macro in the 0.48 um gap.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
