@@ -75,8 +75,8 @@ Supplies and bumps
 ==================
 
 The block has three supply nets: VDD (always on), VDD_SW (lanes 4 to 7 and their
-queues) and VSS. They are fed from bumps at a 50 um pitch whose pads sit centred on the
-block's own M9 straps. The site list, with coordinates from the die's lower-left corner,
+queues) and VSS. They are fed from bumps at a 50 um pitch whose pads sit on the block's
+own M9 straps, 2 um wide at a 6.25 um pitch, with VSS under every site's centre. The site list, with coordinates from the die's lower-left corner,
 is fixed by the floorplan script.
 
 .. list-table::

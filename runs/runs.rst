@@ -18,4 +18,6 @@ F1    full sign-off on R2                     +23.7      0            +8.3     4
 F2    sign-off power and ir on R2             --         --           --       --         --              IR 6.83% VDD          04_first_signoff.rst
 R3    routed, notch and macro wall (33ef566)  +16.2      0            +6.6     2          0 router        9,590 um2, 55.6%      03_route_closure.rst
 F3    full sign-off on R3, recorded           +23.7      0            +6.2     2          0 routing, 0    9,590 um2             05_second_signoff.rst
+R4    power grid for the measured load        -0.3       -0.3         +7.9     3          0 router        9,629 um2             06_power_grid.rst
+F4    full sign-off on R4, recorded           +15.3      0            +7.0     3          0 routing, 0    9,629 um2             06_power_grid.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================

@@ -16,8 +16,8 @@ arm, lanes on the west edge, credit links on the notch edges.
 The RTL is frozen at commit 2008fce, with the outline (a 200.88 by 182.52 um box, a 109.62 by
 100.44 um notch, 25,654 um2 of L) and the bump map fixed with it.
 
-**Status: not signed off.** The last full sign-off run (F3) passed every check but the static IR
-drop, which stands in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The last full sign-off run (F4) gave SIGNOFF OPEN: every check passed
+but the static IR drop on VSS, which stands in [signoff/pending](signoff/pending) and below.
 
 ## Targets
 
@@ -25,17 +25,17 @@ Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, all three modes, SS and FF | slack >= 0 | +23.7 ps (func and func_sw_off, SS) | F3 |
-| Hold, all three modes, SS and FF | slack >= 0 | +6.2 ps (FF) | F3 |
-| SLVT share of instances | at most 35% | 11.2% | F3 |
-| Lane input delay | 450 ps | constrained at 450 ps, met | F3 |
-| Credit link output delay | 350 ps | constrained at 350 ps, met | F3 |
-| Register port budget | 4 ns | constrained at 4 ns, met | F3 |
-| Fill arrival to first cancel beat | at most 14 cycles | 12 cycles | F3 |
-| Sustained fills | at least 3,200 per 1,000 cycles | 3,522 | F3 |
-| Static IR drop at 1.25 times peak | under 3% (2.4% at peak) on VDD, VDD_SW, VSS | VDD 6.84%, VSS 6.76%, VDD_SW within, at 109.7 mW | F3 |
-| Power-down and power-up, four-state, final netlist | no unknown passes a clamp | pass | F3 |
-| Size | about 50,000 cells | 49,879 logic cells | F3 |
+| Setup, all three modes, SS and FF | slack >= 0 | +15.3 ps (func and func_sw_off, SS) | F4 |
+| Hold, all three modes, SS and FF | slack >= 0 | +7.0 ps (FF) | F4 |
+| SLVT share of instances | at most 35% | 10.2% | F4 |
+| Lane input delay | 450 ps | constrained at 450 ps, met | F4 |
+| Credit link output delay | 350 ps | constrained at 350 ps, met | F4 |
+| Register port budget | 4 ns | constrained at 4 ns, met | F4 |
+| Fill arrival to first cancel beat | at most 14 cycles | 12 cycles | F4 |
+| Sustained fills | at least 3,200 per 1,000 cycles | 3,522 | F4 |
+| Static IR drop at 1.25 times peak | under 3% (2.4% at peak) on VDD, VDD_SW, VSS | VDD 2.08%, VDD_SW 0.32%, VSS 2.66% (missed), at 110.2 mW | F4 |
+| Power-down and power-up, four-state, final netlist | no unknown passes a clamp | pass | F4 |
+| Size | about 50,000 cells | 49,879 logic cells | F4 |
 | Starting utilization | 52% | 52% by sizing, 53.9% placed | P2 |
 
 Flat timing across a hierarchy does not apply, since the block is flat. The SRAM views are
@@ -44,13 +44,12 @@ estimates.
 
 ## Open items
 
-- Static IR drop misses its limit by almost three times. Sign-off adds the specification's
-  per-macro estimates (3 mW for a 256x64, 2 mW for a 64x64) on top of the macros' own Liberty
-  power, which is 55.4 mW for the twelve at 1 GHz, while the specification models each macro
-  at its estimate. The burst's load is therefore 109.8 mW against the plan's 48 mW. The grid
-  would still drop about 3% at the plan's load, so the grid over the macro columns needs work
-  too.
-- Global routing leaves two gcell edges one track over its 20% reserve, which the detailed
+- Static IR drop on VSS is 2.66% against 2.4% (VDD 2.08% and VDD_SW 0.32% pass). Sign-off adds
+  the specification's per-macro estimates (3 mW for a 256x64, 2 mW for a 64x64) on top of the
+  macros' own Liberty power, which is 55.4 mW for the twelve at 1 GHz, while the specification
+  models each macro at its estimate. The burst's load is therefore 110.2 mW against the plan's
+  48 mW.
+- Global routing leaves three gcell edges one track over its 20% reserve, which the detailed
   router closes without a fault.
 
 ## Building
