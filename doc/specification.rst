@@ -687,6 +687,11 @@ drop under 3% at 1.25 times peak load on VDD, VDD_SW and VSS. Static drop is lin
 in current, so we check 3% / 1.25 = 2.4% at the peak load itself, on every supply
 net. The block is flat, so the whole budget belongs to this level. The workload
 prints ``burst_start_ns`` and ``burst_end_ns``, and power is averaged between them.
+
+Sign-off takes each macro's power from its own Liberty view at the workload's
+activity. For the twelve macros that comes to about 55 mW in the burst, well above
+the 28 mW of the estimates, so the load that sign-off judges is about 82 mW rather
+than 48 mW. The 2.4% limit holds at that load.
 A static IR analysis of the placed design at 1.25 times the estimated load comes with
 the first floorplan, since the outline cannot grow to add bumps.
 
@@ -888,5 +893,5 @@ RTL freeze
 The RTL was frozen at commit 2008fce, the last change to ``rtl/``, once the full sign-off run
 had passed every check of function, logic and timing on it. The outline is fixed with it: a box
 of 200.88 by 182.52 um, a notch of 109.62 by 100.44 um at the north-east corner, 25,654 um2 of
-L, and the bump map of the integration notes. From here an RTL change needs a reason from a
+L, and the bump map of the integration notes. Sign-off holds the box to 36,665 um2 at most. From here an RTL change needs a reason from a
 report, a review finding or a failing test, and coverage is part of every CI run.

@@ -15,9 +15,8 @@ foreach {layer ohms} {
 
 # LOAD
 # With IR_INSTANCE_POWER the load is a per-instance power table (instance, cell, internal,
-# switching, leakage, total in W, as sign-off's power check writes it), and each macro gets the
-# active SRAM power that sign-off adds on top. The analysis then runs at that load against the
-# 2.4 % limit. Without it the peak load is estimated: each 256x64 takes 3 mW and each 64x64 2 mW,
+# switching, leakage, total in W, as sign-off's power check writes it), in which each macro has
+# the power of its own Liberty view. The analysis then runs at that load against the 2.4 % limit. Without it the peak load is estimated: each 256x64 takes 3 mW and each 64x64 2 mW,
 # the logic 20 mW spread over the standard cells by area, at 1.25 times that load against 3 %.
 set macro_power [dict create fakeram_256x64 0.003 fakeregfile_64x64 0.002]
 set loaded [expr {[info exists ::env(IR_INSTANCE_POWER)] && $::env(IR_INSTANCE_POWER) ne ""}]
@@ -60,9 +59,6 @@ foreach inst [$block getInsts] {
       continue
     }
     set power [dict get $instance_power $name]
-    if {[$master isBlock]} {
-      set power [expr {$power + [dict get $macro_power [$master getName]]}]
-    }
   } elseif {[$master isBlock]} {
     set power [dict get $macro_power [$master getName]]
   } else {

@@ -14,10 +14,8 @@ top_supply_layer = "M9"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
 
-# SRAM power when active, estimates
-[power.macro_mw]
-fakeram_256x64 = 3.0
-fakeregfile_64x64 = 2.0
+# No macro_mw: sign-off adds it on top of each SRAM's own Liberty power, which at the
+# workload's activity already exceeds the 3 mW (256x64) and 2 mW (64x64) estimates
 
 # CLOCKS
 [[timing.clock]]
@@ -86,3 +84,8 @@ min = 3200
 [[goal]]
 figure = "bench_fill_to_cancel_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 200.88 x 182.52 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 36665
