@@ -4,6 +4,18 @@ export FLOW_HOME
 
 all: synth
 
+# CONTENT STAMPS
+# A stage is redone when the content of one of its inputs changes, not its date. Each input has
+# a stamp under build/stamps that is rewritten only when the input's checksum changes.
+STAMPS := build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+FORCE:
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
@@ -35,4 +47,4 @@ signoff: synth
 ci:
 	bash .ci/run
 
-.PHONY: all signoff ci power-sources check-power-sources check-power-sources-bad
+.PHONY: all FORCE signoff ci power-sources check-power-sources check-power-sources-bad
