@@ -51,8 +51,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/region_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/region_buffers.tcl
 export TNS_END_PERCENT = 100
+# Sign-off's extraction read at most 1.5 ps less setup slack and 2.8 ps less hold slack than the
+# flow's on the worst thousand endpoints of the R4 layout (make parasitics-gap), so both margins
+# cover that.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 5
 
 # CLOCK TREE
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl

@@ -19,8 +19,13 @@ proc slack {side} {
   return [lindex [regexp -all -inline -- {-?[0-9]+\.?[0-9]*} $text] end]
 }
 
+# The extraction goes through a SPEF file read for each corner, as the final reports read it.
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
   puts [format "ECO: setup %.1f ps, hold %.1f ps" [slack -max] [slack -min]]
 }
 
@@ -28,13 +33,13 @@ proc extract {} {
 extract
 
 # REPAIR
-# A round runs only where an end misses on the extracted routes. The repair aims at the flow's
-# hold margin, and only the cells it adds or resizes are placed and routed again.
-if {[slack -max] < 0 || [slack -min] < 0} {
+# A round runs where an end misses the flow's margins on the extracted routes, and aims at them.
+# Only the cells it adds or resizes are placed and routed again.
+if {[slack -max] < $::env(SETUP_SLACK_MARGIN) || [slack -min] < $::env(HOLD_SLACK_MARGIN)} {
   source [file join $flow_dir region_legalize.tcl]
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -43,7 +48,7 @@ if {[slack -max] < 0 || [slack -min] < 0} {
   check_placement
   extract
 } else {
-  puts "ECO: no end misses, the routed design stays as it is"
+  puts "ECO: every end meets the margins, the routed design stays as it is"
 }
 
 write_db $::env(ECO_OUTPUT)

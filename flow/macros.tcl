@@ -83,14 +83,17 @@ place_column [list [lindex $regfiles(0) 1] [lindex $regfiles(1) 1]] $x $die_heig
 set x [expr {$x + $regfile_width}]
 place_column [list [lindex $rams(1) 0] [lindex $regfiles(1) 0]] $x $die_height down MY
 
-# The three columns of the south arm meet at one height, and there they stand 2.2 um apart. Bank 3
-# has more logic than its channel holds, and the wires to its part west of the columns cross in
-# the gap on M4 as well as on M6. No row fits between the halos of a 2.2 um gap, so it needs no taps.
+# The outer columns of the south arm stand 2.2 um apart at one height. No row fits between the
+# halos of a 2.2 um gap, so it needs no taps. Bank 3 has more logic than its channel holds, and
+# its wires to the part west of the columns, with those of bank 2 to its 64x64 in the middle
+# column, cross that column. With its two 64x64 0.48 or 2.2 um apart, global routing overflowed in
+# that gap, so they stand 10 um apart, which opens a corridor of rows from the channel to the west.
 set gap 2.2
+set middle_gap 10.0
 set x [expr {$die_width - $ram_width}]
 place_column [list [lindex $regfiles(3) 0] [lindex $rams(3) 0]] $x 0.0 up R0 $gap
 set x [expr {$x - $channel - $regfile_width}]
-place_column [list [lindex $regfiles(3) 1] [lindex $regfiles(2) 1]] $x 0.0 up MY $gap
+place_column [list [lindex $regfiles(3) 1] [lindex $regfiles(2) 1]] $x 0.0 up MY $middle_gap
 set x [expr {$x - $ram_width}]
 place_column [list [lindex $regfiles(2) 0] [lindex $rams(2) 0]] $x 0.0 up R0 $gap
 

@@ -78,9 +78,12 @@ foreach {grid domain} {core CORE switched SWITCHED} {
 # The SRAMs draw most of the current through thin M4 pins, so each macro gets its own dense grid:
 # M5 straps every 0.29 um across the pins and M6 straps above them, tied to the M7 straps of the
 # core grid. M7 straps of their own would meet those of the next macro in the 0.48 um gap.
+# Over a macro only M6 runs across the columns, so its straps keep the core grid's 5.4 um pitch.
+# At 1.08 um they left one or two tracks a gcell to the wires between banks 2 and 3 and the
+# west, and global routing overflowed along the columns.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.252 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
