@@ -184,7 +184,10 @@ An address that no register decodes returns ``csr_error`` 1 and read data 0, and
 write to it changes nothing. Writes to read-only registers are ignored without error.
 
 ``csr_ack`` comes about four reg_clk cycles after ``csr_req`` when the register
-answers at once. Bank ops wait for initialization and for the op itself, so a
+answers at once. A request held across a reg reset is taken at the fifth reg_clk
+edge after ``reg_rst_n`` rises, two edges for the reset synchronizer and two for the
+acknowledge synchronizer, which shows the core side idle, and ``csr_ack`` then rises
+at the eighth. Bank ops wait for initialization and for the op itself, so a
 BANK_CMD transfer can take longer by up to the 64 cycles of initialization and the 64
 of a CLEAR ALL.
 

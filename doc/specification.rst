@@ -329,6 +329,9 @@ in a cycle in which its bank's ``fill_ready`` is high. If both shown entries of 
 lane are for the same bank, the older one is taken, so one lane's fills to one bank
 keep their order. A lane gives at most one entry a cycle. When two arbiters want
 different entries of one lane, a fixed rule with a rotating first choice picks one.
+Because the second entry is shown as well, a fill behind a head that waits for a busy
+bank goes to its own free bank without waiting for the head, and reaches it at most
+one cycle later than it would with the lane to itself.
 The grant pops the queue in the same cycle (``queue_take`` is combinational from
 registered queue outputs), because the queues and arbiters both sit in the west arm
 and the path is short. The granted fill is registered at edge 3 and again at the

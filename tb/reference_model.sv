@@ -474,6 +474,11 @@ package zuera_rg_model_pkg;
         known = open_known[b][e];
         return pack_word(open_bucket[b][e]);
       end
+      // An invalid closed slot reads as zero, unless a rotation that may have set its bit is under way
+      if (word >= 4 && !slot_valid[b][e][word-4] && !rotation_active) begin
+        known = 1;
+        return '0;
+      end
       if (word >= 4) begin
         known = closed_known[b][word-4][e];
         return pack_word(closed[b][word-4][e]);

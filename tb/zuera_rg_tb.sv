@@ -7,6 +7,12 @@ module zuera_rg_tb;
   localparam int CORE_RESET_MIN = 40;
   localparam int REG_RESET_MIN = 4;
 
+  // Reg_clk edges from the release of reg_rst_n to csr_ack for a request held across the reset. The reset
+  // synchronizer takes two edges and the acknowledge synchronizer, which resets to 1, two more to show the
+  // core side idle, so the request is taken at the fifth. An ID read is answered within the next reg_clk
+  // period, and csr_ack rises at the edge after the two of the acknowledge synchronizer.
+  localparam int REG_RELEASE_TO_ACK = 8;
+
   // PORTS
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -844,6 +850,25 @@ module zuera_rg_tb;
     wait_messages(500);
   endtask
 
+  // The other lanes keep one bank busy, and the lane sends a fill for it followed by a tripping fill for
+  // another bank that nothing else asks for.
+  task automatic lookahead_case(int lane, int bank, int delay, int alone);
+    int busy_bank = (bank + 1) % BANKS;
+    int cycles;
+    for (int l = 0; l < LANES; l++)
+      if (l != lane)
+        for (int i = 0; i < 4; i++)
+          lane_push(l, 4 * random_range(0, 47) + busy_bank, random32() & 1, random_range(1, 100),
+                    random_range(-100, 100), 0);
+    lane_push(lane, 4 * random_range(0, 47) + busy_bank, 1'b0, 7, 7, 6 + delay);
+    latency_once(lane, 4 * 48 + bank, 0, cycles);
+    if (cycles > alone + 1)
+      fail($sformatf("lane %0d: fill to cancel %0d cycles behind a head for busy bank %0d, %0d without", lane,
+                     cycles, busy_bank, alone));
+    wait_lanes_idle(10);
+    trip_clear();
+  endtask
+
   task automatic test_latency();
     int first;
     int second;
@@ -877,6 +902,23 @@ module zuera_rg_tb;
     reg_check(ADDR_STATUS);
     underlying_check(9);
     underlying_check(130);
+
+    step = "latency behind a waiting head";
+    // The crossbar sees the two oldest entries of a queue, so a trip behind a fill that waits for its bank
+    // loses at most the one cycle in which the lane gives that fill instead.
+    reg_write(ADDR_PRIORITY, PRIORITY_RESET);
+    reg_write(ADDR_CLASS_LIMIT, model.class_limit_mask(0));
+    for (int b = 0; b < BANKS; b++)
+      bank_command(OP_CLASS, b, 48, 1);
+    reg_write(ADDR_CLASS_LIMIT + 4, 32'd0);
+    trip_clear();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int delay = 0; delay < 2; delay++)
+          lookahead_case(lane, bank, 3 * delay, first);
+    reg_check(ADDR_TRIP_NUMBER);
+    underlying_check(4 * 48 + 2);
+    firm_check();
   endtask
 
   // ROTATION TRACKING
@@ -1231,10 +1273,14 @@ module zuera_rg_tb;
 
     step = "bank core reset clears the closed slots";
     // Every slot of every entry is valid and holds a bucket. The closed words keep them across the
-    // reset, and only the valid bits make them count as empty.
+    // reset, and only the valid bits make them count as empty, so a closed READ returns zero.
+    for (int b = 0; b < BANKS; b++)
+      word_check(b, 5 + 19 * b, 4 + b);
     @(negedge core_clk);
     core_reset(CORE_RESET_MIN);
     wait_init();
+    for (int b = 0; b < BANKS; b++)
+      word_check(b, 5 + 19 * b, 4 + b);
     rotations_tracked = 0;
     for (int e = 0; e < ENTRIES; e += 3)
       for (int b = 0; b < BANKS; b++)
@@ -1420,12 +1466,15 @@ module zuera_rg_tb;
     reg_rst_n = 1'b1;
     reg_in_reset = 1'b0;
     done = 1'b0;
-    for (int i = 0; i < 100 && !done; i++) begin
+    for (int i = 1; i <= 100 && !done; i++) begin
       @(negedge reg_clk);
       if (csr_ack === 1'b1) begin
         done = 1'b1;
         if (csr_rdata !== ID_VALUE)
           fail($sformatf("ID read %h after a reg reset", csr_rdata));
+        $display("reg reset released %0d reg_clk edges before csr_ack", i);
+        if (i != REG_RELEASE_TO_ACK)
+          fail($sformatf("csr_ack at reg_clk edge %0d after the reg reset, expected %0d", i, REG_RELEASE_TO_ACK));
       end
     end
     csr_req = 1'b0;
