@@ -1,87 +1,183 @@
 # HAND-OFF VIEWS
-# Abstract, timing views, parasitics, netlist, constraints and GDS of the final layout, for chip integration.
-# laypnr writes them, one session per corner, from the final database that the final DEF was written
-# with, and openroad reads them back.
+# Abstract, timing views, parasitics, netlists, constraints, power intent and GDS of the final layout,
+# for chip integration. laypnr writes them, one session per corner, from the final database that the
+# final DEF was written with. openroad, sta, KLayout and tclsh read each of them back.
 
 VIEWS := build/views
 VIEW_EXE := /usr/local/bin/laypnr
 VIEW_THREADS := 4
-VIEW_DEF = $(FLOW_OUT)/final.def
-VIEW_ODB = $(FLOW_RESULTS)/6_final.odb
+VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# The views come from the final layout, which the layout include rebuilds where the content of one
+# of its inputs has changed. The final database is written in the same step as the final DEF.
+VIEW_DEF := $(FLOW_OUT)/final.def
+VIEW_GDS_SOURCE := $(FLOW_OUT)/final.gds
+VIEW_ODB := $(FLOW_RESULTS)/6_final.odb
+VIEW_SCRIPT := $(call content,flow/views.tcl)
+
+$(VIEW_ODB): $(VIEW_DEF) ;
+
 VIEW_KIT := $(FLOW_HOME)/platforms/asap7
 VIEW_TECH_LEF := $(VIEW_KIT)/lef/asap7_tech_1x_201209.lef
-VIEW_LEFS := $(VIEW_TECH_LEF) $(foreach vt,L R SL,$(VIEW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(VIEW_KIT)/lef/fakeram_256x64.lef $(VIEW_KIT)/lef/fakeregfile_64x64.lef
+VIEW_MACRO_LEFS := $(VIEW_KIT)/lef/fakeram_256x64.lef $(VIEW_KIT)/lef/fakeregfile_64x64.lef
+VIEW_MACRO_ARGS := $(foreach lef,$(VIEW_MACRO_LEFS),--macro $(basename $(notdir $(lef))))
+VIEW_LEFS := $(VIEW_TECH_LEF) $(foreach vt,L R SL,$(VIEW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEW_MACRO_LEFS)
 
-# CORNERS
+# CORNERS AND MODES
 # The macros have typical views only, which serve every corner.
 VIEW_CORNERS := slow fast typical
 VIEW_CORNER_slow := SS
 VIEW_CORNER_fast := FF
 VIEW_CORNER_typical := TT
+VIEW_MODES := func func_sw_off scan_shift
 view_libs = $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(VIEW_KIT)/lib/NLDM/asap7sc7p5t_$(lib))) \
     $(VIEW_KIT)/lib/NLDM/fakeram_256x64.lib $(VIEW_KIT)/lib/NLDM/fakeregfile_64x64.lib
 
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN).gds \
-    $(VIEWS)/$(DESIGN).upf $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
+    $(VIEWS)/$(DESIGN).upf $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+    $(VIEW_SDCS)
 
-# The kit's own Liberty warns of timing groups on output pins (STA-1212); any other warning fails.
-views: $(VIEW_FILES)
-	VIEW_STEP=check DESIGN=$(DESIGN) TECH_LEFS="$(VIEW_LEFS)" VIEW_LEF=$(VIEWS)/$(DESIGN).lef \
-	    VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)" LIBS="$(call view_libs,SS)" \
-	    VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SDC=$(VIEWS)/$(DESIGN)_func.sdc VIEW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
-	    /usr/bin/time -f 'Elapsed time: %E' openroad -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl \
-	    > $(VIEWS)/check.log 2>&1 || { tail -20 $(VIEWS)/check.log; exit 1; }
-	grep -E '^check |^worst slack|Elapsed' $(VIEWS)/check.log
-	! grep -E '^(\[(ERROR|WARNING) |Error)' $(VIEWS)/check.log | grep -v 'STA-1212\] $(VIEW_KIT)/'
-	grep -h '^worst slack' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner).log) /dev/null
+# READ BACK
+# Each view is read by the tool that would use it, and any error or unexpected warning fails. The
+# kit's own Liberty warns of timing groups on output pins (STA-1212), and a session without Liberty
+# warns of every cell (ORD-2011).
+VIEW_RUN = /usr/bin/time -f 'Elapsed time: %E'
+view_log_clean = ! grep -E '^(\[(ERROR|WARNING) |Error|Warning)' $(1) \
+    | grep -v 'STA-1212\] $(VIEW_KIT)/\|^Warning 1212: $(VIEW_KIT)/$(if $(2),\|$(2))'
+
+VIEW_TIMING_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_timing_$(corner).log)
+
+views: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
+	python3 scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEW_DEF)
+	VIEW_STEP=check_lef DESIGN=$(DESIGN) TECH_LEFS="$(VIEW_TECH_LEF)" VIEW_LEF=$(VIEWS)/$(DESIGN).lef FINAL_DEF=$(VIEW_DEF) \
+	    openroad -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl > $(VIEWS)/check_lef.log 2>&1 \
+	    || { tail -20 $(VIEWS)/check_lef.log; exit 1; }
+	grep '^check ' $(VIEWS)/check_lef.log
+	$(call view_log_clean,$(VIEWS)/check_lef.log)
+	$(VIEW_PYTHON) scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --top $(DESIGN) --def $(VIEW_DEF) $(VIEW_MACRO_ARGS)
+	VIEW_STEP=check_netlist DESIGN=$(DESIGN) TECH_LEFS="$(VIEW_LEFS)" VIEW_PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v \
+	    LAYOUT_INSTANCES=$$(sed -n 's/^COMPONENTS \([0-9]*\) ;/\1/p' $(VIEW_DEF)) UPF_SUBSET=$(VIEWS)/upf/openroad.upf \
+	    $(VIEW_RUN) openroad -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl > $(VIEWS)/check_netlist.log 2>&1 \
+	    || { tail -20 $(VIEWS)/check_netlist.log; exit 1; }
+	grep -E '^check |Elapsed' $(VIEWS)/check_netlist.log
+	$(call view_log_clean,$(VIEWS)/check_netlist.log,ORD-2011\] LEF master .* has no liberty cell)
+	! grep -nE '\b(FILLER|DECAP|TAPCELL)[a-z0-9]*_ASAP7' $(VIEWS)/$(DESIGN).v
+	VIEW_STEP=check_models DESIGN=$(DESIGN) VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)" \
+	    sta -no_init -exit flow/views.tcl > $(VIEWS)/check_models.log 2>&1 || { tail -20 $(VIEWS)/check_models.log; exit 1; }
+	grep '^check ' $(VIEWS)/check_models.log
+	$(call view_log_clean,$(VIEWS)/check_models.log)
+	python3 scripts/check_models.py $(foreach corner,fast typical slow,$(VIEWS)/$(DESIGN)_$(corner).lib)
+	grep -hE '^check |^worst slack|unannotated|Elapsed' $(VIEW_TIMING_CHECKS)
+	grep -h '^worst slack\|^constraints' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).log)) /dev/null
 	ls -l $(VIEW_FILES)
 
-# TIMING CONSTRAINTS
-# The timing views are written from the functional constraints without their set_driving_cell lines,
-# which are kept apart for the hand-off constraints.
-$(VIEWS)/sdc/func.sdc $(VIEWS)/sdc/drivers.sdc &: $(wildcard constraints/*.sdc)
+# TIMING CONSTRAINTS OF THE MODELS
+# The timing views are written from the functional constraints without their set_driving_cell lines.
+$(VIEWS)/sdc/func.sdc: $(call content,$(wildcard constraints/*.sdc))
 	rm -rf $(VIEWS)/sdc && mkdir -p $(VIEWS)/sdc
 	for file in constraints/*.sdc; do \
 	    { echo "# Generated by tools/views.mk from $$file without its set_driving_cell lines"; \
 	      sed '/^[[:space:]]*set_driving_cell/d' $$file; } > $(VIEWS)/sdc/$$(basename $$file); \
 	done
-	{ echo "# Generated by tools/views.mk from the set_driving_cell lines of constraints/"; \
-	  grep -h '^[[:space:]]*set_driving_cell' constraints/*.sdc; } > $(VIEWS)/sdc/drivers.sdc
 
 # TIMING VIEW AND PARASITICS OF EACH CORNER
-# The slow corner's session also writes the hand-off constraints.
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_DEF) flow/views.tcl $(VIEWS)/sdc/func.sdc $(VIEWS)/sdc/drivers.sdc
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_ODB) $(VIEW_SCRIPT) $(VIEWS)/sdc/func.sdc
 	VIEW_STEP=corner DESIGN=$(DESIGN) CORNER=$* LIBS="$(call view_libs,$(VIEW_CORNER_$*))" \
 	    FINAL_ODB=$(VIEW_ODB) RCX_RULES=$(VIEW_KIT)/rcx_patterns.rules VIEW_SDC=$(VIEWS)/sdc/func.sdc \
 	    VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEWS)/$(DESIGN)_$*.lib \
-	    $(if $(filter slow,$*),HANDOFF_SDC=$(VIEWS)/$(DESIGN)_func.sdc VIEW_DRIVERS=$(VIEWS)/sdc/drivers.sdc) \
-	    /usr/bin/time -f 'Elapsed time: %E' $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	    $(VIEW_RUN) $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
-	test -s $@
+# HAND-OFF CONSTRAINTS OF EACH MODE AND CORNER
+define view_constraints
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS)/$(DESIGN)_$(2).spef $(VIEW_ODB) $(VIEW_SCRIPT) $(call content,$(wildcard constraints/*.sdc))
+	VIEW_STEP=constraints DESIGN=$(DESIGN) MODE=$(1) CORNER=$(2) LIBS="$$(call view_libs,$$(VIEW_CORNER_$(2)))" \
+	    FINAL_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef MODE_SDC=constraints/$(1).sdc HANDOFF_SDC=$$@ \
+	    $(VIEW_RUN) $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	    > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_constraints,$(mode),$(corner)))))
+
+# Each hand-off file must stand alone: it neither sources nor names the sign-off installation, and a
+# plain timer reads it, at its corner and with that corner's parasitics, without a warning.
+check_handoff_sdc = ! grep -nE '/opt/signoff|^[[:space:]]*source\b|at_mean_arrival|mean_clock_arrival|reference_pin' $(1)
+
+$(VIEWS)/check_timing_%.log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_%.sdc) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.spef
+	$(foreach sdc,$(filter %.sdc,$^),$(call check_handoff_sdc,$(sdc)) &&) true
+	VIEW_STEP=check_timing DESIGN=$(DESIGN) LIBS="$(call view_libs,$(VIEW_CORNER_$*))" VIEW_NETLIST=$(VIEWS)/$(DESIGN).v \
+	    VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef HANDOFF_SDCS="$(filter %.sdc,$^)" \
+	    $(VIEW_RUN) sta -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl > $@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }
+	$(call view_log_clean,$@.part)
+	mv $@.part $@
 
 # ABSTRACT
-$(VIEWS)/$(DESIGN).lef: $(VIEW_DEF) flow/views.tcl
+$(VIEWS)/$(DESIGN).lef: $(VIEW_DEF) $(VIEW_SCRIPT)
 	mkdir -p $(@D)
 	VIEW_STEP=abstract DESIGN=$(DESIGN) LEFS="$(VIEW_LEFS)" FINAL_DEF=$(VIEW_DEF) VIEW_LEF=$@ \
-	    /usr/bin/time -f 'Elapsed time: %E' $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	    $(VIEW_RUN) $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	grep '^abstract ' $(VIEWS)/abstract.log
 
-# NETLIST, GDS AND POWER INTENT
-$(VIEWS)/$(DESIGN).v: $(FLOW_OUT)/final.v
-	mkdir -p $(@D) && cp $< $@
+# NETLISTS
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v &: $(VIEW_ODB) $(VIEW_SCRIPT)
+	mkdir -p $(VIEWS)
+	VIEW_STEP=netlist DESIGN=$(DESIGN) FINAL_ODB=$(VIEW_ODB) VIEW_NETLIST=$(VIEWS)/$(DESIGN).v \
+	    VIEW_PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v \
+	    $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl > $(VIEWS)/netlist.log 2>&1 \
+	    || { tail -20 $(VIEWS)/netlist.log; exit 1; }
+	grep '^netlist ' $(VIEWS)/netlist.log
 
-$(VIEWS)/$(DESIGN).gds: $(FLOW_OUT)/final.gds
-	mkdir -p $(@D) && cp $< $@
+# GDS
+# The kit has no layout of its fake memories, so the flow streams them as empty cells. Each is filled
+# with its LEF abstract (outline, pins and labels), which is all that the kit gives of it.
+$(VIEWS)/$(DESIGN).gds: $(VIEW_GDS_SOURCE) $(call content,scripts/gds_handoff.py)
+	mkdir -p $(@D)
+	$(VIEW_PYTHON) scripts/gds_handoff.py --gds $< --out $@ --tech $(VIEW_KIT)/KLayout/asap7.lyt \
+	    --layers $(VIEW_KIT)/KLayout/asap7.lyp $(foreach lef,$(VIEW_MACRO_LEFS),--lef $(lef))
 
-$(VIEWS)/$(DESIGN).upf: upf/$(DESIGN).upf
-	mkdir -p $(@D) && cp $< $@
+# POWER INTENT
+# The UPF is handed off as written. OpenROAD's reader knows only its domains and isolation, which
+# the check writes out for it.
+$(VIEWS)/$(DESIGN).upf: $(call content,upf/$(DESIGN).upf scripts/check_upf.tcl)
+	mkdir -p $(VIEWS)/upf
+	tclsh scripts/check_upf.tcl upf/$(DESIGN).upf $(VIEWS)/upf/openroad.upf
+	cp upf/$(DESIGN).upf $@
 
-# Each corner's session is started alone, to stay within the thread count.
+# BAD INPUTS
+# Each read-back check must fail on a view that is wrong in the way it guards against.
+check-abstract-bad:
+	@if python3 scripts/check_abstract.py --lef tests/cases/abstract_notch.lef --def tests/cases/l_block.def \
+	    | tee /dev/stderr | grep -q '^ABSTRACT FAIL: obstruction on M1 lies in the notch'; then \
+	    echo "ABSTRACT: failed as expected"; else echo "ABSTRACT: the expected failure did not show"; exit 1; fi
+	@if VIEW_STEP=check_lef DESIGN=$(DESIGN) TECH_LEFS="$(VIEW_TECH_LEF)" VIEW_LEF=tests/cases/abstract_notch.lef \
+	    FINAL_DEF=tests/cases/l_block.def openroad -no_init -exit flow/views.tcl 2>&1 | tee /dev/stderr \
+	    | grep -q '2 shapes of $(DESIGN) lie in the notch'; then \
+	    echo "ABSTRACT READ BACK: failed as expected"; else echo "ABSTRACT READ BACK: the expected failure did not show"; exit 1; fi
+
+check-gds-bad:
+	@if $(VIEW_PYTHON) scripts/check_gds.py --gds tests/cases/gds_empty_macro.gds --top $(DESIGN) --def tests/cases/l_block.def $(VIEW_MACRO_ARGS) \
+	    | tee /dev/stderr | grep -q '^GDS FAIL: cell fakeregfile_64x64 is empty'; then \
+	    echo "GDS: failed as expected"; else echo "GDS: the expected failure did not show"; exit 1; fi
+
+check-handoff-sdc-bad:
+	@if $(call check_handoff_sdc,tests/cases/handoff_unresolved.sdc); then \
+	    echo "HAND-OFF SDC: the expected failure did not show"; exit 1; else echo "HAND-OFF SDC: failed as expected"; fi
+
+check-upf-bad:
+	@if tclsh scripts/check_upf.tcl tests/cases/upf_unclamped.upf /dev/null | tee /dev/stderr \
+	    | grep -q '^UPF FAIL: isolation lanes_clamped has no -clamp_value'; then \
+	    echo "UPF: failed as expected"; else echo "UPF: the expected failure did not show"; exit 1; fi
+
+views-bad:
+	@failed=""; for check in check-abstract-bad check-gds-bad check-handoff-sdc-bad check-upf-bad; do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "VIEW CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
+	echo "VIEW CHECKS BAD CASES PASS: each check failed on its bad case"
+
+# Each session is started alone, to stay within the thread count.
 .NOTPARALLEL: views
 
-.PHONY: views
+.PHONY: views views-bad check-abstract-bad check-gds-bad check-handoff-sdc-bad check-upf-bad
