@@ -29,6 +29,63 @@ proc extract {} {
   puts [format "ECO: setup %.1f ps, hold %.1f ps" [slack -max] [slack -min]]
 }
 
+# MACRO CLOCK BUFFERS
+# Each SRAM clock pin hangs on a copy of the driver of the nearest register leaf, which the clock
+# tree step sets beside that driver. Where several macros share one leaf, the copies pile up with
+# the driver at the end of a row by the macro column, and on R5 four of them made the deepest VSS
+# drop of the block (17.9 mV at the west arm's middle column, F5). Each copy moves halfway to its
+# macro's clock pin. Every other cell stays where it is, and only the nets of the moved copies are
+# routed again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved {}
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set pin ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    utl::error FLW 912 "[$inst getName] drives no macro clock pin."
+  }
+  set box [$pin getBBox]
+  lassign [$inst getLocation] x y
+  lappend moved [list $inst [expr {round(($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0)}] \
+    [expr {round(($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0)}]]
+}
+remove_fillers
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+foreach item $moved {
+  lassign $item inst x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+foreach item $moved {
+  lassign $item inst
+  lassign [$inst getLocation] x y
+  puts [format "ECO: %s at (%.2f, %.2f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # TIMING ON THE EXTRACTED ROUTES
 extract
 
