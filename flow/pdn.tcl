@@ -78,9 +78,29 @@ foreach {grid domain} {core CORE switched SWITCHED} {
 # The SRAMs draw most of the current through thin M4 pins, so each macro gets its own dense grid:
 # M5 straps every 0.29 um across the pins and M6 straps above them, tied to the M7 straps of the
 # core grid. M7 straps of their own would meet those of the next macro in the 0.48 um gap.
-# Over a macro only M6 runs across the columns, so its straps keep the core grid's 5.4 um pitch.
-# At 1.08 um they left one or two tracks a gcell to the wires between banks 2 and 3 and the
-# west, and global routing overflowed along the columns.
+# Over a macro only M6 runs across the columns, so over the inner columns its straps keep the core
+# grid's 5.4 um pitch. At 1.08 um they left one or two tracks a gcell to the wires between banks
+# 2 and 3 and the west, and global routing overflowed along the columns. No wire needs to cross a
+# column that stands against the die's west or east edge, so those macros keep M6 every 1.08 um,
+# which holds down the drop at bank 3's corner, the farthest from the bumps of both nets.
+set die [$block getDieArea]
+set edge_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+      lappend edge_macros [$inst getName]
+    }
+  }
+}
+puts "Power: [llength $edge_macros] macros against the side edges: $edge_macros"
+define_pdn_grid -name edge_macros -voltage_domains CORE -macro -instances $edge_macros
+add_pdn_stripe -grid edge_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.3
+add_pdn_stripe -grid edge_macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid edge_macros -layers {M4 M5}
+add_pdn_connect -grid edge_macros -layers {M5 M6}
+add_pdn_connect -grid edge_macros -layers {M6 M7} -cut_pitch 0.078
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.252 -pitch 5.4 -offset 0.5
