@@ -12,9 +12,13 @@ set dbu [$block getDbUnitsPerMicron]
 # notch, inside the 0.072 um that sign-off holds to it. So on a pin layer without pins on an edge,
 # the strip along that edge reaches 0.012 um into the L, which keeps its last track short of the
 # edge by the via pad's overhang of the wire.
+# The router keeps only a narrow shape's spacing from the strip, and on R7 a VIA45 on the wire
+# that ran along the vertical edge from link 0's pin put its M4 pad 0.035 um from the notch. So
+# on a layer with pins on an edge, the strip between the windows reaches 0.048 um into the L.
 set setback [expr {round(0.2 * $dbu)}]
 set room [expr {round(0.1 * $dbu)}]
 set inset [expr {round(0.012 * $dbu)}]
+set pin_inset [expr {round(0.048 * $dbu)}]
 
 # Pieces of the span low to high that lie outside the windows, each a {low high} pair.
 proc outside_windows {low high windows} {
@@ -69,11 +73,11 @@ foreach obstruction [$block getObstructions] {
   }
   odb::dbObstruction_destroy $obstruction
   odb::dbObstruction_create $block $layer [expr {$x0 + $setback}] [expr {$y0 + $setback}] $x1 $y1
-  set left [expr {$x0 - ([llength $vertical_edge] || ![pin_layer $layer] ? 0 : $inset)}]
+  set left [expr {$x0 - ([llength $vertical_edge] ? $pin_inset : ([pin_layer $layer] ? $inset : 0))}]
   foreach piece [outside_windows $y0 $y1 $vertical_edge] {
     odb::dbObstruction_create $block $layer $left [lindex $piece 0] [expr {$x0 + $setback}] [lindex $piece 1]
   }
-  set bottom [expr {$y0 - ([llength $horizontal_edge] || ![pin_layer $layer] ? 0 : $inset)}]
+  set bottom [expr {$y0 - ([llength $horizontal_edge] ? $pin_inset : ([pin_layer $layer] ? $inset : 0))}]
   foreach piece [outside_windows [expr {$x0 + $setback}] $x1 $horizontal_edge] {
     odb::dbObstruction_create $block $layer [lindex $piece 0] $bottom [lindex $piece 1] [expr {$y0 + $setback}]
   }
