@@ -9,7 +9,7 @@ time and test it. The ports and registers are specified in Zuera-RG interface, a
 function in Zuera-RG specification.
 
 Figures taken from a layout name their run, as listed in Runs. The layout described
-here is R4, and its last full sign-off is F4.
+here is R8, signed off by F7 and released as 1.0 (R8 and F7 in Runs).
 
 Outline and notch
 =================
@@ -31,7 +31,7 @@ Pins
 ====
 
 Signals use M1 to M7, and the pins sit on alternate layers along each edge. M8 and M9
-carry the supply mesh only. Positions are the pin centres in R4 and are fixed by the
+carry the supply mesh only. Positions are the pin centres in R8 and are fixed by the
 floorplan script.
 
 .. list-table::
@@ -96,33 +96,37 @@ Static IR drop
 The requirement is a static drop under 3% of the supply at 1.25 times peak load, where
 peak load is all eight lanes streaming during a cancel burst. Drops add down a
 hierarchy, so the top level's grid down to these bumps has only what the block leaves
-of the 3%. The figures below come from sign-off's ir check in run |IR_RUN|, scaled from
-peak load to 1.25 times peak load.
+of the 3%. The figures below come from sign-off's ir check in run F7 (81.9 mW), which
+judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 21 21 21 21
 
    * - Net
-     - Block drop at 1.25 x peak (% of supply)
+     - Drop at peak (limit 2.4%)
+     - Drop at 1.25 x peak
      - Share of the top level's 3%
+     - Left to the top level
    * - VDD
-     - |IR_VDD|
-     - |IR_SHARE_VDD|
+     - 1.54% (10.8 mV)
+     - 1.93%
+     - 64%
+     - 1.07%
    * - VDD_SW
-     - |IR_VDD_SW|
-     - |IR_SHARE_VDD_SW|
+     - 0.37% (2.6 mV)
+     - 0.46%
+     - 15%
+     - 2.54%
    * - VSS
-     - |IR_VSS|
-     - |IR_SHARE_VSS|
+     - 1.99% (13.9 mV)
+     - 2.49%
+     - 83%
+     - 0.51%
 
-.. |IR_RUN| replace:: *(run to be named)*
-.. |IR_VDD| replace:: *(figure from the final run)*
-.. |IR_VDD_SW| replace:: *(figure from the final run)*
-.. |IR_VSS| replace:: *(figure from the final run)*
-.. |IR_SHARE_VDD| replace:: *(figure from the final run)*
-.. |IR_SHARE_VDD_SW| replace:: *(figure from the final run)*
-.. |IR_SHARE_VSS| replace:: *(figure from the final run)*
+The worst VSS node lies at the south end of bank 3's channel, the corner of the block
+farthest from the bumps of both nets. The grid and the bump map are described in
+Zuera-RG specification, section Power grid and IR.
 
 Clocks and resets
 =================
@@ -214,7 +218,7 @@ The design is full scan with eight chains, each within one clock and one supply.
 Every flop is an SDFH cell, which has only an inverted output, so every link of a
 chain inverts and a pattern comes out inverted after an odd number of flops. The
 chain order is written by the layout flow to ``build/flow/scan_chains.txt``. The
-lengths below are those of R4.
+lengths below are those of R8.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +311,7 @@ the clocks are stopped.
 
 The hand-off constraints give the clock arrival as numbers: each input delay adds the
 late (setup) or early (hold) arrival at the register nearest the mean, and each output
-delay subtracts the early (setup) or late (hold) arrival. In R4 these arrivals were as
+delay subtracts the early (setup) or late (hold) arrival. In R8 these arrivals were as
 follows.
 
 .. list-table::
@@ -318,14 +322,14 @@ follows.
      - ``core_clk`` early to late (ps)
      - ``reg_clk`` early to late (ps)
    * - SS
-     - 240.3 to 285.5
-     - 137.6 to 161.3
+     - 234.8 to 273.2
+     - 124.8 to 147.7
    * - TT
-     - 177.5 to 208.5
-     - 97.8 to 114.3
+     - 170.7 to 195.5
+     - 88.4 to 103.9
    * - FF
-     - 140.8 to 166.1
-     - 75.6 to 87.8
+     - 133.2 to 154.2
+     - 68.2 to 79.7
 
 Written as numbers, an output path loses the reconvergence credit that it earns when
 its launching register shares the tree with the reference register. On R4 at SS that
@@ -336,8 +340,9 @@ Hand-off views
 ==============
 
 ``make views`` writes every view into ``build/views`` from the layout in
-``build/flow``, without running the layout flow, and reads each one back. It takes a
-few minutes on four threads. The timing views and constraints are written in one
+``build/flow``, which it rebuilds first where an input of the layout has changed, and
+reads each one back. From a finished layout it takes about three minutes on four
+threads. The timing views and constraints are written in one
 session for each corner, because a session holding several corners gives every view
 the slow clock-to-output.
 

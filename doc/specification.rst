@@ -619,6 +619,13 @@ with the outer and inner columns in MY and the middle column in R0. Banks 2 and 
 stand on the south edge of the south arm, flush with its east edge, mirrored (outer
 and inner columns in R0, middle column in MY).
 
+Bank 3 has more logic than its channel holds, and its wires to the rest of the block
+cross the south arm's middle and inner columns. So the two 64x64 of that middle
+column stand 10 um apart, which opens a corridor of rows from the channel to the
+west, and over the inner and middle columns the macros' own M6 power straps keep the
+core grid's 5.4 um pitch, so that M6 is left for those wires. Run R5 in Runs shows
+the effect on global routing.
+
 The notch's aspect follows from the south arm. That arm must hold a 70 um column and,
 above it, a 12 um band for the output registers of links 4 to 7 along the notch's
 horizontal edge, so it is 82 um tall (rounded to whole rows). With the box of 188 by
