@@ -20,4 +20,13 @@ R3    routed, notch and macro wall (33ef566)  +16.2      0            +6.6     2
 F3    full sign-off on R3, recorded           +23.7      0            +6.2     2          0 routing, 0    9,590 um2             05_second_signoff.rst
 R4    power grid for the measured load        -0.3       -0.3         +7.9     3          0 router        9,629 um2             06_power_grid.rst
 F4    full sign-off on R4, recorded           +15.3      0            +7.0     3          0 routing, 0    9,629 um2             06_power_grid.rst
+I1    power and ir on R4, new limits          --         --           --       --         --              IR VSS 2.05%          07_closure.rst
+R5    M6 free, south gap (72ac1cf)            +33.8      0            +12.6    0          0 router        9,720 um2, 56.1%      07_closure.rst
+F5    full sign-off on R5, recorded           +39.1      0            +11.8    0          0 routing, 0    9,720 um2             07_closure.rst
+R6    clock buffer ECO (61d3485)              +33.8      0            +12.7    0          0 router        9,720 um2             07_closure.rst
+R7    dense M6 at side edges (c4b0e04)        +22.9      0            +12.0    0          0 router        9,649 um2, 55.9%      07_closure.rst
+F6    full sign-off on R7, recorded           +31.3      0            +11.0    0          1 routing, 0    9,649 um2             07_closure.rst
+R8    notch strip, pin layers (f50c0fc)       +27.2      0            +12.0    0          0 router        9,649 um2, 55.9%      07_closure.rst
+F7    release sign-off on R8 (afe6758)        +34.4      0            +11.2    0          0 routing, 0    9,649 um2             08_release.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
+

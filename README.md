@@ -13,44 +13,62 @@ lanes 4 to 7 on the switched supply VDD_SW.
 The routed L: banks 0 and 1 in the north of the west arm, banks 2 and 3 in the east of the south
 arm, lanes on the west edge, credit links on the notch edges.
 
-The RTL is frozen at commit 2008fce, with the outline (a 200.88 by 182.52 um box, a 109.62 by
-100.44 um notch, 25,654 um2 of L) and the bump map fixed with it.
-
-**Status: not signed off.** The last full sign-off run (F4) gave SIGNOFF OPEN: every check passed
-but the static IR drop on VSS, which stands in [signoff/pending](signoff/pending) and below.
+**Release 1.0**, commit afe6758. Its release run (F7 in [runs/runs.rst](runs/runs.rst), record
+[runs/08_release.rst](runs/08_release.rst)) built the design from a fresh clone and gave
+SIGNOFF PASS with every one of the project's own checks passing. `signoff run signoff/zuera_rg.toml --release` then passed with nothing open. The RTL is
+frozen at commit 2008fce, with the outline and the bump map.
 
 ## Targets
 
-Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them.
+Every figure below comes from run F7 on commit afe6758, sign-off's unless the row says otherwise.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Setup, all three modes, SS and FF | slack >= 0 | +15.3 ps (func and func_sw_off, SS) | F4 |
-| Hold, all three modes, SS and FF | slack >= 0 | +7.0 ps (FF) | F4 |
-| SLVT share of instances | at most 35% | 10.2% | F4 |
-| Lane input delay | 450 ps | constrained at 450 ps, met | F4 |
-| Credit link output delay | 350 ps | constrained at 350 ps, met | F4 |
-| Register port budget | 4 ns | constrained at 4 ns, met | F4 |
-| Fill arrival to first cancel beat | at most 14 cycles | 12 cycles | F4 |
-| Sustained fills | at least 3,200 per 1,000 cycles | 3,522 | F4 |
-| Static IR drop at 1.25 times peak | under 3% (2.4% at peak) on VDD, VDD_SW, VSS | VDD 2.08%, VDD_SW 0.32%, VSS 2.66% (missed), at 110.2 mW | F4 |
-| Power-down and power-up, four-state, final netlist | no unknown passes a clamp | pass | F4 |
-| Size | about 50,000 cells | 49,879 logic cells | F4 |
-| Starting utilization | 52% | 52% by sizing, 53.9% placed | P2 |
+| Target | Required | Measured |
+|---|---|---|
+| Setup, func | slack >= 0 at SS and FF | +34.4 ps SS, +286.7 ps FF |
+| Setup, func_sw_off | slack >= 0 at SS and FF | +34.4 ps SS, +302.8 ps FF |
+| Setup, scan_shift | slack >= 0 at SS and FF | +1,265.0 ps SS, +1,582.5 ps FF |
+| Hold, every mode | slack >= 0 at SS and FF | +20.2 ps SS, +11.2 ps FF |
+| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +27.2 ps SS, hold +12.0 ps FF |
+| SLVT share of instances (own check) | at most 35% | 10.6% |
+| Lane input budget | 450 ps | met (constrained at 450 ps) |
+| Credit link output budget | 350 ps | met (constrained at 350 ps) |
+| Register port budget | 4 ns | met (constrained at 4 ns) |
+| Fill arrival to first cancel beat | at most 14 cycles | 12 cycles |
+| Sustained fills | at least 3,200 per 1,000 cycles | 3,522 |
+| Static IR drop at 1.25 times peak (81.9 mW peak) | under 3% | VDD 1.93%, VDD_SW 0.46%, VSS 2.49% |
+| Power-down and power-up, four-state, routed netlist (own check) | no unknown passes a clamp | pass, 378 cycles, 353 clamps, 1,316 flops forced unknown |
+| Size | about 50,000 cells | 49,879 logic cells, 12,857 registers |
+| Utilization | 52% starting | 52% by sizing, 53.8% placed, 55.9% routed |
+| Outline | L in a 1.1:1 box, notch 30%, box at most 36,665 um2 | 200.88 x 182.52 um box (36,665 um2), notch 109.62 x 100.44 um, L 25,654 um2 |
 
-Flat timing across a hierarchy does not apply, since the block is flat. The SRAM views are
-typical only, so every figure on a path through them, and the power and IR figures, are
-estimates.
+Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.54%, VDD_SW 0.37%,
+VSS 1.99%); the table gives those figures times 1.25. Global routing ended with no overflow and
+detailed routing with no fault. The SRAM views are typical only, so every figure on a path
+through them, and the power and IR figures, are estimates. Flat timing across a hierarchy does
+not apply, since the block is flat.
 
 ## Open items
 
-- Static IR drop on VSS is 2.66% against 2.4% (VDD 2.08% and VDD_SW 0.32% pass). Sign-off adds
-  the specification's per-macro estimates (3 mW for a 256x64, 2 mW for a 64x64) on top of the
-  macros' own Liberty power, which is 55.4 mW for the twelve at 1 GHz, while the specification
-  models each macro at its estimate. The burst's load is therefore 110.2 mW against the plan's
-  48 mW.
-- Global routing leaves three gcell edges one track over its 20% reserve, which the detailed
-  router closes without a fault.
+- Two of sign-off's 30 mutants survive the bench, the slot-valid reset term and the switched
+  domain's clock-gate test enable. Both are equivalent at the ports, as argued in
+  [runs/07_closure.rst](runs/07_closure.rst), and stay in the draw.
+- VSS keeps 0.4 points of the 2.4% limit at peak, at the corner of bank 3 farthest from the
+  bumps. The bump map is fixed with the outline.
+
+## Hand-off views
+
+`make views` writes these into `build/views/` from the final layout and reads each one back
+with the tool that would use it. [doc/integration.rst](doc/integration.rst) describes them.
+
+| View | File |
+|---|---|
+| GDS with the macros merged, top cell `zuera_rg` | `zuera_rg.gds` |
+| LEF abstract of the L, nothing in the notch | `zuera_rg.lef` |
+| Liberty timing models of func at SS, TT and FF | `zuera_rg_{slow,typical,fast}.lib` |
+| Routed netlist, without and with physical cells | `zuera_rg.v`, `zuera_rg_physical.v` |
+| SPEF for each corner | `zuera_rg_{slow,typical,fast}.spef` |
+| Stand-alone SDC for each mode and corner | `zuera_rg_{func,func_sw_off,scan_shift}_{slow,typical,fast}.sdc` |
+| UPF for VDD and VDD_SW | `zuera_rg.upf` |
 
 ## Building
 
@@ -63,12 +81,14 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make synth` | netlist in `build/synth/` |
 | `make place` | the floorplan and global placement with scan stitched, `build/flow/placed.def` |
 | `make final` | clock tree, routing, ECO and GDS: `build/flow/final.{def,v,gds}` |
-| `make views` | abstract, timing views, parasitics and constraints in `build/views/` |
+| `make views` | the hand-off views in `build/views/`, each read back |
 | `make signoff` | every sign-off check, then the project's own checks |
+| `make parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint |
 | `make model` | the two protocol models (not in CI) |
 | `make ci` | the test command: `bash .ci/run` |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
+a stage runs again only when the content of one of its inputs changes.
 
 ## Documents
 
