@@ -78,7 +78,7 @@ domain would show them. It walks these steps:
 3. ``sw_off_req`` raised, with fills offered for 6 more cycles. ``sw_off_ack`` rose 8 cycles
    after those.
 4. The rail off: the switched flops forced to X and the switched lanes' pins driven to X,
-   then fills offered on all eight lanes for 10 cycles and 50 idle cycles.
+   then fills offered for 10 cycles and 50 idle cycles (see below for which lanes).
 5. A core reset of 4 cycles with the rail off. ``sw_off_ack`` must stay high in each of the
    100 cycles after it.
 6. ``sw_off_req`` lowered and the rail back on, the flops released with their state lost and
@@ -89,9 +89,14 @@ domain would show them. It walks these steps:
 From the eighth cycle of the first reset on, at every falling core_clk edge, it checks that
 every clamp output, the 27 control outputs and ``scan_out`` are known, with the rail on and with it off. In 378 cycles
 none was unknown. The check fails on the committed bad case that opens one clamp
-(``make power-cycle-bad``). One weakness: in step 4 the bench's fills drive the pins of lanes
-4 to 7 with known values for 10 cycles, so X reaches those pins only in the other cycles with
-the rail off.
+(``make power-cycle-bad``).
+
+In the release run the bench's fills of step 4 still drove the pins of lanes 4 to 7 with known
+values for 10 cycles, so X reached those pins only in the other cycles with the rail off. The
+bench now leaves them undriven for the whole time the rail is off, and offers fills on lanes 0
+to 3 alone. Run again on the release build's routed netlist, it passed with the same figures
+(378 cycles, 353 clamps, 1,316 flops), and ``make power-cycle-bad`` still failed as it
+should.
 
 Views
 -----

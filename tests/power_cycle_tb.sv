@@ -53,10 +53,11 @@ module power_cycle_tb;
   endfunction
 
   // LANE TRAFFIC
+  // While the rail is off, the switched lanes' pins stay undriven.
   task automatic offer_fills(input int cycles);
     for (int n = 0; n < cycles; n++) begin
       @(negedge core_clk);
-      for (int lane = 0; lane < 8; lane++) begin
+      for (int lane = 0; lane < (rail_on ? 8 : 4); lane++) begin
         logic [95:0] record;
         record = {sequence_number[lane], 16'(lane + 8 * n), 1'b0, 15'd0, 16'd3, 16'(n)};
         sequence_number[lane]++;
@@ -73,7 +74,10 @@ module power_cycle_tb;
       end
     end
     @(negedge core_clk);
-    {lane7_valid, lane6_valid, lane5_valid, lane4_valid, lane3_valid, lane2_valid, lane1_valid, lane0_valid} = '0;
+    {lane3_valid, lane2_valid, lane1_valid, lane0_valid} = '0;
+    if (rail_on) begin
+      {lane7_valid, lane6_valid, lane5_valid, lane4_valid} = '0;
+    end
   endtask
 
   // The switched lanes' pins are undriven while their rail is off.
