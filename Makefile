@@ -20,6 +20,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/eco.mk
 -include model/model.mk
 
 # SUPPLY FEED POINTS
