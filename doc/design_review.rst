@@ -5,8 +5,13 @@ Design review
 The plan was reviewed before any design work, from the requirements and the plan
 alone, by working concrete cases through it. Rows DR-1 to DR-14 are its findings.
 Rows SR-1 to SR-6 are the cases of a second review, which held for the plan and were
-settled in the specification. Bench runs are named as in the testbench, and layout
-runs by their step.
+settled in the specification. Rows DR-15 to DR-20 are the review of the release 1.2
+change, which rejects records with any of bits 46:32 set and is made as an ECO on the
+routed 1.1 layout. That review worked from the requirements, the plan with its change
+section, and the released specification, interface, lane RTL, sign-off configuration
+and port slacks. Bench runs are named as in the testbench, and layout runs by their
+step. The ECO configuration has no run yet, so its rows name the ECO sign-off run and
+give no figures.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +196,59 @@ runs by their step.
        record the next expected number is the received one plus one
      - errors run (first record after reset, sequence gaps with and without the gap
        trip)
+   * - DR-15
+     - The 1.1 testbench fills bits 46:32 of every record at random, so with the
+       change almost every record is rejected and every existing run breaks. The
+       latency run's fill is rejected, no trip follows and the run times out with no
+       ``fill_to_cancel_cycles``. The workload's trip never comes, so
+       ``burst_start_ns`` and ``burst_end_ns`` are missing, and ``fills_per_kcycle``
+       still counts lane handshakes with nothing booked
+     - serious
+     - the 1.2 bench patch drives bits 46:32 to zero in every existing run, and the
+       workload and latency runs fail if any of their records is rejected
+     - every bench run of the ECO configuration
+   * - DR-16
+     - The 1.1 interface never asked senders to zero bits 46:32. A session engine
+       that sets bit 40, or a top level that leaves those unread pins floating, sends
+       10 contracts at delta 50. Release 1.1 adds 500 to the window, and release 1.2
+       drops the fill and counts one reject. The 120 inputs ``lane0_data[46:32]`` to
+       ``lane7_data[46:32]`` also go from unread and untimed to inputs with setup and
+       hold arcs
+     - serious
+     - the interface states that senders drive bits 46:32 to zero, and the release
+       notes call this an interface change. The Liberty views carry the new arcs, and
+       the integration notes list them and say that the pins must be connected
+     - ``reserved`` run, read-back of the hand-off views (``make views``)
+   * - DR-17
+     - With bit 5 of ``GAP_ENABLE`` set and the trip armed, lane 5 sends sequence
+       1000 and then 1002 with bit 33 set. The record is rejected, but its gap is
+       counted and trips, so a model written from a rule in which such a record trips
+       nothing disagrees with the RTL
+     - minor
+     - the specification and the interface say that a gap on a rejected record counts
+       and trips as on any other record, in both releases
+     - ``reserved`` run
+   * - DR-18
+     - The reject term feeds four registers of the lane (decode valid, reject, ready
+       through the arriving count, and idle). A netlist change at decode valid and
+       reject alone leaves ready low where the RTL keeps it high (queue of three,
+       reserved-bit record in the input register) and idle low with an empty queue,
+       so equivalence fails. The ready cone also holds the worst lane-input path,
+       from ``lane6_valid`` at +40.6 ps setup at SS in release 1.1
+     - minor
+     - the netlist change matches the patched RTL at all four registers. The new term
+       joins each cone on the flop side, and no gate is added after the lane valid pin
+     - ECO sign-off run (equiv and rtl checks on the ECO netlist, port slack table of
+       the lane inputs at SS and FF)
+   * - DR-19
+     - The frozen check's placement item compares cell locations only, so a hold
+       repair that resizes 1.1 cells in place passes it
+     - minor
+     - the ECO configuration's goals hold the cells moved, removed and resized at zero
+     - ECO sign-off run (frozen check and goals)
+   * - DR-20
+     - Sign-off's record check needs recorded rows for its configuration, and the ECO
+       configuration has none until its first recorded run, so the check fails
+     - minor
+     - the first full run of the ECO configuration is recorded (``--record``)
+     - ECO sign-off run (record check)

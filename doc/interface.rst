@@ -6,6 +6,11 @@ This is what is seen at the ports and registers of ``zuera_rg``. The design behi
 it is in the specification. Every port is a scalar or a packed vector, N runs from 0
 to 7, and every output is driven by a flop unless the table says otherwise.
 
+This interface holds for releases 1.1 and 1.2. They differ only in what a lane does
+with record bits 46:32, and each rule on those bits, on rejects and on the sequence
+check says which release it belongs to. Port names, pin positions, registers, latency
+and throughput are the same in both.
+
 Ports
 =====
 
@@ -153,11 +158,45 @@ its queue drains. Ready is low while the core is in reset, during initialization
 the lane's registers, and, for lanes 4 to 7, whenever the switched domain is not on
 (from ``ready_enable`` low until the clamps open and ``ready_enable`` rises).
 
-A record is rejected at decode when ``underlying`` is above 255 or ``contracts`` is
-zero. It then counts in its lane's reject counter and reaches no bank. The sequence
-rule is in the specification, section Fill record and bank word. A gap counts in the
-lane's gap counter, sets the lane's bit of ``GAP_STATUS`` and, with its bit of
-``GAP_ENABLE`` set and the trip armed, is a trip cause.
+The record format is given in the specification, section Fill record and bank word.
+Senders must drive record bits 46:32 to zero. The session engines' next protocol
+revision will carry a leg identifier there, and until the ledger books multi-leg
+fills such a record must not reach a bank. A lane rejects a record at decode as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Record
+     - Release 1.1
+     - Release 1.2
+   * - ``underlying`` above 255
+     - rejected
+     - rejected
+   * - ``contracts`` zero
+     - rejected
+     - rejected
+   * - any of bits 46:32 set
+     - taken, the bits are ignored
+     - rejected
+
+A record with bits 46:32 all zero behaves in release 1.2 exactly as in release 1.1.
+In release 1.1 and later, a rejected record counts in its lane's reject counter and
+reaches no bank. It still takes part in the sequence check, so the next expected
+number is its own plus one, and a gap on it counts and trips as on any other record.
+From release 1.2 this holds for a record rejected for its reserved bits too. The full
+sequence rule is in the specification, section Fill record and bank word.
+
+In release 1.1 and later, a gap counts in the lane's gap counter, sets the lane's bit
+of ``GAP_STATUS`` and, with its bit of ``GAP_ENABLE`` set and the trip armed, is a
+trip cause.
+
+In release 1.1 the 120 inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are
+unread and have no timing arcs. From release 1.2 they are read and timed with the
+same input delay as the other lane inputs, so the pins must be connected, and the
+hand-off views carry their setup and hold arcs. A sender that sets any of them, or a
+top level that leaves them floating, loses fills that release 1.1 would book.
 
 Credit links
 ------------
@@ -267,8 +306,8 @@ Registers
    * - 0x010 + N
      - LANE_COUNTS N
      - RO, write clears
-     - [15:0] rejected records, [31:16] sequence gaps, both saturating at 0xFFFF,
-       reset 0
+     - [15:0] rejected records, which from release 1.2 include records with any of
+       bits 46:32 set, [31:16] sequence gaps, both saturating at 0xFFFF, reset 0
    * - 0x020
      - BANK_ADDR
      - RW
@@ -402,7 +441,8 @@ outcome, or with the statement that their order is free.
    * - GAP_STATUS clear and a new gap on that lane in one cycle
      - the bit stays set
    * - LANE_COUNTS write and a new reject or gap in one cycle
-     - the counter is cleared and the new event is counted, so it reads 1
+     - the counter is cleared and the new event is counted, so it reads 1. This holds
+       in release 1.1 and later, for a reject of any cause
    * - BUCKET_PERIOD write during a period
      - the timer restarts, so the next rotation comes a whole new period later. The
        timer also restarts while ``sweep_enable`` is low, and a rotation in progress

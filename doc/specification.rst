@@ -17,6 +17,11 @@ on the switched supply VDD_SW, and everything else is on VDD. The ports and
 registers are given in full in the interface specification, and the findings of the
 design review are kept in the design review table.
 
+This specification covers releases 1.1 and 1.2. Release 1.2 changes only how a lane
+decodes the record's reserved bits, and it is made as an ECO on the routed 1.1
+layout. Where a rule differs between the two, the text says which release it belongs
+to.
+
 Units
 =====
 
@@ -83,36 +88,58 @@ A lane takes one 96-bit record a cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 72
+   :widths: 10 14 16 60
 
    * - Bits
      - Field
+     - Release
      - Meaning
    * - 95:64
      - ``seq_num``
+     - 1.1 and later
      - per-lane sequence number, one more for each record
    * - 63:48
      - ``underlying``
+     - 1.1 and later
      - 0 to 255 are served, larger values are rejected at decode
    * - 47
      - ``side``
+     - 1.1 and later
      - 0 buy, 1 sell
    * - 46:32
      - reserved
+     - 1.1 only
      - ignored
+   * - 46:32
+     - reserved
+     - 1.2 and later
+     - driven to zero by the sender. A record with any of these bits set is
+       rejected at decode
    * - 31:16
      - ``contracts``
+     - 1.1 and later
      - unsigned, zero is rejected at decode
    * - 15:0
      - ``delta``
+     - 1.1 and later
      - signed per-contract delta
 
 ``underlying[1:0]`` selects the bank and ``underlying[7:2]`` the entry, so
-consecutive underlyings spread over the banks. The first record after a lane's reset
-sets the expected sequence number and shows no gap. After every record, including
-one that shows a gap and one that is rejected, the next expected number is the
-received number plus one. A rejected record still takes part in the sequence check
-but reaches no bank.
+consecutive underlyings spread over the banks.
+
+The session engines' next protocol revision will carry a leg identifier in bits
+46:32. Until the ledger books multi-leg fills such a record must not reach a bank, so
+from release 1.2 a record with any of those bits set is rejected at decode like an
+underlying above 255 or zero contracts. A record with bits 46:32 all zero is handled
+exactly as in release 1.1.
+
+In release 1.1 and later, a rejected record counts in its lane's reject counter
+(``LANE_COUNTS`` bits 15:0, saturating) and reaches no bank. It still takes part in
+the sequence check. The first record after a lane's reset sets the expected sequence
+number and shows no gap. After every record, including one that shows a gap and one
+that is rejected, the next expected number is the received number plus one. A gap on
+a rejected record counts and trips as a gap on any other record does. From release
+1.2 these rules apply in the same way to a record rejected for its reserved bits.
 
 The contribution of a fill is ``contracts * delta``, negated for a sell. The
 contracts are zero-extended to 17 bits, so the multiplier is 17 by 16 signed, in two
@@ -212,6 +239,33 @@ and no unit adds an edge on its own. The firm totals are summed from the increme
 of FILL and RETIRE, which are known at edge 6, so they reach the trip register at
 edge 10 as the per-bank checks do. A CLEAR only lowers the firm totals, a cycle
 later from the result stage. A sequence gap reaches the trip register earlier.
+
+Lane stages
+-----------
+
+The lane's input register loads the record's fields in every cycle, because the stage
+never holds, and ``input_valid`` marks a record taken by the handshake. At edge 1 the
+sequence check compares the registered number with the expected one, and the decode
+forms the reject term ``input_rejected``.
+
+* In release 1.1 the reject term is an underlying above 255 or zero contracts, and
+  bits 46:32 are not registered.
+* From release 1.2 the input register holds one more bit, ``input_reserved``, the OR
+  of bits 46:32, and the reject term ORs it in. The 15 bits are not registered one
+  by one.
+
+The reject term feeds four registers of the lane: decode valid, reject, ready
+(through the count of arriving records) and idle. The path from ``laneN_valid``
+into the ready register is the worst of the lane input budget, so ``input_reserved``
+joins each of these cones on the flop side, and no gate is added after the lane valid
+pin. Latency and throughput are the same in both releases.
+
+In the release 1.2 layout the eight new flops and their gates stand on free sites
+next to their lane's input register, those of lanes 4 to 7 inside the VDD_SW region.
+Each new flop is a scan flop, clocked from the net of its neighbours in the input
+register and stitched into its own lane's chain, so the chains still stay within one
+power domain. Hold repair works on the new paths only, and no 1.1 cell is moved,
+removed or resized.
 
 Ledger bank
 ===========
@@ -742,6 +796,10 @@ budgeted against the tree's average insertion delay and not against an ideal clo
 Inputs are driven by a BUFx4 of the kit and outputs see 10 fF. Every lane and link
 port has a flop next to its pin.
 
+In release 1.1 the 120 reserved lane inputs (``lane0_data[46:32]`` to
+``lane7_data[46:32]``) are unread and carry no timing arc. From release 1.2 they are
+read and take the lane input delay like the other lane inputs.
+
 Setup and hold are closed at SS and FF with 5% derates on cells and nets. The SRAM
 Liberty models are typical only, so their arcs take 10% more. The macros'
 clock-to-output of 218 ps becomes 240 ps and their setup and hold of 50 ps become
@@ -909,3 +967,9 @@ had passed every check of function, logic and timing on it. The outline is fixed
 of 200.88 by 182.52 um, a notch of 109.62 by 100.44 um at the north-east corner, 25,654 um2 of
 L, and the bump map of the integration notes. Sign-off holds the box to 36,665 um2 at most. From here an RTL change needs a reason from a
 report, a review finding or a failing test, and coverage is part of every CI run.
+
+Release 1.2 leaves the 1.1 RTL and flow scripts as they are, so that make still
+rebuilds the 1.1 database. Its one change, the reserved bits of section Fill record
+and bank word, is a patch applied to a copy of the RTL and testbench. The layout
+change is a scripted ECO on a copy of the routed 1.1 database, signed off on its own
+configuration with the same limits.
