@@ -27,4 +27,39 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/.patched $(call content,tools/synth.tcl $(SDC_F
 	gatesyn tools/synth.tcl $(KIT) $(ECO_SYNTH) $(ECO_RTL_FILES) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(ECO_SYNTH)/synth.log
 
-.PHONY: eco-src eco-synth
+# LAYOUT ECO
+# The stage works on a copy of the routed and signed-off 1.1 database, and the final views are
+# written by the 1.1 scripts.
+ECO_OUT := $(ECO)/flow
+ECO_RESULTS := $(ECO_OUT)/results/asap7/zuera_rg/base
+ECO_STAGE := $(ECO_RESULTS)/5_5_reserved_bits.odb
+ECO_FINAL_FILES := $(ECO_OUT)/final.def $(ECO_OUT)/final.gds $(ECO_OUT)/final.v
+
+$(ECO_STAGE): $(FINAL_FILES) $(call content,eco/reserved_bits.tcl flow/parasitics.tcl flow/config.mk)
+	rm -rf $(ECO_OUT) && mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_release_1_1.odb
+	SLOW_LIBS="$(PNR_LIBS)" FAST_LIBS="$(PNR_LIBS_FAST)" ECO_INPUT=$(ECO_RESULTS)/5_4_release_1_1.odb ECO_OUTPUT=$@ \
+	    ECO_DRC=$(ECO_OUT)/eco_drc.rpt CONSTRAINTS_SDC=$(CURDIR)/$(FLOW_SDC) PARASITICS_TCL=flow/parasitics.tcl \
+	    PLATFORM_DIR=$(KIT_DIR) DONT_USE_CELLS='$(PNR_DONT_USE)' FILL_CELLS='$(PNR_FILL_CELLS)' \
+	    HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk) \
+	    CHAINS_INPUT=$(FLOW_OUT)/scan_chains.txt CHAINS_OUTPUT=$(ECO_OUT)/scan_chains.txt \
+	    /usr/bin/time -f 'Elapsed time: %E' $(PNR_EXE) -threads $(PNR_CORES) -exit eco/reserved_bits.tcl \
+	    > $(ECO_OUT)/reserved_bits.log 2>&1 || { tail -20 $(ECO_OUT)/reserved_bits.log; exit 1; }
+	grep '^ECO:' $(ECO_OUT)/reserved_bits.log
+
+$(ECO_FINAL_FILES) &: $(ECO_STAGE) $(call content,flow/final.tcl flow/final_supply.tcl scripts/gds_pin_metal.py)
+	FINAL_INPUT=$< FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_SPEF=$(ECO_RESULTS)/6_final.spef RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    /usr/bin/time -f 'Elapsed time: %E' $(PNR_EXE) -threads $(PNR_CORES) -exit flow/final.tcl > $(ECO_OUT)/final.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/final.log; exit 1; }
+	grep '^Power:' $(ECO_OUT)/final.log
+	mkdir -p $(ECO_OUT)/logs/asap7/zuera_rg/base
+	$(ORFS_LAYOUT) WORK_HOME=$(CURDIR)/$(ECO_OUT) do-gds > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $(ECO_OUT)/final.def
+	python3 scripts/gds_pin_metal.py $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_OUT)/final.v
+	cp $(FLOW_OUT)/bumps.csv $(ECO_OUT)/bumps.csv
+
+eco-layout: $(ECO_FINAL_FILES)
+
+.PHONY: eco-src eco-synth eco-layout

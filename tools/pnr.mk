@@ -66,9 +66,10 @@ place-reports:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$(CURDIR)/$(RUNS_DIR)/zuera_rg_placed.png LEFS="$(PNR_LEFS)" \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
 
+FLOOR_ARGS ?= --def $(PLACED_DEF) --chains $(FLOW_OUT)/scan_chains.txt --bumps $(FLOW_OUT)/bumps.csv
+
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
-	    --config flow/config.mk --chains $(FLOW_OUT)/scan_chains.txt --bumps $(FLOW_OUT)/bumps.csv
+	python3 scripts/check_floorplan.py $(FLOOR_ARGS) $(foreach lef,$(PNR_LEFS),--lef $(lef)) --config flow/config.mk
 
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database that the stage before it saved. The tree is bounded in skew
