@@ -20,6 +20,15 @@ set groups {
   register_inputs from {csr_req csr_write csr_addr* csr_wdata*}
   register_outputs to  {csr_ack csr_rdata* csr_error}
 }
+
+# The reserved record bits 46:32 of every lane, read from release 1.2, are also a group of their own.
+set reserved {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  for {set bit 32} {$bit < 47} {incr bit} {
+    lappend reserved "lane${lane}_data\[$bit\]"
+  }
+}
+lappend groups reserved_inputs from $reserved
 foreach {name side patterns} $groups {
   set line [format "ports %s %s %-16s %4d" $::env(CORNER) $::env(MODE) $name [llength [get_ports $patterns]]]
   foreach delay {max min} {

@@ -56,3 +56,36 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["scan_shift"]
 reason = "the reset synchronizers stay out of the scan chains, so in shift the raw resets still reach only their reset pins"
+
+# FROZEN 1.1 LAYOUT
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "outline", "placement"]
+reason = "release 1.2 is a functional ECO on the routed 1.1 layout"
+
+# GOALS OF THE ECO
+# No cell of 1.1 moves, goes or changes size.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Synthesis of the patched RTL has 61 cells more than that of 1.1 (50,053 against 49,992). The
+# layout adds to that one input buffer for each of the 120 reserved pins, as the flow gives every
+# input, and up to three hold cells a lane: 61 + 120 + 24 = 205.
+[[goal]]
+figure = "cells_added"
+max = 205
+
+# Each added cell drives one new net, the 120 pins' nets gain their receivers, and each lane
+# rewires four nets of 1.1 (reject term, clock, scan enable and chain link): 205 + 120 + 32 = 357.
+[[goal]]
+figure = "nets_rerouted"
+max = 357
