@@ -20,6 +20,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/eco_bench.mk
 include tools/views.mk
 -include model/model.mk
 
