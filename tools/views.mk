@@ -55,6 +55,9 @@ view_log_clean = ! grep -E '^(\[(ERROR|WARNING) |Error|Warning)' $(1) \
 
 VIEW_TIMING_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_timing_$(corner).log)
 
+# From release 1.2 the reserved record bits are read: each has a receiver on its lane's supply.
+RESERVED_PORTS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,32 33 34 35 36 37 38 39 40 41 42 43 44 45 46,'lane$(lane)_data[$(bit)]'))
+
 views: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
 	python3 scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEW_DEF)
 	VIEW_STEP=check_lef DESIGN=$(DESIGN) TECH_LEFS="$(VIEW_TECH_LEF)" VIEW_LEF=$(VIEWS)/$(DESIGN).lef FINAL_DEF=$(VIEW_DEF) \
@@ -74,6 +77,8 @@ views: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
 	    > $(VIEWS)/check_power_intent.log 2>&1 || { tail -20 $(VIEWS)/check_power_intent.log; exit 1; }
 	grep -E '^(check |POWER INTENT)|Elapsed' $(VIEWS)/check_power_intent.log
 	$(call view_log_clean,$(VIEWS)/check_power_intent.log,ORD-2011\] LEF master .* has no liberty cell)
+	python3 scripts/check_receivers.py --netlist $(VIEWS)/$(DESIGN)_physical.v --upf $(VIEWS)/$(DESIGN)_netlist.upf \
+	    --ports $(RESERVED_PORTS) --switched '^lane[4-7]_'
 	VIEW_STEP=check_models DESIGN=$(DESIGN) VIEW_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)" \
 	    sta -no_init -exit flow/views.tcl > $(VIEWS)/check_models.log 2>&1 || { tail -20 $(VIEWS)/check_models.log; exit 1; }
 	grep '^check ' $(VIEWS)/check_models.log
@@ -226,9 +231,16 @@ check-power-intent-bad:
 	    rm -f $$subset; echo "POWER INTENT: failed as expected"; else \
 	    rm -f $$subset; echo "POWER INTENT: the expected failure did not show"; exit 1; fi
 
+# The receiver of a reserved bit of lane 5 is left on VDD.
+check-receivers-bad:
+	@if python3 scripts/check_receivers.py --netlist tests/cases/reserved_receiver_on_vdd.v \
+	    --upf tests/cases/reserved_receiver_on_vdd.upf --ports 'lane0_data[32]' 'lane5_data[40]' --switched '^lane[4-7]_' \
+	    | tee /dev/stderr | grep -q '^RECEIVERS FAIL: lane5_data\[40\] is received by input_lane5_data40/A on VDD outside PD_SW'; then \
+	    echo "RECEIVERS: failed as expected"; else echo "RECEIVERS: the expected failure did not show"; exit 1; fi
+
 views-bad:
 	@failed=""; for check in check-abstract-bad check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad \
-	    check-power-intent-bad; do \
+	    check-power-intent-bad check-receivers-bad; do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "VIEW CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
 	echo "VIEW CHECKS BAD CASES PASS: each check failed on its bad case"
@@ -237,4 +249,4 @@ views-bad:
 .NOTPARALLEL: views
 
 .PHONY: views views-bad check-abstract-bad check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad \
-    check-power-intent-bad
+    check-power-intent-bad check-receivers-bad
