@@ -141,15 +141,51 @@ foreach inst $frozen {
 global_route -start_incremental
 
 # CHANGE OF EACH LANE
-# The input register gains the OR of record bits 46:32. Its complement, from the flop's QN, is
-# inverted and ORed into the net that carries the lane's reject term. That net is found as the
-# one in front of the reject register whose fan-in is exactly the fields that the 1.1 rule reads
-# (underlying bits 15:8 and the contracts), so the new term joins every cone that reads the rule
-# on the flop side, and the path from the valid pin gains no gate.
+# The input register gains the OR of record bits 46:32. The reject rule of 1.1 reads underlying
+# bits 15:8 and the contracts, and synthesis built it into the cones of four registers (decode
+# valid, reject, ready and idle), alone or merged with the input valid bit, more than once in some
+# lanes and in either polarity. A net of the rule is one in those cones whose fan-in is those fields,
+# with or without the valid bit. Where such a net leaves the rule's own logic, the new term joins it
+# on the flop side, so that the net reads as for a rejected record while the reserved bit is set.
+# Only the power controller reads idle, of lanes 4 to 7, so lanes 0 to 3 have no idle register.
 set added {}
 set touched {}
 set bufferable {}
 set lanes {}
+set rule_registers {decode_valid$_SDFF_PP0_ reject$_SDFF_PP0_ in_ready$_SDFF_PP0_ idle$_SDFF_PP1_}
+
+# Value of a net for given values at the register outputs of its fan-in, from the cells' functions.
+proc logic_value {net values} {
+  set source [driver $net]
+  set inst [$source getInst]
+  if {[register $inst]} {
+    return [dict get $values [$inst getName]]
+  }
+  set function [get_property [lindex [get_lib_pins "[[$inst getMaster] getName]/[[$source getMTerm] getName]"] 0] function]
+  if {$function eq ""} {
+    utl::error FLW 928 "[[$inst getMaster] getName] has no function for its output."
+  }
+  set expression [string map {* && + || ^ ^} $function]
+  foreach iterm [signal_inputs $inst] {
+    set pin [[$iterm getMTerm] getName]
+    regsub -all "\\m${pin}\\M" $expression [logic_value [$iterm getNet] $values] expression
+  }
+  return [expr $expression]
+}
+
+# Register outputs (QN) for a record with the given valid bit, underlying bits 15:8 and contracts.
+proc field_values {prefix valid underlying contracts} {
+  set values [dict create]
+  dict set values "$prefix.input_valid\$_SDFF_PP0_" [expr {!$valid}]
+  for {set bit 8} {$bit < 16} {incr bit} {
+    dict set values "$prefix.input_underlying\\\[$bit\\\]\$_DFF_P_" [expr {!(($underlying >> ($bit - 8)) & 1)}]
+  }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    dict set values "$prefix.input_contracts\\\[$bit\\\]\$_DFF_P_" [expr {!(($contracts >> $bit) & 1)}]
+  }
+  return $values
+}
+
 for {set lane 0} {$lane < 8} {incr lane} {
   set prefix u_lane$lane
   set fields {}
@@ -163,17 +199,80 @@ for {set lane 0} {$lane < 8} {incr lane} {
     utl::error FLW 923 "Lane $lane: an input register bit of the reject rule is missing."
   }
   set field_names [lsort [lmap inst $fields {$inst getName}]]
-  set reject [$block findInst "$prefix.reject\$_SDFF_PP0_"]
-  set rejected {}
-  foreach net [cone [[$reject findITerm D] getNet]] {
-    if {[fanin $net] eq $field_names} {
-      lappend rejected $net
+
+  # Nets of the rule in the four cones
+  set cone_nets {}
+  foreach name $rule_registers {
+    set inst [$block findInst "$prefix.$name"]
+    if {$inst eq "NULL" && $lane < 4 && [string match idle* $name]} {
+      continue
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 929 "Lane $lane: no register $prefix.$name."
+    }
+    lappend cone_nets {*}[cone [[$inst findITerm D] getNet]]
+  }
+  set cone_nets [lsort -unique $cone_nets]
+  set with_valid [lsort [concat $field_names [list "$prefix.input_valid\$_SDFF_PP0_"]]]
+  set rule_nets {}
+  foreach net $cone_nets {
+    if {[fanin $net] in [list $field_names $with_valid]} {
+      lappend rule_nets $net
     }
   }
-  if {[llength $rejected] != 1} {
-    utl::error FLW 924 "Lane $lane: [llength $rejected] nets carry the reject rule, expected one."
+
+  # Loads outside the rule's own logic, and how each net reads with the reserved bit set
+  # A net's value is taken for records of each kind, valid or not. With the reserved bit set it
+  # must read as for a rejected record: always high (an OR with the bit), always low (an AND with
+  # its complement), or high exactly when the record is valid.
+  set joins {}
+  foreach net $rule_nets {
+    set outside {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set output ""
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+          set output [$pin getNet]
+        }
+      }
+      if {$output eq "" || [register [$iterm getInst]] || $output ni $rule_nets} {
+        if {$output ne "" && ![register [$iterm getInst]] && $output ni $cone_nets} {
+          utl::error FLW 930 "Lane $lane: [$net getName] reaches [[$iterm getInst] getName] outside the four cones."
+        }
+        lappend outside $iterm
+      }
+    }
+    if {[llength $outside] == 0} {
+      continue
+    }
+    set when_rejected {}
+    foreach valid {0 1} {
+      set seen {}
+      foreach {underlying contracts rejected} {0 0 1 0 1 0 128 1 1 0 65535 0 1 65535 1} {
+        dict lappend seen $rejected [logic_value $net [field_values $prefix $valid $underlying $contracts]]
+      }
+      foreach rejected {0 1} {
+        if {[llength [lsort -unique [dict get $seen $rejected]]] != 1} {
+          utl::error FLW 924 "Lane $lane: [$net getName] reads the rule's fields but not as the rule."
+        }
+      }
+      lappend when_rejected [lindex [dict get $seen 1] 0]
+    }
+    switch $when_rejected {
+      {1 1} { lappend joins [list $net high $outside] }
+      {0 0} { lappend joins [list $net low $outside] }
+      {0 1} { lappend joins [list $net valid $outside] }
+      default {
+        utl::error FLW 932 "Lane $lane: [$net getName] reads $when_rejected for a rejected record, invalid and valid."
+      }
+    }
   }
-  set rejected [lindex $rejected 0]
+  if {[llength $joins] == 0} {
+    utl::error FLW 931 "Lane $lane: no net of the reject rule found."
+  }
 
   # Receivers, reduction, register
   set cells {}
@@ -222,24 +321,45 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lappend cells $inverter
 
   # Reject term
-  set gate [new_inst OR2x2_ASAP7_75t_R $prefix.input_rejected_or]
-  set new_rejected [new_net $prefix.input_rejected]
-  set loads {}
-  foreach iterm [$rejected getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
+  set join_count 0
+  foreach item $joins {
+    lassign $item net reading outside
+    incr join_count
+    set joined [new_net $prefix.input_rejected$join_count]
+    switch $reading {
+      high {
+        set gate [new_inst OR2x2_ASAP7_75t_R $prefix.input_rejected_or$join_count]
+        connect $gate B $reserved_net
+      }
+      low {
+        set gate [new_inst AND2x2_ASAP7_75t_R $prefix.input_rejected_and$join_count]
+        connect $gate B $flop_net
+      }
+      valid {
+        # reads high while valid and reserved: OR with NOR(reserved_n, valid_n)
+        set valid_n [[[$block findInst "$prefix.input_valid\$_SDFF_PP0_"] findITerm QN] getNet]
+        set both [new_inst NOR2x1_ASAP7_75t_R $prefix.input_rejected_nor$join_count]
+        set both_net [new_net $prefix.input_reserved_valid$join_count]
+        connect $both A $flop_net
+        connect $both B $valid_n
+        connect $both Y $both_net
+        lappend cells $both
+        lappend touched $valid_n
+        set gate [new_inst OR2x2_ASAP7_75t_R $prefix.input_rejected_or$join_count]
+        connect $gate B $both_net
+      }
     }
+    foreach iterm $outside {
+      detach $iterm
+      attach $iterm $joined
+    }
+    connect $gate A $net
+    connect $gate Y $joined
+    lappend cells $gate
+    lappend touched $net
+    lappend bufferable $net
+    puts "ECO: lane $lane reject term [$net getName] joined for [llength $outside] loads, reading $reading with the reserved bit set"
   }
-  foreach iterm $loads {
-    detach $iterm
-    attach $iterm $new_rejected
-  }
-  connect $gate A $rejected
-  connect $gate B $reserved_net
-  connect $gate Y $new_rejected
-  lappend cells $gate
-  lappend touched $rejected
-  lappend bufferable $rejected
 
   # Place and supply
   # The new cells start at the middle of the lane's reject fields and take the nearest free
@@ -266,8 +386,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
     connect $inst VSS [$block findNet VSS]
   }
   lappend added {*}$cells
-  lappend lanes [list $lane $flop $fields [llength $loads] [$rejected getName]]
-  puts "ECO: lane $lane reject term [$rejected getName] with [llength $loads] loads, [llength $cells] cells"
+  lappend lanes [list $lane $flop $fields]
+  puts "ECO: lane $lane [llength $cells] cells"
 }
 
 # PLACEMENT OF THE NEW CELLS
@@ -417,6 +537,7 @@ foreach inst $repaired {
 puts "ECO: hold repair added [llength $repaired] cells"
 place_new [concat $frozen $added]
 global_route -end_incremental
+write_def $::env(ECO_PLACED_DEF)
 estimate_parasitics -global_routing
 foreach item $lanes {
   lassign $item lane flop
