@@ -84,8 +84,10 @@ max = 0
 figure = "cells_added"
 max = 205
 
-# Each added cell drives one new net, the 120 pins' nets gain their receivers, and each lane
-# rewires four nets of 1.1 (reject term, clock, scan enable and chain link): 205 + 120 + 32 = 357.
+# Each added cell drives one new net. Of the 1.1 nets, the 120 pins' nets gain their receivers,
+# and each lane rewires up to seven: up to three nets of the reject rule, the valid bit's
+# complement, the clock leaf, the scan enable and the chain link. The router may also move a
+# neighbouring wire for one net in ten of those: (205 + 120 + 56) * 1.1 = 419.
 [[goal]]
 figure = "nets_rerouted"
-max = 357
+max = 419
