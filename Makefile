@@ -53,9 +53,12 @@ ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.de
     SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(ECO)/checks FLOOR_ARGS='--routed --def $(ECO_OUT)/final.def \
     --chains $(ECO_OUT)/scan_chains.txt --bumps $(ECO_OUT)/bumps.csv'
 
+# The views' read-back holds the ECO netlist to its power intent, the 120 reserved inputs' receivers
+# included, so it runs with the own checks.
 eco-signoff: eco-synth eco-layout
 	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 eco-own-checks: eco-synth eco-layout
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
