@@ -1,18 +1,19 @@
 --- a/tb/zuera_rg_tb.sv
 +++ b/tb/zuera_rg_tb.sv
-@@ -157,8 +157,11 @@
+@@ -157,8 +157,12 @@
    int stream_contracts [LANES];
    int stream_delta [LANES];
    int stream_percent [LANES];
 +  int stream_reserved [LANES];          // percent of streamed records with reserved bits set
    longint lane_taken [LANES];
++  longint lane_waits [LANES];           // cycles with valid high and ready low
    longint last_take_edge [LANES];
 +  bit [95:0] last_take_record [LANES];
 +  bit rejects_forbidden = 1'b0;         // the run fails on any record that the model rejects
    longint fills_taken = 0;
    int switched_overlap = 0;
  
-@@ -275,24 +278,27 @@
+@@ -275,24 +279,27 @@
    end
  
    // LANE DRIVER
@@ -46,7 +47,7 @@
      lane_fifo[lane].push_back(item);
    endfunction
  
-@@ -301,17 +307,33 @@
+@@ -301,17 +308,33 @@
      int underlying = random_range(stream_low[lane], stream_high[lane]);
      int contracts = random_range(1, stream_contracts[lane]);
      int delta = random_range(-stream_delta[lane], stream_delta[lane]);
@@ -82,7 +83,7 @@
      lane_stream[lane] = 1'b1;
    endfunction
  
-@@ -353,7 +375,9 @@
+@@ -353,7 +376,9 @@
          lane_taken[l]++;
          fills_taken++;
          last_take_edge[l] = core_edge;
@@ -93,7 +94,16 @@
          lane_valid[l] = 1'b0;
        end
        if (!lane_valid[l]) begin
-@@ -777,6 +801,18 @@
+@@ -379,6 +404,8 @@
+       if (!lane_valid[l])
+         lane_data[l] = {random32(), random32(), random32()};
+       lane_take_next[l] = !core_in_reset && lane_valid[l] && lane_ready[l] === 1'b1;
++      if (!core_in_reset && lane_valid[l] && lane_ready[l] !== 1'b1)
++        lane_waits[l]++;
+     end
+   endfunction
+ 
+@@ -777,6 +804,18 @@
      end
    endtask
  
@@ -112,7 +122,7 @@
    // TEST: WORKLOAD
    task automatic test_workload();
      longint taken_before;
-@@ -785,6 +821,7 @@
+@@ -785,6 +824,7 @@
      int rate;
      int sample;
      step = "workload start-up";
@@ -120,7 +130,7 @@
      start_up(CORE_RESET_MIN, REG_RESET_MIN);
      for (int v = 0; v < LINKS; v++)
        for (int w = 0; w < 4; w++)
-@@ -830,6 +867,7 @@
+@@ -830,6 +870,7 @@
      end
      if (model.trips_predicted != 1)
        fail($sformatf("%0d trips predicted, expected 1", model.trips_predicted));
@@ -128,7 +138,7 @@
    endtask
  
    // TEST: LATENCY
-@@ -874,6 +912,7 @@
+@@ -874,6 +915,7 @@
      int second;
      int round_start;
      step = "latency start-up";
@@ -136,7 +146,7 @@
      start_up(CORE_RESET_MIN, REG_RESET_MIN);
      reg_write(ADDR_CONTROL, 32'h1);
      for (int w = 0; w < 4; w++)
-@@ -919,6 +958,7 @@
+@@ -919,6 +961,7 @@
      reg_check(ADDR_TRIP_NUMBER);
      underlying_check(4 * 48 + 2);
      firm_check();
@@ -144,7 +154,68 @@
    endtask
  
    // ROTATION TRACKING
-@@ -2292,6 +2332,205 @@
+@@ -1351,6 +1394,60 @@
+     word_check(0, 50, WORD_WINDOW);
+     word_check(2, 58, WORD_WINDOW);
+ 
++    // Four lanes at a time stream alone into their own banks. Each lane must lose exactly the cycles
++    // in which its bank holds fills back, which are 64 for each CLEAR ALL and one for each CLEAR. A
++    // CLEAR ALL fills the lane queues, so the count also shows whether ready returns as they drain.
++    reg_write(ADDR_CONTROL, 32'h0);
++    for (int round = 0; round < 2; round++)
++      bank_ops_while_streaming(round);
++
++    step = "bank after ops while streaming";
++    bank_command(OP_CLEAR_ALL, 0, 0, 0);
++    firm_check();
++    for (int b = 0; b < BANKS; b++)
++      word_check(b, 10 + b, WORD_WINDOW);
++  endtask
++
++  // The order of a bank op and a recent fill is free, so these fills are not checked against the
++  // model. A CLEAR ALL with the lanes idle brings the model back in step afterwards.
++  task automatic bank_ops_while_streaming(int round);
++    int lane;
++    int bank;
++    int clears [BANKS];
++    longint waits [LANES];
++    longint expected;
++
++    step = $sformatf("bank ops while lanes %0d to %0d stream", 4 * round, 4 * round + 3);
++    for (int b = 0; b < BANKS; b++) begin
++      lane = 4 * round + b;
++      bank = (b + round) % BANKS;
++      clears[bank] = 0;
++      stream_start(lane, 4 * (10 + b) + bank, 4 * (10 + b) + bank, 100, 100, 100);
++    end
++    core_cycles(40);
++    for (int l = 0; l < LANES; l++)
++      waits[l] = lane_waits[l];
++
++    bank_command(OP_CLEAR_ALL, 0, 0, 0);
++    core_cycles(random_range(10, 40));
++    for (int b = 0; b < BANKS; b++) begin
++      bank = random_range(0, BANKS - 1);
++      bank_command(OP_CLEAR, bank, random_range(0, 63), 0);
++      clears[bank]++;
++    end
++    bank_command(OP_CLEAR_ALL, 0, 0, 0);
++    core_cycles(40);
++
++    for (int b = 0; b < BANKS; b++) begin
++      lane = 4 * round + b;
++      bank = (b + round) % BANKS;
++      expected = 2 * 64 + clears[bank];
++      if (lane_waits[lane] - waits[lane] != expected)
++        fail($sformatf("lane %0d, alone on bank %0d, waited %0d cycles for ready, expected %0d", lane, bank,
++                       lane_waits[lane] - waits[lane], expected));
++      lane_stream[lane] = 1'b0;
++    end
++    wait_lanes_idle(30);
+   endtask
+ 
+   // TEST: RESETS
+@@ -2292,6 +2389,205 @@
      reg_write(ADDR_CONTROL, 32'h0);
    endtask
  
@@ -350,7 +421,15 @@
    // RUN
    task automatic finish_run();
      if (model.messages_owed() > 0 && errors == 0)
-@@ -2339,6 +2578,7 @@
+@@ -2323,6 +2619,7 @@
+       stream_delta[l] = 0;
+       stream_percent[l] = 100;
+       lane_taken[l] = 0;
++      lane_waits[l] = 0;
+       last_take_edge[l] = -1;
+       lane_fifo[l].delete();
+     end
+@@ -2339,6 +2636,7 @@
        "errors": test_errors();
        "registers": test_registers();
        "sweep": test_sweep();
