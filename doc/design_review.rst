@@ -7,11 +7,8 @@ alone, by working concrete cases through it. Rows DR-1 to DR-14 are its findings
 Rows SR-1 to SR-6 are the cases of a second review, which held for the plan and were
 settled in the specification. Rows DR-15 to DR-20 are the review of the release 1.2
 change, which rejects records with any of bits 46:32 set and is made as an ECO on the
-routed 1.1 layout. That review worked from the requirements, the plan with its change
-section, and the released specification, interface, lane RTL, sign-off configuration
-and port slacks. Bench runs are named as in the testbench, and layout runs by their
-step. The ECO configuration has no run yet, so its rows name the ECO sign-off run and
-give no figures.
+routed 1.1 layout. Bench runs are named as in the testbench, and layout runs by their
+step. The ECO's runs are E1, E2 and its release run F10, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -238,17 +235,17 @@ give no figures.
      - minor
      - the netlist change matches the patched RTL at all four registers. The new term
        joins each cone on the flop side, and no gate is added after the lane valid pin
-     - ECO sign-off run (equiv and rtl checks on the ECO netlist, port slack table of
-       the lane inputs at SS and FF)
+     - E1 (equiv failed in lane 4) and F10 (equiv and rtl checks on the ECO netlist,
+       port slack table of the lane inputs at SS and FF)
    * - DR-19
      - The frozen check's placement item compares cell locations only, so a hold
        repair that resizes 1.1 cells in place passes it
      - minor
      - the ECO configuration's goals hold the cells moved, removed and resized at zero
-     - ECO sign-off run (frozen check and goals)
+     - F10 (frozen check and goals: 0 moved, removed and resized)
    * - DR-20
      - Sign-off's record check needs recorded rows for its configuration, and the ECO
        configuration has none until its first recorded run, so the check fails
      - minor
      - the first full run of the ECO configuration is recorded (``--record``)
-     - ECO sign-off run (record check)
+     - F10 (recorded first run, then the record check of ``--release``)

@@ -9,7 +9,11 @@ time and test it. The ports and registers are specified in Zuera-RG interface, a
 function in Zuera-RG specification.
 
 Figures taken from a layout name their run, as listed in Runs. The layout described
-here is R10, signed off by F9 and released as 1.1 (R10 and F9 in Runs).
+here is E2, the release 1.2 ECO made on R10, signed off by F10 and released as 1.2 (E2,
+R10 and F10 in Runs). Release 1.2 reads the 120 reserved record inputs, which release
+1.1 left unread, and adds 195 cells to the 1.1 layout without moving, removing or
+resizing any of its cells. The outline, the pins, the bumps, the grid and the clock tree
+are those of release 1.1, which was R10, signed off by F9.
 
 Outline and notch
 =================
@@ -73,6 +77,28 @@ script and the same in every release.
      - M5, M7
      - x 124.82 to 146.58
 
+Reserved record inputs
+======================
+
+From release 1.2 the inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are read,
+and a record with any of those bits set is rejected at decode (Zuera-RG interface,
+section Lanes). Senders must drive them to zero, and the top level must connect every
+one of the 120 pins, because a floating pin can reject the lane's fills. Release 1.1
+left them unread, with no receiver and no timing arc.
+
+- Each pin drives one ``BUFx2_ASAP7_75t_R`` (``input_laneN_dataB``). Those of lanes 0
+  to 3 are on VDD, and those of lanes 4 to 7 are on VDD_SW and in ``PD_SW``, like every
+  other input of those lanes. The Liberty models give 3.1 to 3.5 fF at these pins,
+  against about 4.1 fF at the other data bits.
+- The pins are timed at the lane budget like the other lane inputs, with a setup and a
+  hold arc to ``core_clk`` in the timing models of func and scan_shift. In func_sw_off
+  the arcs of lanes 4 to 7 drop out with the rest of those lanes' inputs.
+- Their paths end at one new flop a lane, the OR of the 15 bits, which joins the lane's
+  scan chain. The worst slacks in F10 are in the port table below.
+
+Pin positions did not change. The reserved pins keep the places and layers that release
+1.1 gave them.
+
 Supplies and bumps
 ==================
 
@@ -104,8 +130,9 @@ Static IR drop
 The requirement is a static drop under 3% of the supply at 1.25 times peak load, where
 peak load is all eight lanes streaming during a cancel burst. Drops add down a
 hierarchy, so the top level's grid down to these bumps has only what the block leaves
-of the 3%. The figures below come from sign-off's ir check in run F9 (81.7 mW), which
-judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load.
+of the 3%. The figures below come from sign-off's ir check in run F10 (81.7 mW), which
+judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load. Release 1.1
+read the same figures to 0.01 point (F9).
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +209,9 @@ Clock arrivals
 --------------
 
 Both clocks are balanced trees from their ports, with the SRAM macros' clock pins on the
-register tree of core_clk. The arrivals below are those of R10 in func at SS, from the
-route report, with the early (5% fast) and late (5% slow) derates.
+register tree of core_clk. The arrivals below are those of E2 in func at SS, from the
+ECO's route report, with the early (5% fast) and late (5% slow) derates. Each new flop
+of release 1.2 hangs on the leaf of its nearest neighbour, so the tree is that of R10.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +222,13 @@ route report, with the early (5% fast) and late (5% slow) derates.
      - Early arrival (ps)
      - Late arrival (ps)
    * - flops on VDD
-     - 11,456
+     - 11,460
      - 231.6 to 271.9
      - 273.6 to 316.2
    * - flops of lanes 4 to 7, on VDD_SW
-     - 1,316
-     - 231.5 to 251.4
-     - 276.2 to 300.2
+     - 1,320
+     - 231.5 to 251.5
+     - 276.4 to 300.2
    * - SRAM clock pins
      - 12
      - 253.0 to 292.7
@@ -211,11 +239,11 @@ route report, with the early (5% fast) and late (5% slow) derates.
      - 100.4 to 275.8
 
 The layout's route report gives the latency of core_clk as 231.5 to 333.9 ps at SS, a
-spread of 102.4 ps. That range runs from the earliest early arrival at any register,
+spread of 102.3 ps. That range runs from the earliest early arrival at any register,
 a flop of lane 6, to the latest late arrival, a clock pin of bank 0's 256x64 macro. It
 holds the derates (late and early differ by about 42 ps at one pin), the flops' own
 spread of about 40 ps, and the macros' clock pins, which stand up to 18 ps later than
-the last flop. Sign-off's clock skew, 42.4 ps in F9 (33.9 ps in F7), counts the registers alone, one arrival
+the last flop. Sign-off's clock skew, 42.2 ps in F10 (42.4 ps in F9, 33.9 ps in F7), counts the registers alone, one arrival
 for each, and neither macro pins nor clock gates. The clock gates stand above the branches that they
 gate, so they take the clock earlier than the registers. At FF the report reads
 132.9 to 199.0 ps. ``reg_clk`` reaches its 85 flops at 114.7 to 145.7 ps at SS.
@@ -270,8 +298,11 @@ Test
 The design is full scan with eight chains, each within one clock and one supply.
 Every flop is an SDFH cell, which has only an inverted output, so every link of a
 chain inverts and a pattern comes out inverted after an odd number of flops. The
-chain order is written by the layout flow to ``build/flow/scan_chains.txt``. The
-lengths below are those of R8 and R10.
+chain order is written by the layout flow to ``build/flow/scan_chains.txt``, and the
+release 1.2 ECO writes it again with its new flops to ``build/eco/flow/scan_chains.txt``.
+The lengths below are those of E2. Each lane's new flop stands in front of a flop of the
+same lane in its chain, so chain 1 has four flops more than in R10 and chains 3 and 4
+one and three more.
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +322,12 @@ lengths below are those of R8 and R10.
      - ``scan_in[1]``, ``scan_out[1]``
      - core_clk
      - VDD_SW
-     - 1,316, lanes 4 to 7
+     - 1,320, lanes 4 to 7
    * - 2 to 7
      - ``scan_in[2:7]``, ``scan_out[2:7]``
      - core_clk
      - VDD
-     - 1,909 each
+     - 1,909, 1,910, 1,912, 1,909, 1,909 and 1,909
 
 To shift, hold both resets high, keep VDD_SW on, set ``test_mode`` and ``scan_en`` to
 1 and run both clocks at 10 ns (the scan shift simulation runs them in phase).
@@ -364,7 +395,7 @@ the clocks are stopped.
 
 The hand-off constraints give the clock arrival as numbers: each input delay adds the
 late (setup) or early (hold) arrival at the register nearest the mean, and each output
-delay subtracts the early (setup) or late (hold) arrival. In R10 these arrivals were as
+delay subtracts the early (setup) or late (hold) arrival. In E2 these arrivals were as
 follows.
 
 .. list-table::
@@ -375,17 +406,18 @@ follows.
      - ``core_clk`` early to late (ps)
      - ``reg_clk`` early to late (ps)
    * - SS
-     - 248.4 to 292.8
+     - 249.0 to 292.2
      - 119.3 to 141.8
    * - TT
-     - 184.1 to 215.5
+     - 184.4 to 215.2
      - 83.7 to 98.7
    * - FF
-     - 148.6 to 170.2
+     - 148.0 to 170.9
      - 64.6 to 75.7
 
 The worst slack of each group of ports in func, on sign-off's layout and parasitics of
-release run F9 (``make port-slack``), was:
+release run F10 (``make port-slack``), was as follows. The reserved inputs are counted
+with the lane inputs and are given again on their own.
 
 .. list-table::
    :header-rows: 1
@@ -398,23 +430,28 @@ release run F9 (``make port-slack``), was:
      - Budget
    * - lane inputs (``lane*_valid``, ``lane*_data``)
      - 776
-     - +40.6 / +278.5
-     - +52.2 / +18.3
+     - +42.0 / +277.5
+     - +51.3 / +15.6
+     - 450 ps
+   * - of those, reserved inputs (``lane*_data[46:32]``)
+     - 120
+     - +239.8 / +387.6
+     - +51.3 / +15.6
      - 450 ps
    * - lane ready outputs
      - 8
-     - +121.2 / +307.2
-     - +119.1 / +61.5
+     - +119.9 / +308.2
+     - +118.2 / +62.7
      - 450 ps
    * - link outputs (``link*_valid``, ``link*_last``, ``link*_data``)
      - 528
-     - +188.1 / +372.8
-     - +87.8 / +36.7
+     - +186.8 / +373.8
+     - +86.4 / +37.6
      - 350 ps
    * - credit inputs (``link*_credit``)
      - 8
-     - +380.6 / +510.7
-     - +55.5 / +18.3
+     - +381.9 / +509.8
+     - +56.9 / +17.4
      - 350 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - 46
@@ -428,7 +465,11 @@ release run F9 (``make port-slack``), was:
      - 4 ns
 
 The worst setup path of the lane inputs runs from ``lane6_valid`` into the lane's ready
-register. The worst setup paths of the lane ready, link and register outputs start at
+register, as in release 1.1, and the worst hold path of the lane inputs now runs from
+``lane1_data[33]`` into lane 1's new flop. The reserved inputs' worst setup path runs
+from ``lane0_data[46]`` at SS and ``lane6_data[39]`` at FF. The port budgets count from
+the mean clock arrival, which the eight new flops moved by a fraction of a picosecond,
+so the other groups moved by up to 1.4 ps. The worst setup paths of the lane ready, link and register outputs start at
 the reset synchronizers, and every worst hold path is a single register to or from its
 pin.
 
@@ -440,9 +481,9 @@ came out equal.
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views`` from the layout in
-``build/flow``, which it rebuilds first where an input of the layout has changed, and
-reads each one back. From a finished layout it takes about four minutes on four
+``make views`` writes every view into ``build/views`` from the release 1.2 layout in
+``build/eco/flow``, which it rebuilds first where an input of the layout or of the ECO
+has changed, and reads each one back. From a finished layout it takes about four minutes on four
 threads. The timing views and constraints are written in one session for each corner
 and mode, because a session holding several corners gives every view the slow
 clock-to-output.
@@ -546,7 +587,11 @@ The read-back takes ``zuera_rg.v`` with OpenROAD's ``read_upf`` and the supply p
 the netlist, every cell on VDD_SW is in ``PD_SW`` and no cell on VDD is, the isolation
 signal reaches nothing but clamps and closes them all at its sense, and every signal
 that leaves ``PD_SW`` ends at a clamp, and every receiver or driver of a port bit is on
-the supply set that the UPF gives it. In release 1.1 (run F9) these were:
+the supply set that the UPF gives it. A second check (``scripts/check_receivers.py``)
+requires each of the 120 reserved inputs to have a receiver, on VDD_SW and in ``PD_SW``
+for lanes 4 to 7 and on VDD outside it for lanes 0 to 3. The first check counts a port
+bit without a receiver as received, which is how the 60 unread reserved bits of lanes 4
+to 7 passed it in release 1.1. In release 1.2 (views of E2) these were:
 
 .. list-table::
    :header-rows: 1
@@ -555,9 +600,9 @@ the supply set that the UPF gives it. In release 1.1 (run F9) these were:
    * - Figure
      - Value
    * - Instances in ``PD_SW`` (all in the ``VDD_SW`` group)
-     - 5,038
+     - 5,136 (5,038 in release 1.1)
    * - Physical cells on VDD_SW, in ``zuera_rg_physical.v`` only
-     - 6,125
+     - 6,106 (6,125)
    * - Isolation signal
      - ``_11732_``, sense low
    * - Clamps reached, through buffers and inverters
@@ -566,6 +611,8 @@ the supply set that the UPF gives it. In release 1.1 (run F9) these were:
      - 353
    * - Input bits of lanes 4 to 7 received on VDD_SW
      - 388 of 388
+   * - Reserved inputs with a receiver on their lane's supply
+     - 120 of 120 (60 on VDD_SW in ``PD_SW``, 60 on VDD)
 
 OpenROAD's UPF reader takes only domains, isolation and interface cells, and stops at
 the supply commands, so the check writes that part of each UPF out for it.
