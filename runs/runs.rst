@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Slacks are the worst over modes and corners,
 from sign-off where it ran and from the flow's own report otherwise. Overflow is in gcell edges
 over capacity at global routing (placement: the placer's density overflow). DRC counts the
-router's markers and sign-off's routing and deck faults.
+router's markers and sign-off's routing and deck faults. E1 was stopped once sign-off's
+equivalence check had failed, and the ECO's incremental global route prints no overflow
+figure.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -32,5 +34,8 @@ R9    outline clearance (285a60f)             +32.5      0            +11.9    0
 F8    full sign-off on R9                     +43.4      0            +11.0    0          0 routing, 0    9,634 um2             09_release_1_1.rst
 R10   lane receivers on VDD_SW (89befdf)      +19.1      0            +11.9    0          0 router        9,660 um2, 55.9%      09_release_1_1.rst
 F9    release sign-off on R10 (45c3cfb)       +29.8      0            +11.5    0          0 routing, 0    9,660 um2             09_release_1_1.rst
+E1    1.2 ECO on R10, one join (a35be1e)      --         --           --       --         0 router        185 cells added       10_release_1_2.rst
+E2    1.2 ECO, every join (981ac01)           +29.8      0            +11.0    --         0 routing, 0    9,677 um2, 56.0%      10_release_1_2.rst
+F10   release sign-off on E2 (27e9215)        +29.8      0            +11.0    --         0 routing, 0    9,677 um2             10_release_1_2.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 
