@@ -166,3 +166,24 @@ Not checked
 - The power intent read-back counts a port bit with no receiver as received. That is how the
   60 unread reserved bits of lanes 4 to 7 passed it in release 1.1. The receivers check now
   requires a receiver for each reserved bit.
+
+Known weaknesses
+----------------
+
+- The ECO stage tells the rule's nets apart by evaluating each one for five records, valid and
+  not. That is no proof. Sign-off's equivalence check proves the result at every register.
+- The bank run's new check expects each lane to wait exactly 64 cycles for a CLEAR ALL and 1 for
+  a CLEAR. A bank change that adds one bubble will fail it. Fills made during that step are not
+  compared with the reference model, only the waits.
+- Where several lanes share one bank, a lane that is slow to raise ready shows only in the
+  workload's fill rate, which the 3,200 minimum does not catch at a loss of 4 fills per 1,000
+  cycles.
+- The ``reserved`` run makes its record at the last ready edge before a power-down certain by
+  sending lanes 4 to 7 reserved-bit records only from shortly before the request, not by aiming
+  at one edge. Ready after a rejected record is checked by result, not cycle by cycle.
+- ``fills_per_kcycle`` counts lane handshakes, rejected records included. It holds only because
+  the workload run fails on any reject.
+- The failure message that ``make eco-bench-bad`` looks for follows from seed 1 and the
+  ``reserved`` run's first step.
+- The floorplan check in its routed mode lets the chains part by 0.5 %, where the placed design
+  is held to one flop.
