@@ -111,9 +111,6 @@ class Check:
         if not condition:
             self.failures += 1
 
-    def skip(self, label, detail, reason):
-        print(f"NOT JUDGED {label}: {detail}; {reason}")
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -122,7 +119,6 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--bumps", required=True)
-    parser.add_argument("--routed", action="store_true", help="the final layout of an ECO, not the placed design")
     args = parser.parse_args()
 
     check = Check()
@@ -156,24 +152,16 @@ def main():
         w, h = sizes[master]
         area += w * h
     utilization = 100 * area / l_area
-    if args.routed:
-        check.skip("utilization", f"{utilization:.1f} % of {l_area:.0f} um2",
-                   "the band holds the placed design, before the clock tree and repairs")
-    else:
-        check.expect(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1], "utilization",
-                     f"{utilization:.1f} % of {l_area:.0f} um2 (target {TARGET_UTILIZATION:.0f} %)")
+    check.expect(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1], "utilization",
+                 f"{utilization:.1f} % of {l_area:.0f} um2 (target {TARGET_UTILIZATION:.0f} %)")
 
     # KEEP-OUTS
     inside = [n for n, (m, x, y, o) in design["components"].items() if in_notch(x, y)]
     check.expect(not inside, "notch empty", f"{len(inside)} instances in the notch")
     layers = {layer for kind, layer in design["blockages"] if kind == "LAYER"}
     placement = [kind for kind, _ in design["blockages"] if kind == "PLACEMENT"]
-    if args.routed:
-        check.skip("notch blockages", f"placement {len(placement)}, routing on {' '.join(sorted(layers)) or 'none'}",
-                   "the final DEF leaves out the blockages that steered the routers")
-    else:
-        check.expect({f"M{n}" for n in range(1, 10)} <= layers and placement, "notch blockages",
-                     f"placement {len(placement)}, routing on {' '.join(sorted(layers))}")
+    check.expect({f"M{n}" for n in range(1, 10)} <= layers and placement, "notch blockages",
+                 f"placement {len(placement)}, routing on {' '.join(sorted(layers))}")
 
     # MACROS
     macros = {n: c for n, c in design["components"].items() if c[0].startswith("fake")}
@@ -269,11 +257,7 @@ def main():
     check.expect(not any(SWITCHED.match(f) for c in chains if c != 1 for f in chains[c]), "always-on chains",
                  "no lane 4 to 7 flop outside chain 1")
     lengths = [len(chains[c]) for c in range(2, 8)]
-    if args.routed:
-        # An ECO adds flops to the chains of their lanes, so the chains may part by a few flops.
-        check.expect(max(lengths) <= 1.005 * min(lengths), "chain balance", f"chains 2 to 7: {lengths}, within 0.5 %")
-    else:
-        check.expect(max(lengths) - min(lengths) <= 1, "chain balance", f"chains 2 to 7: {lengths}")
+    check.expect(max(lengths) - min(lengths) <= 1, "chain balance", f"chains 2 to 7: {lengths}")
     ends = [c for c in chains if chains[c] and "first_stage" in chains[c][-1]]
     check.expect(not ends, "chain ends", f"{len(ends)} chains end on a synchronizer's first stage")
     # A link may pass through repair buffers, or pairs of inverters, between QN and SI.
@@ -309,25 +293,20 @@ def main():
                 broken += 1
     check.expect(broken == 0, "chain links", f"{broken} links missing in the netlist")
 
-    # After the repairs a branch of the tree may pass through delay cells or a pair of inverters.
     enabled = set()
-    queue = [(net_of.get(("PIN", "scan_en")), 0)]
+    queue = [net_of.get(("PIN", "scan_en"))]
     seen = set()
     while queue:
-        net, inversions = queue.pop()
-        if net is None or (net, inversions) in seen:
+        net = queue.pop()
+        if net is None or net in seen:
             continue
-        seen.add((net, inversions))
+        seen.add(net)
         for load, pin in design["nets"][net]:
             master = components[load][0] if load in components else ""
-            if pin == "SE" and inversions % 2 == 0:
+            if pin == "SE":
                 enabled.add(load)
             elif pin == "A" and master.startswith("BUF"):
-                queue.append((net_of.get((load, "Y")), inversions))
-            elif pin == "A" and args.routed and master.startswith("HB"):
-                queue.append((net_of.get((load, "Y")), inversions))
-            elif pin == "A" and args.routed and master.startswith("INV"):
-                queue.append((net_of.get((load, "Y")), inversions + 1))
+                queue.append(net_of.get((load, "Y")))
     # The inferred clock gates take scan_en as their test enable too.
     gates = {c for c in enabled if components[c][0].startswith("ICG")}
     check.expect(enabled - gates == scan_flops, "scan enable",

@@ -8,12 +8,10 @@ VIEW_EXE := /usr/local/bin/laypnr
 VIEW_THREADS := 4
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 
-# The views come from the final layout of the release 1.2 ECO, which the ECO include rebuilds where the
-# content of one of its inputs has changed. The final database is written in the same step as the
-# final DEF.
-VIEW_DEF := $(ECO_OUT)/final.def
-VIEW_GDS_SOURCE := $(ECO_OUT)/final.gds
-VIEW_ODB := $(ECO_RESULTS)/6_final.odb
+# The views come from the final layout. The final database is written in the same step as the final DEF.
+VIEW_DEF := $(FLOW_OUT)/final.def
+VIEW_GDS_SOURCE := $(FLOW_OUT)/final.gds
+VIEW_ODB := $(FLOW_RESULTS)/6_final.odb
 VIEW_SCRIPT := $(call content,flow/views.tcl)
 
 $(VIEW_ODB): $(VIEW_DEF) ;
@@ -55,7 +53,7 @@ view_log_clean = ! grep -E '^(\[(ERROR|WARNING) |Error|Warning)' $(1) \
 
 VIEW_TIMING_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_timing_$(corner).log)
 
-# From release 1.2 the reserved record bits are read: each has a receiver on its lane's supply.
+# The reserved record bits are read, so each has a receiver on its lane's supply.
 RESERVED_PORTS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,32 33 34 35 36 37 38 39 40 41 42 43 44 45 46,'lane$(lane)_data[$(bit)]'))
 
 views: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
