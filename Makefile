@@ -19,8 +19,6 @@ FORCE:
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
-include tools/eco.mk
-include tools/eco_bench.mk
 include tools/views.mk
 -include model/model.mk
 
@@ -36,9 +34,8 @@ check-power-sources-bad:
 	! python3 scripts/power_sources.py --check tests/cases/bumps_moved.csv signoff/zuera_rg.bumps.toml
 
 # SIGN-OFF
-# Release 1.1 is built and signed off first, then the release 1.2 ECO on its layout. Each gets the
-# own checks on its layout netlist. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
-# that moves the main figures.
+# The layout is built and signed off, and the own checks and the views' read-back then run on its
+# netlist. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: synth
@@ -46,37 +43,12 @@ signoff: synth
 	$(MAKE) --no-print-directory check-power-sources
 	signoff run signoff/zuera_rg.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
-
-# The ECO's own checks run on its final layout, with its chains and the patched synthesis.
-ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.def SCAN_CHAINS=$(ECO_OUT)/scan_chains.txt \
-    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(ECO)/checks FLOOR_ARGS='--routed --def $(ECO_OUT)/final.def \
-    --chains $(ECO_OUT)/scan_chains.txt --bumps $(ECO_OUT)/bumps.csv'
-
-# The views' read-back holds the ECO netlist to its power intent, the 120 reserved inputs' receivers
-# included, so it runs with the own checks.
-eco-signoff: eco-synth eco-layout
-	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
-
-eco-own-checks: eco-synth eco-layout
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
-
-# The floorplan check of a routed layout fails where the chains part by more than 0.5 %.
-eco-floorplan-bad: eco-layout
-	@mkdir -p $(ECO)/checks/floorplan_bad
-	@python3 tests/cases/chains_unbalanced.py $(ECO_OUT)/scan_chains.txt $(ECO)/checks/floorplan_bad/chains.txt
-	@$(MAKE) --no-print-directory check-floorplan FLOOR_ARGS='--routed --def $(ECO_OUT)/final.def \
-	    --chains $(ECO)/checks/floorplan_bad/chains.txt --bumps $(ECO_OUT)/bumps.csv' \
-	    > $(ECO)/checks/floorplan_bad/check.log 2>&1; status=$$?; grep 'chain balance' $(ECO)/checks/floorplan_bad/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL chain balance' $(ECO)/checks/floorplan_bad/check.log; then \
-	    echo "FLOORPLAN: failed as expected"; else echo "FLOORPLAN: the expected failure did not show"; exit 1; fi
 
 # PORT SLACK
 # The worst setup and hold slack of each group of ports in func at SS and FF, timed on the layout
 # and parasitics of the last sign-off run. It reports figures for the documents and judges nothing.
-PORT_SLACK_RUN := build/signoff/$(DESIGN)_eco
+PORT_SLACK_RUN := build/signoff/$(DESIGN)
 PORT_SLACK_GROUPS := 7
 
 port-slack:
@@ -98,4 +70,4 @@ port-slack:
 ci:
 	bash .ci/run
 
-.PHONY: all FORCE signoff eco-signoff eco-own-checks eco-floorplan-bad port-slack ci power-sources check-power-sources check-power-sources-bad
+.PHONY: all FORCE signoff port-slack ci power-sources check-power-sources check-power-sources-bad

@@ -66,7 +66,8 @@
       "+test=power +seed=2",
       "+test=errors +seed=1",
       "+test=registers +seed=1",
-      "+test=sweep +seed=1"
+      "+test=sweep +seed=1",
+      "+test=reserved +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

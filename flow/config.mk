@@ -22,14 +22,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The L outline is sized in flow/floorplan.tcl from the scan-replaced netlist and the macros.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.909
-export CORE_MARGIN = 0
-export NOTCH_SHARE = 0.30
+# The outline and the VDD_SW region are frozen figures, so that pins, bumps and macro columns stay
+# where release 1.2 has them. flow/floorplan.tcl draws the L inside the starting box below, and the
+# floorplan check judges the utilization that results.
+export DIE_WIDTH = 200.88
+export DIE_HEIGHT = 182.52
+export NOTCH_WIDTH = 109.62
+export NOTCH_HEIGHT = 100.44
+export SWITCHED_WIDTH = 37.26
+export SWITCHED_HEIGHT = 37.80
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0.054 0.27 200.826 182.25
 export LINK_BAND = 12
 export BANK_CHANNEL = 10
-export SWITCHED_UTILIZATION = 50
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/keep.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

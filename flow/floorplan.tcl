@@ -13,15 +13,12 @@ proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
 # AREA AFTER SCAN REPLACEMENT
+# The outline is fixed, so the area is reported and the floorplan check judges the utilization.
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
@@ -43,12 +40,10 @@ foreach inst [$block getInsts] {
     set switched_area [expr {$switched_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set l_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 
 # L OUTLINE
-# The box is 1.1:1 and the notch takes its north-east share. The south arm is one macro column
-# plus the band of link registers tall, and the notch's width follows from its share.
+# Box and notch are the frozen figures of the specification. The south arm holds one macro column
+# plus the band of link registers.
 set ram [$db findMaster fakeram_256x64]
 set regfile [$db findMaster fakeregfile_64x64]
 set ram_width [um [$ram getWidth]]
@@ -57,14 +52,15 @@ set regfile_width [um [$regfile getWidth]]
 set regfile_height [um [$regfile getHeight]]
 set column_height [expr {$ram_height + $regfile_height}]
 
-set notch_share $::env(NOTCH_SHARE)
-set box_area [expr {$l_area / (1.0 - $notch_share)}]
-set die_height [snap [expr {sqrt($box_area * $::env(CORE_ASPECT_RATIO))}] [expr {2 * $row_height}]]
-set die_width [snap [expr {$box_area / $die_height}] [expr {10 * $site_width}]]
-set arm_height [expr {ceil(($column_height + $::env(LINK_BAND)) / $row_height) * $row_height}]
-set notch_height [expr {$die_height - $arm_height}]
-set notch_width [snap [expr {$notch_share * $die_width * $die_height / $notch_height}] [expr {10 * $site_width}]]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set notch_width $::env(NOTCH_WIDTH)
+set notch_height $::env(NOTCH_HEIGHT)
 set arm_width [expr {$die_width - $notch_width}]
+set arm_height [expr {$die_height - $notch_height}]
+if {$arm_height < $column_height + $::env(LINK_BAND)} {
+  utl::error FLW 902 "South arm of $arm_height um cannot hold a macro column and the link band."
+}
 
 set bank_width [expr {2 * $ram_width + $regfile_width + $::env(BANK_CHANNEL)}]
 if {$arm_width < $bank_width + 4.0} {
@@ -99,10 +95,11 @@ read_def -floorplan_initialize $outline
 # its rows end a gap short of the others, so that the VDD_SW and VDD rails stay apart.
 set bump_origin 20.0
 set bump_pad 16.0
-set region_side [expr {max(sqrt($switched_area / ($::env(SWITCHED_UTILIZATION) / 100.0)),
-                           $bump_origin + $bump_pad / 2 + 4.0)}]
-set region_width [snap $region_side [expr {10 * $site_width}]]
-set region_height [expr {2 * ceil($region_side / (2 * $row_height)) * $row_height}]
+set region_width $::env(SWITCHED_WIDTH)
+set region_height $::env(SWITCHED_HEIGHT)
+if {$region_width < $bump_origin + $bump_pad / 2 + 4.0 || $region_height < $bump_origin + $bump_pad / 2 + 4.0} {
+  utl::error FLW 903 "The VDD_SW region of $region_width x $region_height um cannot hold its bump pad."
+}
 set region_gap [expr {10 * $site_width}]
 
 # ROWS INSIDE THE L
@@ -174,7 +171,10 @@ set ::floorplan [dict create die_width $die_width die_height $die_height arm_wid
 puts [format "Floorplan: box %.2f x %.2f um, notch %.2f x %.2f um, L area %.0f um2" \
   $die_width $die_height $notch_width $notch_height \
   [expr {$die_width * $die_height - $notch_width * $notch_height}]]
-puts [format "Floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
-puts [format "Floorplan: VDD_SW region %.2f x %.2f um with %d instances" $region_width $region_height $switched]
+set l_area [expr {$die_width * $die_height - $notch_width * $notch_height}]
+puts [format "Floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, %.1f %% of the L" $cell_area $scan_growth \
+  $macro_area [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $l_area}]]
+puts [format "Floorplan: VDD_SW region %.2f x %.2f um with %d instances, %.1f %% of it after scan replacement" \
+  $region_width $region_height $switched [expr {100.0 * $switched_area / ($region_width * $region_height)}]]
 
 source [file join [file dirname [info script]] pins.tcl]

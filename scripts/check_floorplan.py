@@ -10,6 +10,7 @@ TARGET_UTILIZATION = 52.0
 UTILIZATION_BAND = (49.0, 56.0)
 ASPECT = 1.1
 NOTCH_SHARE = 0.30
+FROZEN_OUTLINE = {"DIE_WIDTH": 200.88, "DIE_HEIGHT": 182.52, "NOTCH_WIDTH": 109.62, "NOTCH_HEIGHT": 100.44}
 MIN_CHANNEL = 6.0
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 MACRO_ORIENTS = {"N", "FN"}
@@ -140,6 +141,9 @@ def main():
     check.expect((arm_width, height) in die and (width, arm_height) in die, "notch corner",
                  f"inner corner at ({arm_width:.2f}, {arm_height:.2f})")
     check.expect(abs(notch / box - NOTCH_SHARE) < 0.015, "notch share", f"{100 * notch / box:.1f} % of the box")
+    drawn = {"DIE_WIDTH": width, "DIE_HEIGHT": height, "NOTCH_WIDTH": width - arm_width, "NOTCH_HEIGHT": height - arm_height}
+    check.expect(all(abs(drawn[k] - v) < 1e-3 for k, v in FROZEN_OUTLINE.items()), "frozen outline",
+                 f"box {width:.2f} x {height:.2f} um, notch {width - arm_width:.2f} x {height - arm_height:.2f} um")
 
     def in_notch(x, y):
         return x > arm_width + 1e-6 and y > arm_height + 1e-6
@@ -244,7 +248,8 @@ def main():
     check.expect(settings.get("MAX_ROUTING_LAYER") == "M7", "routing layers",
                  f"signals up to {settings.get('MAX_ROUTING_LAYER')}")
     check.expect({"M8", "M9"} <= design["special_layers"], "supply mesh", "M8 and M9 carry the supply")
-    check.expect(settings.get("CORE_UTILIZATION") == "52", "flow utilization", f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}")
+    check.expect(all(settings.get(k) == f"{v:.2f}" for k, v in FROZEN_OUTLINE.items()), "flow outline",
+                 " ".join(f"{k} {settings.get(k)}" for k in FROZEN_OUTLINE))
 
     # SCAN CHAINS
     chains = read_chains(args.chains)

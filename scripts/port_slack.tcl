@@ -21,7 +21,7 @@ set groups {
   register_outputs to  {csr_ack csr_rdata* csr_error}
 }
 
-# The reserved record bits 46:32 of every lane, read from release 1.2, are also a group of their own.
+# The reserved record bits 46:32 of every lane are a group of their own.
 set reserved {}
 for {set lane 0} {$lane < 8} {incr lane} {
   for {set bit 32} {$bit < 47} {incr bit} {

@@ -6,6 +6,14 @@ synth = "build/synth/zuera_rg.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# RELEASE 1.2 ABSTRACT
+# Ports, pin shapes, die and core stay those of release 1.2, written from its final layout by
+# scripts/pins_outline_def.py.
+[frozen]
+start = "signoff/zuera_rg_release_1_2.def"
+keep = ["ports", "pins", "outline", "placement"]
+reason = "the abstract that chip integration holds is release 1.2's"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -27,12 +35,6 @@ sdc = ["constraints/func_sw_off.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["lane*_data[32]", "lane*_data[33]", "lane*_data[34]", "lane*_data[35]", "lane*_data[36]", "lane*_data[37]", "lane*_data[38]", "lane*_data[39]", "lane*_data[40]", "lane*_data[41]", "lane*_data[42]", "lane*_data[43]", "lane*_data[44]", "lane*_data[45]", "lane*_data[46]"]
-reason = "bits 46 to 32 of the fill record are reserved and ignored"
 
 # SCAN
 [[inserted]]
