@@ -8,12 +8,10 @@ bumps over its own area. These notes give what the top level needs to place, sup
 time and test it. The ports and registers are specified in Zuera-RG interface, and the
 function in Zuera-RG specification.
 
-Figures taken from a layout name their run, as listed in Runs. The layout described
-here is E2, the release 1.2 ECO made on R10, signed off by F10 and released as 1.2 (E2,
-R10 and F10 in Runs). Release 1.2 reads the 120 reserved record inputs, which release
-1.1 left unread, and adds 195 cells to the 1.1 layout without moving, removing or
-resizing any of its cells. The outline, the pins, the bumps, the grid and the clock tree
-are those of release 1.1, which was R10, signed off by F9.
+Figures taken from a layout name their run, as listed in Runs. Those given here come
+from release 1.2's layout E2, signed off by F10. The sources build the same function
+in a fresh layout with the outline, pins, macro placement and bumps described here,
+and its figures replace these after its release run.
 
 Outline and notch
 =================
@@ -44,7 +42,8 @@ Pins
 
 Signals use M1 to M7, and the pins sit on alternate layers along each edge. M8 and M9
 carry the supply mesh only. Positions are the pin centres, fixed by the floorplan
-script and the same in every release.
+script and the same in every release. Sign-off compares every pin shape with those of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +79,10 @@ script and the same in every release.
 Reserved record inputs
 ======================
 
-From release 1.2 the inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are read,
-and a record with any of those bits set is rejected at decode (Zuera-RG interface,
-section Lanes). Senders must drive them to zero, and the top level must connect every
-one of the 120 pins, because a floating pin can reject the lane's fills. Release 1.1
-left them unread, with no receiver and no timing arc.
+The inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are read, and a record with
+any of those bits set is rejected at decode (Zuera-RG interface, section Lanes).
+Senders must drive them to zero, and the top level must connect every one of the 120
+pins, because a floating pin can reject the lane's fills.
 
 - Each pin drives one ``BUFx2_ASAP7_75t_R`` (``input_laneN_dataB``). Those of lanes 0
   to 3 are on VDD, and those of lanes 4 to 7 are on VDD_SW and in ``PD_SW``, like every
@@ -93,11 +91,8 @@ left them unread, with no receiver and no timing arc.
 - The pins are timed at the lane budget like the other lane inputs, with a setup and a
   hold arc to ``core_clk`` in the timing models of func and scan_shift. In func_sw_off
   the arcs of lanes 4 to 7 drop out with the rest of those lanes' inputs.
-- Their paths end at one new flop a lane, the OR of the 15 bits, which joins the lane's
-  scan chain. The worst slacks in F10 are in the port table below.
-
-Pin positions did not change. The reserved pins keep the places and layers that release
-1.1 gave them.
+- Their paths end at one flop a lane, which holds the OR of the 15 bits and is in the
+  lane's scan chain. The worst slacks in F10 are in the port table below.
 
 Supplies and bumps
 ==================
@@ -131,8 +126,7 @@ The requirement is a static drop under 3% of the supply at 1.25 times peak load,
 peak load is all eight lanes streaming during a cancel burst. Drops add down a
 hierarchy, so the top level's grid down to these bumps has only what the block leaves
 of the 3%. The figures below come from sign-off's ir check in run F10 (81.7 mW), which
-judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load. Release 1.1
-read the same figures to 0.01 point (F9).
+judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +155,10 @@ read the same figures to 0.01 point (F9).
 
 The worst VSS node lies at the south end of bank 3, the corner of the block farthest
 from the bumps of both nets. Release 1.0 read VDD 1.54%, VDD_SW 0.37% and VSS 1.99% at
-peak. Release 1.1 has no row on the south edge, so its lowest VSS rail runs at
+peak. Its layout had a row on the south edge, and the lowest VSS rail now runs at
 y = 0.54 um instead of along the edge, which is the likely cause of the rise. It was
-not measured apart. The grid and the bump map are described in
-Zuera-RG specification, section Power grid and IR.
+not measured apart. The grid, the bump map and the expected drop at the bound on
+burst power are given in Zuera-RG specification, section Power grid and IR.
 
 Clocks and resets
 =================
@@ -209,9 +203,8 @@ Clock arrivals
 --------------
 
 Both clocks are balanced trees from their ports, with the SRAM macros' clock pins on the
-register tree of core_clk. The arrivals below are those of E2 in func at SS, from the
-ECO's route report, with the early (5% fast) and late (5% slow) derates. Each new flop
-of release 1.2 hangs on the leaf of its nearest neighbour, so the tree is that of R10.
+register tree of core_clk. The arrivals below are those of E2 in func at SS, from its
+route report, with the early (5% fast) and late (5% slow) derates.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +291,8 @@ Test
 The design is full scan with eight chains, each within one clock and one supply.
 Every flop is an SDFH cell, which has only an inverted output, so every link of a
 chain inverts and a pattern comes out inverted after an odd number of flops. The
-chain order is written by the layout flow to ``build/flow/scan_chains.txt``, and the
-release 1.2 ECO writes it again with its new flops to ``build/eco/flow/scan_chains.txt``.
-The lengths below are those of E2. Each lane's new flop stands in front of a flop of the
-same lane in its chain, so chain 1 has four flops more than in R10 and chains 3 and 4
-one and three more.
+chain order is written by the layout flow to ``build/flow/scan_chains.txt``. The
+lengths below are those of E2.
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +455,11 @@ with the lane inputs and are given again on their own.
      - 4 ns
 
 The worst setup path of the lane inputs runs from ``lane6_valid`` into the lane's ready
-register, as in release 1.1, and the worst hold path of the lane inputs now runs from
-``lane1_data[33]`` into lane 1's new flop. The reserved inputs' worst setup path runs
-from ``lane0_data[46]`` at SS and ``lane6_data[39]`` at FF. The port budgets count from
-the mean clock arrival, which the eight new flops moved by a fraction of a picosecond,
-so the other groups moved by up to 1.4 ps. The worst setup paths of the lane ready, link and register outputs start at
-the reset synchronizers, and every worst hold path is a single register to or from its
-pin.
+register, and their worst hold path from ``lane1_data[33]`` into lane 1's reserved-bit
+flop. The reserved inputs' worst setup path runs from ``lane0_data[46]`` at SS and
+``lane6_data[39]`` at FF. The worst setup paths of the lane ready, link and register
+outputs start at the reset synchronizers, and every worst hold path is a single
+register to or from its pin.
 
 Written as numbers, an output path loses the reconvergence credit that it earns when
 its launching register shares the tree with the reference register. On R4 at SS that
@@ -481,12 +469,11 @@ came out equal.
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views`` from the release 1.2 layout in
-``build/eco/flow``, which it rebuilds first where an input of the layout or of the ECO
-has changed, and reads each one back. From a finished layout it takes about four minutes on four
-threads. The timing views and constraints are written in one session for each corner
-and mode, because a session holding several corners gives every view the slow
-clock-to-output.
+``make views`` writes every view into ``build/views`` from the final layout in
+``build/flow``, which it rebuilds first where one of its inputs has changed, and reads
+each one back. From a finished layout it takes about four minutes on four threads.
+The timing views and constraints are written in one session for each corner and mode,
+because a session holding several corners gives every view the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -587,11 +574,10 @@ The read-back takes ``zuera_rg.v`` with OpenROAD's ``read_upf`` and the supply p
 the netlist, every cell on VDD_SW is in ``PD_SW`` and no cell on VDD is, the isolation
 signal reaches nothing but clamps and closes them all at its sense, and every signal
 that leaves ``PD_SW`` ends at a clamp, and every receiver or driver of a port bit is on
-the supply set that the UPF gives it. A second check (``scripts/check_receivers.py``)
-requires each of the 120 reserved inputs to have a receiver, on VDD_SW and in ``PD_SW``
-for lanes 4 to 7 and on VDD outside it for lanes 0 to 3. The first check counts a port
-bit without a receiver as received, which is how the 60 unread reserved bits of lanes 4
-to 7 passed it in release 1.1. In release 1.2 (views of E2) these were:
+the supply set that the UPF gives it. The first check counts a port bit without a
+receiver as received, so a second check (``scripts/check_receivers.py``) requires each
+of the 120 reserved inputs to have a receiver, on VDD_SW and in ``PD_SW`` for lanes 4
+to 7 and on VDD outside it for lanes 0 to 3. In the views of E2 these were:
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +586,9 @@ to 7 passed it in release 1.1. In release 1.2 (views of E2) these were:
    * - Figure
      - Value
    * - Instances in ``PD_SW`` (all in the ``VDD_SW`` group)
-     - 5,136 (5,038 in release 1.1)
+     - 5,136
    * - Physical cells on VDD_SW, in ``zuera_rg_physical.v`` only
-     - 6,106 (6,125)
+     - 6,106
    * - Isolation signal
      - ``_11732_``, sense low
    * - Clamps reached, through buffers and inverters
@@ -630,8 +616,8 @@ shape inside the notch counts at the notch edge that it crosses least.
 
 The release 1.0 layout fails this check at two edges, 12,214 shapes past the south
 edge and 3,314 past the west arm's north edge, by up to 23 nm (M1 rails and M9 straps
-9 nm, gate cuts 22 nm, the rails' via stacks 23 nm). The layout of release 1.1 has no
-shape outside any edge. The distance to the nearest shape counts a pin's own metal,
+9 nm, gate cuts 22 nm, the rails' via stacks 23 nm). Later layouts have no shape
+outside any edge. The distance to the nearest shape counts a pin's own metal,
 so it reads 0 at the four edges that carry pins.
 
 SRAM macros

@@ -6,11 +6,6 @@ This is what is seen at the ports and registers of ``zuera_rg``. The design behi
 it is in the specification. Every port is a scalar or a packed vector, N runs from 0
 to 7, and every output is driven by a flop unless the table says otherwise.
 
-This interface holds for releases 1.1 and 1.2. They differ only in what a lane does
-with record bits 46:32, and each rule on those bits, on rejects and on the sequence
-check says which release it belongs to. Port names, pin positions, registers, latency
-and throughput are the same in both.
-
 Ports
 =====
 
@@ -161,42 +156,26 @@ the lane's registers, and, for lanes 4 to 7, whenever the switched domain is not
 The record format is given in the specification, section Fill record and bank word.
 Senders must drive record bits 46:32 to zero. The session engines' next protocol
 revision will carry a leg identifier there, and until the ledger books multi-leg
-fills such a record must not reach a bank. A lane rejects a record at decode as
-follows.
+fills such a record must not reach a bank. A lane rejects a record at decode when
+any of these holds:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+* ``underlying`` is above 255
+* ``contracts`` is zero
+* any of bits 46:32 is set
 
-   * - Record
-     - Release 1.1
-     - Release 1.2
-   * - ``underlying`` above 255
-     - rejected
-     - rejected
-   * - ``contracts`` zero
-     - rejected
-     - rejected
-   * - any of bits 46:32 set
-     - taken, the bits are ignored
-     - rejected
-
-A record with bits 46:32 all zero behaves in release 1.2 exactly as in release 1.1.
-In release 1.1 and later, a rejected record counts in its lane's reject counter and
-reaches no bank. It still takes part in the sequence check, so the next expected
-number is its own plus one, and a gap on it counts and trips as on any other record.
-From release 1.2 this holds for a record rejected for its reserved bits too. The full
+A rejected record counts in its lane's reject counter and reaches no bank, whatever
+the cause. It still takes part in the sequence check, so the next expected number is
+its own plus one, and a gap on it counts and trips as on any other record. The full
 sequence rule is in the specification, section Fill record and bank word.
 
-In release 1.1 and later, a gap counts in the lane's gap counter, sets the lane's bit
-of ``GAP_STATUS`` and, with its bit of ``GAP_ENABLE`` set and the trip armed, is a
-trip cause.
+A gap counts in the lane's gap counter, sets the lane's bit of ``GAP_STATUS`` and,
+with its bit of ``GAP_ENABLE`` set and the trip armed, is a trip cause.
 
-In release 1.1 the 120 inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are
-unread and have no timing arcs. From release 1.2 they are read and timed with the
-same input delay as the other lane inputs, so the pins must be connected, and the
-hand-off views carry their setup and hold arcs. A sender that sets any of them, or a
-top level that leaves them floating, loses fills that release 1.1 would book.
+The 120 inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are read and timed with
+the same input delay as the other lane inputs, so the pins must be connected, and
+the hand-off views carry their setup and hold arcs. A sender that sets any of them,
+or a top level that leaves them floating, loses fills. Note that releases before 1.2
+left these bits unread, with no timing arcs.
 
 Credit links
 ------------
@@ -306,8 +285,8 @@ Registers
    * - 0x010 + N
      - LANE_COUNTS N
      - RO, write clears
-     - [15:0] rejected records, which from release 1.2 include records with any of
-       bits 46:32 set, [31:16] sequence gaps, both saturating at 0xFFFF, reset 0
+     - [15:0] rejected records of every cause, [31:16] sequence gaps, both saturating
+       at 0xFFFF, reset 0
    * - 0x020
      - BANK_ADDR
      - RW
@@ -442,7 +421,7 @@ outcome, or with the statement that their order is free.
      - the bit stays set
    * - LANE_COUNTS write and a new reject or gap in one cycle
      - the counter is cleared and the new event is counted, so it reads 1. This holds
-       in release 1.1 and later, for a reject of any cause
+       for a reject of any cause
    * - BUCKET_PERIOD write during a period
      - the timer restarts, so the next rotation comes a whole new period later. The
        timer also restarts while ``sweep_enable`` is low, and a rotation in progress

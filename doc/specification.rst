@@ -17,11 +17,6 @@ on the switched supply VDD_SW, and everything else is on VDD. The ports and
 registers are given in full in the interface specification, and the findings of the
 design review are kept in the design review table.
 
-This specification covers releases 1.1 and 1.2. Release 1.2 changes only how a lane
-decodes the record's reserved bits, and it is made as an ECO on the routed 1.1
-layout. Where a rule differs between the two, the text says which release it belongs
-to.
-
 Units
 =====
 
@@ -88,40 +83,29 @@ A lane takes one 96-bit record a cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 16 60
+   :widths: 12 16 72
 
    * - Bits
      - Field
-     - Release
      - Meaning
    * - 95:64
      - ``seq_num``
-     - 1.1 and later
      - per-lane sequence number, one more for each record
    * - 63:48
      - ``underlying``
-     - 1.1 and later
      - 0 to 255 are served, larger values are rejected at decode
    * - 47
      - ``side``
-     - 1.1 and later
      - 0 buy, 1 sell
    * - 46:32
      - reserved
-     - 1.1 only
-     - ignored
-   * - 46:32
-     - reserved
-     - 1.2 and later
      - driven to zero by the sender. A record with any of these bits set is
        rejected at decode
    * - 31:16
      - ``contracts``
-     - 1.1 and later
      - unsigned, zero is rejected at decode
    * - 15:0
      - ``delta``
-     - 1.1 and later
      - signed per-contract delta
 
 ``underlying[1:0]`` selects the bank and ``underlying[7:2]`` the entry, so
@@ -129,17 +113,15 @@ consecutive underlyings spread over the banks.
 
 The session engines' next protocol revision will carry a leg identifier in bits
 46:32. Until the ledger books multi-leg fills such a record must not reach a bank, so
-from release 1.2 a record with any of those bits set is rejected at decode like an
-underlying above 255 or zero contracts. A record with bits 46:32 all zero is handled
-exactly as in release 1.1.
+a record with any of those bits set is rejected at decode like an underlying above
+255 or zero contracts.
 
-In release 1.1 and later, a rejected record counts in its lane's reject counter
+A rejected record, whatever the cause, counts in its lane's reject counter
 (``LANE_COUNTS`` bits 15:0, saturating) and reaches no bank. It still takes part in
 the sequence check. The first record after a lane's reset sets the expected sequence
 number and shows no gap. After every record, including one that shows a gap and one
 that is rejected, the next expected number is the received number plus one. A gap on
-a rejected record counts and trips as a gap on any other record does. From release
-1.2 these rules apply in the same way to a record rejected for its reserved bits.
+a rejected record counts and trips as a gap on any other record does.
 
 The contribution of a fill is ``contracts * delta``, negated for a sell. The
 contracts are zero-extended to 17 bits, so the multiplier is 17 by 16 signed, in two
@@ -244,28 +226,17 @@ Lane stages
 -----------
 
 The lane's input register loads the record's fields in every cycle, because the stage
-never holds, and ``input_valid`` marks a record taken by the handshake. At edge 1 the
-sequence check compares the registered number with the expected one, and the decode
-forms the reject term ``input_rejected``.
-
-* In release 1.1 the reject term is an underlying above 255 or zero contracts, and
-  bits 46:32 are not registered.
-* From release 1.2 the input register holds one more bit, ``input_reserved``, the OR
-  of bits 46:32, and the reject term ORs it in. The 15 bits are not registered one
-  by one.
+never holds, and ``input_valid`` marks a record taken by the handshake. The reserved
+bits are not registered one by one. The input register holds their OR,
+``input_reserved``, which costs one flop a lane. At edge 1 the sequence check
+compares the registered number with the expected one, and the decode forms the
+reject term ``input_rejected``: an underlying above 255, zero contracts or
+``input_reserved``.
 
 The reject term feeds four registers of the lane: decode valid, reject, ready
-(through the count of arriving records) and idle. The path from ``laneN_valid``
-into the ready register is the worst of the lane input budget, so ``input_reserved``
-joins each of these cones on the flop side, and no gate is added after the lane valid
-pin. Latency and throughput are the same in both releases.
-
-In the release 1.2 layout the eight new flops and their gates stand on free sites
-next to their lane's input register, those of lanes 4 to 7 inside the VDD_SW region.
-Each new flop is a scan flop, clocked from the net of its neighbours in the input
-register and stitched into its own lane's chain, so the chains still stay within one
-power domain. Hold repair works on the new paths only, and no 1.1 cell is moved,
-removed or resized.
+(through the count of arriving records) and idle. It reads only the input register,
+so it joins the ready register's cone on the flop side. The path from ``laneN_valid``
+into that register is the worst of the lane input budget.
 
 Ledger bank
 ===========
@@ -360,6 +331,27 @@ the sweep issues a RETIRE at most every fourth cycle. A register READ of a close
 word uses the port in the other cycles. It waits while a RETIRE of the same slot and
 entry is between issue and its write, because this macro has no forwarding, and it
 is never issued at the edge at which a RETIRE writes.
+
+Macro clocks
+------------
+
+The kit's SRAM Liberty charges energy on every edge of a macro clock pin, whether or
+not the macro is enabled (section Power at peak load), so each pin is clocked only in
+the cycles of its own access. The wrappers hold one clock gate for each clock pin.
+
+* ``ram_1r1w_64x64`` gates ``rclk`` with the read enable and ``wclk`` with the write
+  enable, so the 64x64 macros take separate read and write clocks.
+* ``ram_sp_256x64`` gates ``clk`` with the chip enable.
+
+Each gate's enable is the same net that drives the macro's own enable pin, so a gate
+held open changes only the macro's pins in cycles in which it is idle. The enables
+are flops or a few gates from flops, and they meet the gate's setup without logic
+moved a cycle ahead. The gates are ``clock_gate`` wrappers with ``test_mode`` as
+test enable, like every other gate, so they stay open in scan shift.
+
+A macro that is not clocked holds its output, so the bank behaves as it would with
+free-running macro clocks. A read and a write of one entry at one edge clock both
+pins of the macro, and forwarding still covers that read.
 
 Sweep
 -----
@@ -500,6 +492,23 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. The two cloc
 meet only in ``csr_bridge``, through the two synchronizers and the held payload and
 reply.
 
+Clock tree
+----------
+
+Each clock is a balanced tree from its port. The SRAM clock pins hang on the
+register tree of ``core_clk``, because a tree of their own would reach them well
+ahead of the bank registers around them. The pins are therefore taken off the clock
+while the tree is built and joined to it afterwards.
+
+* Each macro clock gate is placed beside the register leaf driver nearest its macro
+  pin and is fed from that driver's input, one level up the tree.
+* A leaf buffer between the gate and the macro pin drives the pin's 25 fF, because
+  a gate alone would give it a slew of over 200 ps at TT.
+
+Sign-off's clock check holds every clock pin within 60 ps of slew at TT. The macros'
+hold at FF and their clock arrival against the bank's registers are measured again
+in each release run.
+
 Resets
 ------
 
@@ -638,7 +647,7 @@ Outline
 -------
 
 The outline is an L. The bounding box is 1.1:1 wide to high, and the notch that
-holds the order-entry engine takes its north-east 30%. We size the L so that the
+holds the order-entry engine takes its north-east 30%. The L was sized so that the
 netlist after scan replacement and the macros fill 52% of it at the start.
 
 * Scan flops are 25% larger than plain ones (SDFHx1 0.3645 um2 against 0.2916 um2 for
@@ -649,6 +658,29 @@ netlist after scan replacement and the macros fill 52% of it at the start.
 * (7,000 + 4,682) / 0.52 gives an L of about 22,500 um2.
 * The box is 22,500 / 0.7 = 32,100 um2, so about 188 by 171 um, and the notch about
   9,650 um2.
+
+The netlist came out larger than this estimate. The outline drawn from it at RTL
+freeze is fixed, and the floorplan takes it as figures, with the VDD_SW region of
+section Pins and regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - box
+     - 200.88 by 182.52 um (36,665 um2), origin at the lower-left corner
+   * - notch
+     - 109.62 by 100.44 um at the north-east corner (30.0% of the box)
+   * - L
+     - 25,654 um2, with a south arm 82.08 um tall and a west arm 91.26 um wide
+
+Utilization is therefore a check and not an input. The floorplan check requires 49%
+to 56% of the L on the placed design. The outline is fixed rather than derived from
+the netlist's area, because the derivation gave this box only while the cells and
+their scan growth stayed within a window of about 36 um2, which the reserved-bit
+decode and the SRAM clock gates used up.
 
 Macro columns
 -------------
@@ -722,12 +754,12 @@ The crossbar sits in the west arm east of the lanes. The threshold unit and the
 sequencer sit at the inner corner of the L, between the banks and the link edges.
 Signals route on M1 to M7, and M8 and M9 carry power only.
 
-The VDD_SW region is a rectangle at the south-west corner, about as tall as it is
-wide. It holds lanes 4 to 7 with
-their input buffers and queues, about 4,800 cells, sized at 50% utilization after
-scan replacement, and it is never smaller than the first bump site at (20, 20) um
-with its 16 um pad and 4 um of margin. Its rows end a few sites short of the VDD rows,
-so the two supplies' rails stay apart. The clamps sit in a band just outside it.
+The VDD_SW region is a rectangle of 37.26 by 37.80 um at the south-west corner. It
+holds lanes 4 to 7 with their input buffers and queues, about 4,800 cells, and was
+sized for 50% utilization after scan replacement. It must hold the first bump site
+at (20, 20) um with its 16 um pad and 4 um of margin, which the floorplan script
+checks. Its rows end a few sites short of the VDD rows, so the two supplies' rails
+stay apart. The clamps sit in a band just outside it.
 
 Bumps
 -----
@@ -763,6 +795,67 @@ than 48 mW. The 2.4% limit holds at that load.
 A static IR analysis of the placed design at 1.25 times the estimated load comes with
 the first floorplan, since the outline cannot grow to add bumps.
 
+Power at peak load
+------------------
+
+Sign-off's power of the cancel burst, at TT between ``burst_start_ns`` and
+``burst_end_ns``, was 81.7 mW in release 1.2 (run F10). Most of it is clock power in
+the SRAMs. The kit's SRAM Liberty charges 1.345 pJ on every edge of each clock pin,
+whether or not the macro is enabled, so each pin draws 2.69 mW at 1 GHz, busy or
+idle. A 64x64 macro has two clock pins (``rclk`` and ``wclk``) and draws 5.38 mW,
+and a 256x64 macro draws 2.69 mW. In the burst the 64x64 macros are enabled in 55%
+to 100% of cycles, on average 0.87 of cycles for reads and 0.82 for writes, and the
+256x64 macros are never enabled.
+
+With every pin gated by its macro's own enable (section Macro clocks), a pin draws
+power only in the cycles in which it is enabled. Half of the 43.1 mW of the 64x64
+pins is read clock and half write clock, so the gated read pins draw
+21.55 x 0.87 = 18.7 mW and the write pins 21.55 x 0.82 = 17.7 mW, 36.4 mW together.
+The 256x64 pins draw nothing in the burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Part of the burst power
+     - Release 1.2, F10 (mW)
+     - Gated SRAM clocks (mW, estimate)
+   * - 64x64 clock pins (8 macros)
+     - 43.1
+     - 36.4
+   * - 256x64 clock pins (4 macros)
+     - 10.8
+     - 0
+   * - flops, mostly their clock pins
+     - 13.2
+     - 13.2
+   * - clock buffers
+     - 5.8
+     - 5.8
+   * - other logic
+     - 6.5
+     - 6.5
+   * - clock gates
+     - 0.7
+     - 0.7
+   * - leakage (1.55 in the SRAMs)
+     - 1.7
+     - 1.7
+   * - total
+     - 81.7
+     - about 64
+
+The SRAMs then save about 17.5 mW (6.7 mW on the 64x64 pins and 10.8 mW on the
+256x64 pins), and the burst comes to about 64 mW before any register gating.
+
+We bound sign-off's ``power_mw`` of the burst at 70 mW. That leaves about 6 mW for
+the 20 gates and their leaf buffers, and for activity that differs from this
+estimate. Static drop is linear in current, so the drops scale with the load as long
+as its spread over the block stays the same. VSS, at 2.14% with 81.7 mW, would read
+about 2.14 x 70 / 81.7 = 1.83% at the bound, against the 2.4% limit. Like every
+figure that rests on the SRAM models, these are estimates. The figures of the
+release run are in Runs.
+
 Timing budgets
 ==============
 
@@ -796,9 +889,9 @@ budgeted against the tree's average insertion delay and not against an ideal clo
 Inputs are driven by a BUFx4 of the kit and outputs see 10 fF. Every lane and link
 port has a flop next to its pin.
 
-In release 1.1 the 120 reserved lane inputs (``lane0_data[46:32]`` to
-``lane7_data[46:32]``) are unread and carry no timing arc. From release 1.2 they are
-read and take the lane input delay like the other lane inputs.
+The 120 reserved lane inputs (``lane0_data[46:32]`` to ``lane7_data[46:32]``) are
+read and take the lane input delay like the other lane inputs. Each is received on
+its lane's supply, VDD_SW for lanes 4 to 7.
 
 Setup and hold are closed at SS and FF with 5% derates on cells and nets. The SRAM
 Liberty models are typical only, so their arcs take 10% more. The macros'
@@ -962,14 +1055,12 @@ Each is a case of the testbench.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 2008fce, the last change to ``rtl/``, once the full sign-off run
-had passed every check of function, logic and timing on it. The outline is fixed with it: a box
-of 200.88 by 182.52 um, a notch of 109.62 by 100.44 um at the north-east corner, 25,654 um2 of
-L, and the bump map of the integration notes. Sign-off holds the box to 36,665 um2 at most. From here an RTL change needs a reason from a
+The RTL was frozen at commit 2008fce once the full sign-off run had passed every
+check of function, logic and timing on it. The outline of section Outline, the pin
+positions and the bump map of the integration notes are fixed with it, and sign-off
+holds the box to 36,665 um2 at most. From here an RTL change needs a reason from a
 report, a review finding or a failing test, and coverage is part of every CI run.
 
-Release 1.2 leaves the 1.1 RTL and flow scripts as they are, so that make still
-rebuilds the 1.1 database. Its one change, the reserved bits of section Fill record
-and bank word, is a patch applied to a copy of the RTL and testbench. The layout
-change is a scripted ECO on a copy of the routed 1.1 database, signed off on its own
-configuration with the same limits.
+Sign-off compares the ports, the pin shapes, the die and core and the placement of
+the 12 macros with release 1.2's final layout, so that no change of the RTL or the
+flow moves what chip integration holds.

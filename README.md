@@ -13,21 +13,22 @@ lanes 4 to 7 on the switched supply VDD_SW.
 The routed L: banks 0 and 1 in the north of the west arm, banks 2 and 3 in the east of the south
 arm, lanes on the west edge, credit links on the notch edges.
 
-**Release 1.2**, commit 27e9215. A lane now rejects a record with any of the reserved bits
-46:32 set, made as a functional ECO on the routed 1.1 layout: 195 cells added and no 1.1 cell
-moved, removed or resized. This is an interface change. The 120 inputs `lane*_data[46:32]`,
-which release 1.1 left unread, are now read and timed at the lane budget, so senders must drive
-them to zero and the top level must connect them ([doc/interface.rst](doc/interface.rst),
-[doc/integration.rst](doc/integration.rst)). Port names, pin positions, registers, latency and
-throughput are those of release 1.1. Its release run (F10 in [runs/runs.rst](runs/runs.rst),
-record [runs/10_release_1_2.rst](runs/10_release_1_2.rst)) built release 1.1 and then the ECO from
-a fresh clone. `make signoff` gave SIGNOFF PASS on both configurations with every one of the
-project's own checks passing, `signoff run signoff/zuera_rg_eco.toml --release` then passed with
-nothing open, and `make views` built and read back every view from the ECO's layout.
+The sources hold the function of release 1.2, in which a lane rejects a record with any of the
+reserved bits 46:32 set. The 120 inputs `lane*_data[46:32]` are read and timed at the lane
+budget, so senders must drive them to zero and the top level must connect them
+([doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst)).
+`make signoff` builds one design from the sources and signs it off with
+`signoff/zuera_rg.toml`. The outline, pins, bumps and macro placement stay those of release 1.2,
+and sign-off compares the ports, pins, outline and macro placement with its final layout. Release
+1.3, which lowers the power of the cancel burst by gating the SRAM clocks, is in progress. The
+release run of 1.2 (F10 in [runs/runs.rst](runs/runs.rst), record
+[runs/10_release_1_2.rst](runs/10_release_1_2.rst)) gave SIGNOFF PASS from a fresh clone with
+every one of the project's own checks passing, and its figures stand below until the next
+release run.
 
 ## Targets
 
-Every figure below comes from the ECO's sign-off in run F10 on commit 27e9215, sign-off's
+Every figure below comes from release 1.2's sign-off in run F10 on commit 27e9215, sign-off's
 unless the row says otherwise.
 
 | Target | Required | Measured |
@@ -55,15 +56,14 @@ unless the row says otherwise.
 | ECO on the 1.1 layout (goals) | no 1.1 cell moved, removed or resized; at most 205 cells added and 419 nets rerouted | 0 moved, 0 removed, 0 resized, 195 added, 375 rerouted |
 
 The port rows give the worst slack of each group of ports in func (`make port-slack` on F10's
-sign-off layout and parasitics of the ECO, [runs/zuera_rg_ports.txt](runs/zuera_rg_ports.txt)).
+sign-off layout and parasitics, [runs/zuera_rg_ports.txt](runs/zuera_rg_ports.txt)).
 Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.73%, VDD_SW 0.35%, VSS
 2.14%); the table gives those figures times 1.25. Clock skew was 42.2 ps, port skew 10.4 ps and
-the clock-pin slew 47.0 ps at TT (limit 60 ps). The ECO's incremental routing ended with no
-fault, and the detailed router with no violation. The SRAM views are typical only, so every
-figure on a path through them, and the power and IR figures, are estimates. Flat timing across a
-hierarchy does not apply, since the block is flat. The flow's own figures come from the ECO's
-route report ([runs/zuera_rg_eco_route.txt](runs/zuera_rg_eco_route.txt)), and the new cells are
-marked in [runs/zuera_rg_eco_placed.png](runs/zuera_rg_eco_placed.png).
+the clock-pin slew 47.0 ps at TT (limit 60 ps). Release 1.2's incremental routing ended with no
+fault and printed no overflow figure, and the detailed router ended with no violation. The SRAM
+views are typical only, so every figure on a path through them, and the power and IR figures, are
+estimates. Flat timing across a hierarchy does not apply, since the block is flat. The flow's own
+figures come from F10's route report ([runs/zuera_rg_eco_route.txt](runs/zuera_rg_eco_route.txt)).
 
 ## Release history
 
@@ -73,32 +73,26 @@ marked in [runs/zuera_rg_eco_placed.png](runs/zuera_rg_eco_placed.png).
 | 1.1 | 45c3cfb | F9 | Hand-off corrections: nothing of the layout beyond the outline, the switched lanes' inputs received on VDD_SW, power intent for the flat netlists, scan shift timing models, a check that the domain clock stops while off |
 | 1.2 | 27e9215 | F10 | Records with any of the reserved bits 46:32 set are rejected at decode, as a functional ECO on the routed 1.1 layout. Interface change: the 120 reserved inputs are read and timed, and senders drive them to zero |
 
-Each release rebuilds from its commit with `make signoff`, since every result comes from the
-committed files. From release 1.2 on, `make signoff` builds and signs off release 1.1 first,
-whose sources stay as released, and then the ECO on its layout (`signoff/zuera_rg_eco.toml`).
-The ECO's RTL, reference model and testbench changes are a patch set in `eco/patches`, applied to
-a copy under `build/eco`.
+Each release rebuilds from its commit, since every result comes from the committed files. Check
+out the release's commit from the table and run `make signoff` there. At 27e9215, `make signoff`
+builds and signs off release 1.1 and then the 1.2 ECO on its layout.
 
 ## Open items
 
-- Two of sign-off's 30 mutants survive the release 1.2 bench, as they did in release 1.1. The
-  slot-valid reset term is equivalent, as argued in [runs/07_closure.rst](runs/07_closure.rst);
-  sign-off lists it as a survivor, not as proved. The domain clock gate's test enable stuck at 1
-  is not equivalent: it keeps the domain clock running while the rail is off, which only an
-  internal net shows. Sign-off's bench may not look inside the design, so the project's own
-  power-cycle check watches that net on the routed netlist and fails on this mutant
-  ([runs/09_release_1_1.rst](runs/09_release_1_1.rst)). Both stay in the draw. The ECO
-  configuration's draw also held a lane-ready mutant that the 1.1 bench missed, which the 1.2
-  bank run now catches ([runs/10_release_1_2.rst](runs/10_release_1_2.rst)).
+- Two of sign-off's 30 mutants survive the testbench. The slot-valid reset term is equivalent,
+  as argued in [runs/07_closure.rst](runs/07_closure.rst); sign-off lists it as a survivor, not
+  as proved. The domain clock gate's test enable stuck at 1 is not equivalent: it keeps the
+  domain clock running while the rail is off, which only an internal net shows. Sign-off's bench
+  may not look inside the design, so the project's own power-cycle check watches that net on the
+  routed netlist and fails on this mutant ([runs/09_release_1_1.rst](runs/09_release_1_1.rst)).
+  Both stay in the draw.
 - VSS keeps 0.26 points of the 2.4% limit at peak, at the corner of bank 3 farthest from
   the bumps. The bump map is fixed with the outline.
-- The ECO's incremental global route prints no overflow figure; its detailed routing ended
-  with no violation and sign-off's routing check passed.
 
 ## Hand-off views
 
-`make views` writes these into `build/views/` from the final layout of the release 1.2 ECO and
-reads each one back with the tool that would use it. [doc/integration.rst](doc/integration.rst) describes them.
+`make views` writes these into `build/views/` from the final layout and reads each one back
+with the tool that would use it. [doc/integration.rst](doc/integration.rst) describes them.
 
 | View | File |
 |---|---|
@@ -122,12 +116,10 @@ their versions in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make synth` | netlist in `build/synth/` |
 | `make place` | the floorplan and global placement with scan stitched, `build/flow/placed.def` |
-| `make final` | release 1.1: clock tree, routing, timing ECO and GDS: `build/flow/final.{def,v,gds}` |
-| `make eco-layout` | release 1.2: the patched sources and their synthesis, then the layout ECO on a copy of the 1.1 database: `build/eco/flow/final.{def,v,gds}` |
-| `make eco-reports` | the ECO's timing summary and pictures in `runs/` |
-| `make views` | the hand-off views of release 1.2 in `build/views/`, each read back |
-| `make signoff` | every sign-off check and the project's own checks, on release 1.1 and then on the ECO |
-| `make port-slack` | worst slack of each port group on the last sign-off run of the ECO, in `runs/zuera_rg_ports.txt` |
+| `make final` | clock tree, routing, timing ECO and GDS: `build/flow/final.{def,v,gds}` |
+| `make views` | the hand-off views in `build/views/`, each read back |
+| `make signoff` | the layout, every sign-off check, then the project's own checks and the views |
+| `make port-slack` | worst slack of each port group on the last sign-off run, in `runs/zuera_rg_ports.txt` |
 | `make parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint |
 | `make model` | the two protocol models (not in CI) |
 | `make ci` | the test command: `bash .ci/run` |
