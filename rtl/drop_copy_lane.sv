@@ -8,7 +8,6 @@ module drop_copy_lane
   // SESSION ENGINE PORT
   input  logic        in_valid,
   output logic        in_ready,
-  // Release 1.2: a record with any of the reserved bits [46:32] set is rejected at decode.
   input  logic [95:0] in_data,
   input  logic        ready_enable,
 
@@ -32,7 +31,7 @@ module drop_copy_lane
   logic        input_side;
   logic [15:0] input_contracts;
   logic [15:0] input_delta;
-  logic        input_reserved;        // release 1.2: any of the reserved bits [46:32] set
+  logic        input_reserved;        // any of the reserved bits [46:32] set
 
   assign input_valid_next = in_valid & in_ready;
 
@@ -81,7 +80,7 @@ module drop_copy_lane
   logic  decode_valid_next;
   fill_t decode_fill;
 
-  // Release 1.1: an underlying above 255 or zero contracts. Release 1.2 adds the reserved bits.
+  // An underlying above 255, zero contracts or a reserved bit set.
   assign input_rejected = (input_underlying[15:8] != 8'd0) | (input_contracts == 16'd0) | input_reserved;
   assign decode_valid_next = input_valid & ~input_rejected;
 
