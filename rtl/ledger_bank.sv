@@ -4,6 +4,7 @@ module ledger_bank
 (
   input  logic clock,
   input  logic reset,
+  input  logic test_mode,
 
   // FILLS
   input  logic fill_valid,
@@ -367,6 +368,7 @@ module ledger_bank
   // registers, which the RETIRE spacing and the closed-read wait keep apart.
   ram_1r1w_64x64 u_window_ram (
     .clock(clock),
+    .test_enable(test_mode),
     .read_enable(issue_valid),
     .read_address(issue_entry),
     .read_data(window_read_data),
@@ -377,6 +379,7 @@ module ledger_bank
 
   ram_1r1w_64x64 u_open_ram (
     .clock(clock),
+    .test_enable(test_mode),
     .read_enable(issue_valid),
     .read_address(issue_entry),
     .read_data(open_read_data),
@@ -390,6 +393,7 @@ module ledger_bank
 
   ram_sp_256x64 u_closed_ram (
     .clock(clock),
+    .test_enable(test_mode),
     .enable(closed_enable),
     .write_enable(s3_closing),
     .address(closed_address),

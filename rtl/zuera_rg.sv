@@ -343,6 +343,7 @@ module zuera_rg
   ledger_bank u_bank0 (
     .clock              (core_clk),
     .reset              (core_reset),
+    .test_mode          (test_mode),
     .fill_valid         (bank_fill_valid[0]),
     .fill               (bank_fill[0]),
     .fill_ready         (bank_fill_ready[0]),
@@ -378,6 +379,7 @@ module zuera_rg
   ledger_bank u_bank1 (
     .clock              (core_clk),
     .reset              (core_reset),
+    .test_mode          (test_mode),
     .fill_valid         (bank_fill_valid[1]),
     .fill               (bank_fill[1]),
     .fill_ready         (bank_fill_ready[1]),
@@ -413,6 +415,7 @@ module zuera_rg
   ledger_bank u_bank2 (
     .clock              (core_clk),
     .reset              (core_reset),
+    .test_mode          (test_mode),
     .fill_valid         (bank_fill_valid[2]),
     .fill               (bank_fill[2]),
     .fill_ready         (bank_fill_ready[2]),
@@ -448,6 +451,7 @@ module zuera_rg
   ledger_bank u_bank3 (
     .clock              (core_clk),
     .reset              (core_reset),
+    .test_mode          (test_mode),
     .fill_valid         (bank_fill_valid[3]),
     .fill               (bank_fill[3]),
     .fill_ready         (bank_fill_ready[3]),
