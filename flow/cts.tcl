@@ -2,21 +2,35 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own that reaches them well ahead of the
-# registers. Their clock pins leave the clock while the tree is built, and post_cts.tcl hangs
-# them on leaves of the register tree.
-set ::macro_clock_pins {}
+# registers. Each macro clock pin has its own clock gate, so the gate's clock input leaves the
+# clock while the tree is built, and post_cts.tcl hangs the gate on the register tree.
+set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {$pin in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-      lappend ::macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-      $iterm disconnect
+    if {$pin ni {clk rclk wclk}} {
+      continue
     }
+    set gate ""
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+    }
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      utl::error FLW 912 "[$inst getName]/$pin is not driven by a clock gate of its own."
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend ::macro_clock_gates [list [$inst getName] $pin [$gate getName] [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-puts "Clock: [llength $::macro_clock_pins] macro clock pins held off the tree"
+puts "Clock: [llength $::macro_clock_gates] macro clock gates held off the tree"
 
 source [file join [file dirname [file normalize [info script]]] region_legalize.tcl]

@@ -38,16 +38,18 @@ proc register_leaves {source_net} {
   return $leaves
 }
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin gets a leaf buffer of its own: a copy of the driver of the nearest register
-# leaf, beside it and on its input. The macro is so clocked as the registers around it, and no
-# register leaf carries the macro pin's 25 fF, which broke the clock slew limit. The copy stands
-# by the driver rather than by the macro, whose pin edge is the most crowded part of the channel.
+# MACRO CLOCK GATES ON THE REGISTER TREE
+# Each macro's clock gate stands beside the driver of the nearest register leaf and takes that
+# driver's input, one level up the tree. A copy of the driver, beside it, takes the gated clock to
+# the macro pin, since the gate alone gives the 25 fF pin over 200 ps of slew. The macro is so
+# clocked one gate delay after the registers around it, and no register leaf carries the pin. The
+# cells stand by the driver rather than by the macro, whose pin edge is the most crowded part of
+# the channel.
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
 set index 0
-foreach item $::macro_clock_pins {
-  lassign $item inst_name pin net_name
+foreach item $::macro_clock_gates {
+  lassign $item inst_name pin gate_name net_name
   if {![dict exists $leaves $net_name]} {
     dict set leaves $net_name [register_leaves [$block findNet $net_name]]
   }
@@ -67,20 +69,27 @@ foreach item $::macro_clock_pins {
   if {$nearest eq ""} {
     utl::error FLW 911 "The $net_name tree has no register leaf for $inst_name/$pin."
   }
+  lassign [$nearest getLocation] driver_x driver_y
+
+  set gate [$block findInst $gate_name]
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  $gate setLocation $driver_x $driver_y
+  $gate setPlacementStatus PLACED
 
   set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
   set leaf [odb::dbNet_create $block macro_clock_$index]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $leaf
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  $iterm disconnect
   $iterm connect $leaf
+  [$buffer findITerm Y] connect $leaf
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
-  lassign [$nearest getLocation] driver_x driver_y
   $buffer setLocation $driver_x $driver_y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock: %s/%s on its own leaf, beside the leaf of %s %.1f um away" $inst_name $pin \
-    [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  puts [format "Clock: %s/%s through %s and its own leaf, beside the leaf of %s %.1f um away" $inst_name $pin \
+    $gate_name [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
   incr index
 }
 
