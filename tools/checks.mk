@@ -76,6 +76,23 @@ power-cycle-bad: $(CHECKS)/models.f
 	        "POWER CYCLE" $$run power_cycle_tb $$run/netlist.v $(CHECKS)/models.f || status=1; \
 	done; exit $$status
 
+# SRAM CLOCK GATING
+# The locked testbench runs its workload on the layout netlist, and a monitor beside it judges each
+# macro clock pin against the macro's own enable pin in every core_clk cycle.
+SRAM_GATING_RUN := --top zuera_rg_tb rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv +test=workload +seed=1
+
+sram-gating: $(CHECKS)/models.f
+	@$(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating sram_gating_monitor $(LAYOUT_NETLIST) $(CHECKS)/models.f \
+	    $(SRAM_GATING_RUN)
+
+sram-gating-bad: $(CHECKS)/models.f
+	@mkdir -p $(CHECKS)/sram_gating_bad
+	@python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case tests/cases/sram_gate_open.txt \
+	    --out $(CHECKS)/sram_gating_bad/netlist.v
+	@$(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/sram_gate_open.txt)" \
+	    "SRAM GATING" $(CHECKS)/sram_gating_bad sram_gating_monitor $(CHECKS)/sram_gating_bad/netlist.v \
+	    $(CHECKS)/models.f $(SRAM_GATING_RUN)
+
 # SLVT SHARE
 SLVT_ARGS = $(foreach lef,$(PNR_LEFS),--lef $(lef))
 
@@ -101,7 +118,7 @@ check-floorplan-bad:
 
 # ALL OWN CHECKS
 # Every check runs, and the summary names those that failed.
-OWN_CHECKS := scan-shift reset-known power-cycle slvt-share check-floorplan
+OWN_CHECKS := scan-shift reset-known power-cycle sram-gating slvt-share check-floorplan
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -114,5 +131,5 @@ own-checks-bad:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS BAD CASES PASS: each check failed on its bad case"
 
-.PHONY: scan-shift scan-shift-bad reset-known reset-known-bad power-cycle power-cycle-bad slvt-share slvt-share-bad \
-    check-floorplan-bad own-checks own-checks-bad
+.PHONY: scan-shift scan-shift-bad reset-known reset-known-bad power-cycle power-cycle-bad sram-gating sram-gating-bad \
+    slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad
