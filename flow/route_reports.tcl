@@ -72,6 +72,43 @@ foreach key [lsort [dict keys $sinks]] {
   puts "  earliest [lindex $by_early 0 2], latest [lindex $by_late end 2]"
 }
 
+# MACRO CLOCKS
+# Each SRAM clock pin is clocked through its own gate, a gate delay after the registers of its
+# bank. Its arrival is given against those registers, with its slew and the worst hold slack at
+# the macro's inputs.
+if {$mode eq "func"} {
+  set bank_arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp {^u_bank([0-3])\.} [get_full_name $pin] -> bank] &&
+        ![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      dict lappend bank_arrivals $bank [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    set name [get_full_name $cell]
+    regexp {^u_bank([0-3])\.} $name -> bank
+    set arrivals [lsort -real [dict get $bank_arrivals $bank]]
+    set hold ""
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin name] in {clk rclk wclk}} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin name] ni {clk rclk wclk}} {
+        continue
+      }
+      puts [format "macro_clock %s %s %s arrival %.1f to %.1f ps bank_registers %.1f to %.1f ps slew %.1f ps input_hold %.1f ps" \
+        $mode $corner [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+        [lindex $arrivals 0] [lindex $arrivals end] [get_property $pin slew_max_rise] $hold]
+    }
+  }
+}
+
 # CELLS, AREA AND THRESHOLD FLAVOURS
 if {$mode eq "func" && $corner eq "slow"} {
   set block [ord::get_db_block]
