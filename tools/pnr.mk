@@ -127,7 +127,7 @@ route-reports:
 	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    $(PNR_EXE) -threads $(PNR_CORES) -exit flow/route_reports.tcl > $(FLOW_OUT)/timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/timing_$${mode}_$$corner.log; exit 1; }; \
-	    grep -hE '^(timing|clock|sinks|cells|threshold) ' $(FLOW_OUT)/timing_$${mode}_$$corner.log >> $(FLOW_OUT)/route_summary.txt; \
+	    grep -hE '^(timing|clock|sinks|macro_clock|cells|threshold) ' $(FLOW_OUT)/timing_$${mode}_$$corner.log >> $(FLOW_OUT)/route_summary.txt; \
 	done; done
 	{ grep -h 'GRT-9010' $(FLOW_OUT)/logs/asap7/zuera_rg/base/5_1_grt.log | tail -1 \
 	    | sed 's/.*GRT-9010. \([0-9]*\) gcell edges.* by \([0-9]*\) tracks.*/overflow \1 gcell edges, \2 tracks/' \
