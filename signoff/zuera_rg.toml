@@ -14,6 +14,12 @@ start = "signoff/zuera_rg_release_1_2.def"
 keep = ["ports", "pins", "outline", "placement"]
 reason = "the abstract that chip integration holds is release 1.2's"
 
+# POWER
+# The cancel burst's bound, derived in the specification's power section (Power at peak load).
+[[goal]]
+figure = "power_mw"
+max = 70
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
