@@ -225,8 +225,11 @@ later from the result stage. A sequence gap reaches the trip register earlier.
 Lane stages
 -----------
 
-The lane's input register loads the record's fields in every cycle, because the stage
-never holds, and ``input_valid`` marks a record taken by the handshake. The reserved
+The lane's input register loads the record's fields in every cycle in which ready is
+high, and ``input_valid`` marks a record taken by the handshake. Every transfer needs
+ready, so no record is missed, and the fields are clock-gated while ready is low. The
+enable is the ready flop and not the transfer, because ``laneN_valid`` arrives 450 ps
+into the cycle. The decoded fill is likewise loaded only with a valid decode. The reserved
 bits are not registered one by one. The input register holds their OR,
 ``input_reserved``, which costs one flop a lane. At edge 1 the sequence check
 compares the registered number with the expected one, and the decode forms the
@@ -855,6 +858,56 @@ as its spread over the block stays the same. VSS, at 2.14% with 81.7 mW, would r
 about 2.14 x 70 / 81.7 = 1.83% at the bound, against the 2.4% limit. Like every
 figure that rests on the SRAM models, these are estimates. The figures of the
 release run are in Runs.
+
+Register clock gating
+---------------------
+
+Most flops that are clocked every cycle load a value that is used only with a valid
+bit, but in the burst the bank and crossbar pipelines are valid in 66% to 100% of
+cycles, so gating them saves little. The per-instance power table of release 1.2
+(run F10) and the workload's activity in the burst window single out four groups,
+which take a load enable from a signal that already exists. Synthesis turns each
+enable into clock gates. The savings below are estimates from that table and the
+enables' duty in the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 10 26 10 8
+
+   * - Register
+     - Flops
+     - F10 (mW)
+     - Load enable
+     - Enable duty
+     - Saving (mW)
+   * - closed-slot valid bits (``bank_slot_valid.valid``)
+     - 4 x 64 x 4 banks, 1,024
+     - 1.31
+     - reset, or a RETIRE or CLEAR in the group of four entries
+     - 0
+     - 1.24
+   * - read word and old window (``ledger_bank.s3_aux``)
+     - 64 x 4 banks
+     - 0.33
+     - an op that reports done
+     - 0
+     - 0.31
+   * - lane input register
+     - 82 x 8 lanes
+     - 0.94
+     - the lane's ready flop
+     - 0.44
+     - 0.42
+   * - decoded fill (``drop_copy_lane.decode_fill``)
+     - 41 x 8 lanes
+     - 0.53
+     - a valid decode
+     - 0.44
+     - 0.24
+
+The read word register now keeps its last word between register ops instead of
+returning to zero, which nothing reads. The closed-slot valid bits hold exactly the
+values they held before, since an entry's bits change only in reset or by an op on it.
 
 Timing budgets
 ==============

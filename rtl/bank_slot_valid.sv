@@ -12,6 +12,7 @@ module bank_slot_valid (
   logic [3:0] valid [64];
   logic [63:0] entry_select;
   logic [3:0] slot_select;
+  logic [15:0] group_change;            // RETIRE or CLEAR in a group of four entries
 
   // DECODE
   always_comb begin
@@ -21,14 +22,21 @@ module bank_slot_valid (
     for (int slot = 0; slot < 4; slot++) begin
       slot_select[slot] = set && read_slot == 2'(slot);
     end
+    for (int group = 0; group < 16; group++) begin
+      group_change[group] = (set || clear) && read_entry[5:2] == 4'(group);
+    end
   end
 
   // UPDATE
+  // A group of four entries is loaded only in reset or when a RETIRE or CLEAR selects it, so that its
+  // sixteen bits are clock-gated on one enable. The other entries of the group keep their bits.
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < 64; entry++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        valid[entry][slot] <= !(reset || (clear && entry_select[entry]))
-          && (valid[entry][slot] || (entry_select[entry] && slot_select[slot]));
+      if (reset || group_change[entry / 4]) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          valid[entry][slot] <= !(reset || (clear && entry_select[entry]))
+            && (valid[entry][slot] || (entry_select[entry] && slot_select[slot]));
+        end
       end
     end
   end

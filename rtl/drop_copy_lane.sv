@@ -43,14 +43,17 @@ module drop_copy_lane
     end
   end
 
-  // The record is loaded in every cycle, because the stage never holds.
+  // The record is loaded while ready is high, which every transfer needs, so the fields can be
+  // clock-gated. The enable is the ready flop and not the transfer, because in_valid arrives late.
   always_ff @(posedge clock) begin
-    input_sequence <= in_data[95:64];
-    input_underlying <= in_data[63:48];
-    input_side <= in_data[47];
-    input_contracts <= in_data[31:16];
-    input_delta <= in_data[15:0];
-    input_reserved <= |in_data[46:32];
+    if (in_ready) begin
+      input_sequence <= in_data[95:64];
+      input_underlying <= in_data[63:48];
+      input_side <= in_data[47];
+      input_contracts <= in_data[31:16];
+      input_delta <= in_data[15:0];
+      input_reserved <= |in_data[46:32];
+    end
   end
 
   // SEQUENCE CHECK
@@ -97,11 +100,13 @@ module drop_copy_lane
   end
 
   always_ff @(posedge clock) begin
-    decode_fill.bank <= input_underlying[1:0];
-    decode_fill.entry <= input_underlying[7:2];
-    decode_fill.side <= input_side;
-    decode_fill.contracts <= input_contracts;
-    decode_fill.delta <= input_delta;
+    if (decode_valid_next) begin
+      decode_fill.bank <= input_underlying[1:0];
+      decode_fill.entry <= input_underlying[7:2];
+      decode_fill.side <= input_side;
+      decode_fill.contracts <= input_contracts;
+      decode_fill.delta <= input_delta;
+    end
   end
 
   // QUEUE

@@ -708,7 +708,7 @@ module ledger_bank
   end
 
   // READ DATA AND OLD WINDOW
-  // One register carries the READ word and the window before a CLEAR. It is zero after other ops.
+  // One register carries the READ word and the window before a CLEAR.
   always_comb begin
     if (s2_aux_window) begin
       aux_next = forward_window;
@@ -757,8 +757,15 @@ module ledger_bank
     s3_slot <= s2_slot;
     s3_window <= window_next;
     s3_open <= open_next;
-    s3_aux <= aux_next;
     res_saturated <= window_saturated_next;
+  end
+
+  // The READ word and old window are loaded only by ops that report done, the only ones whose word is
+  // read, so the register is clock-gated through fills. It holds its last word between them.
+  always_ff @(posedge clock) begin
+    if (s2_op_done) begin
+      s3_aux <= aux_next;
+    end
   end
 
   assign open_write_data = s3_closing ? {s3_open.class_code, 59'd0} : s3_open;
