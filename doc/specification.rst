@@ -229,7 +229,10 @@ The lane's input register loads the record's fields in every cycle in which read
 high, and ``input_valid`` marks a record taken by the handshake. Every transfer needs
 ready, so no record is missed, and the fields are clock-gated while ready is low. The
 enable is the ready flop and not the transfer, because ``laneN_valid`` arrives 450 ps
-into the cycle. The decoded fill is likewise loaded only with a valid decode. The reserved
+into the cycle. The decoded fill is likewise loaded only with a valid decode. Both
+also load in reset, so that no field is unknown after the switched domain powers up,
+since a field may be the last flop of that domain's scan chain, whose output passes a
+clamp. The reserved
 bits are not registered one by one. The input register holds their OR,
 ``input_reserved``, which costs one flop a lane. At edge 1 the sequence check
 compares the registered number with the expected one, and the decode forms the

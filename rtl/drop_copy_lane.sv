@@ -45,8 +45,10 @@ module drop_copy_lane
 
   // The record is loaded while ready is high, which every transfer needs, so the fields can be
   // clock-gated. The enable is the ready flop and not the transfer, because in_valid arrives late.
+  // The fields also load in reset, so that they leave a power-up known, since one of them may end
+  // the switched domain's scan chain at its clamp.
   always_ff @(posedge clock) begin
-    if (in_ready) begin
+    if (in_ready || reset) begin
       input_sequence <= in_data[95:64];
       input_underlying <= in_data[63:48];
       input_side <= in_data[47];
@@ -100,7 +102,7 @@ module drop_copy_lane
   end
 
   always_ff @(posedge clock) begin
-    if (decode_valid_next) begin
+    if (decode_valid_next || reset) begin
       decode_fill.bank <= input_underlying[1:0];
       decode_fill.entry <= input_underlying[7:2];
       decode_fill.side <= input_side;
