@@ -85,13 +85,15 @@ sram-gating: $(CHECKS)/models.f
 	@$(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating sram_gating_monitor $(LAYOUT_NETLIST) $(CHECKS)/models.f \
 	    $(SRAM_GATING_RUN)
 
+SRAM_GATING_CASES := sram_gate_open sram_gate_test_enable
+
 sram-gating-bad: $(CHECKS)/models.f
-	@mkdir -p $(CHECKS)/sram_gating_bad
-	@python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case tests/cases/sram_gate_open.txt \
-	    --out $(CHECKS)/sram_gating_bad/netlist.v
-	@$(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/sram_gate_open.txt)" \
-	    "SRAM GATING" $(CHECKS)/sram_gating_bad sram_gating_monitor $(CHECKS)/sram_gating_bad/netlist.v \
-	    $(CHECKS)/models.f $(SRAM_GATING_RUN)
+	@status=0; for name in $(SRAM_GATING_CASES); do \
+	    run=$(CHECKS)/sram_gating_bad/$$name; mkdir -p $$run; \
+	    python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case tests/cases/$$name.txt --out $$run/netlist.v && \
+	    $(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/$$name.txt)" \
+	        "SRAM GATING" $$run sram_gating_monitor $$run/netlist.v $(CHECKS)/models.f $(SRAM_GATING_RUN) || status=1; \
+	done; exit $$status
 
 # SLVT SHARE
 SLVT_ARGS = $(foreach lef,$(PNR_LEFS),--lef $(lef))
