@@ -7,8 +7,11 @@ alone, by working concrete cases through it. Rows DR-1 to DR-14 are its findings
 Rows SR-1 to SR-6 are the cases of a second review, which held for the plan and were
 settled in the specification. Rows DR-15 to DR-20 are the review of the release 1.2
 change, which rejects records with any of bits 46:32 set and is made as an ECO on the
-routed 1.1 layout. Bench runs are named as in the testbench, and layout runs by their
-step. The ECO's runs are E1, E2 and its release run F10, as listed in Runs.
+routed 1.1 layout. Rows DR-21 to DR-23 are the review of the release 1.3 change, which
+gates the SRAM clocks and wide registers to cut the cancel burst's power. Bench runs are
+named as in the testbench, and layout runs by their step. The ECO's runs are E1, E2 and
+its release run F10, the release 1.3 baseline is B1 and its release run F11, as listed
+in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +252,39 @@ step. The ECO's runs are E1, E2 and its release run F10, as listed in Runs.
      - minor
      - the first full run of the ECO configuration is recorded (``--record``)
      - F10 (recorded first run, then the record check of ``--release``)
+   * - DR-21
+     - The clock tree step takes every ``clk``, ``rclk`` and ``wclk`` macro pin off its
+       net and afterwards walks from that net to the nearest register leaf. With a
+       gate in front of each of the 20 macro clock pins, the pin's net holds only the
+       gate's output, the walk finds no leaf and the step stops. Without the hook a
+       one-sink net gets no buffer, and ``ICGx1_ASAP7_75t_R`` driving the 25 fF pin
+       gives 224 to 233 ps of rise slew at TT against the 60 ps clock-pin limit
+     - serious
+     - the step holds each gate's clock input off the tree instead. Afterwards the gate
+       is placed beside the register leaf driver nearest its macro pin, fed from that
+       driver's input, with a copy of the driver between the gate and the pin
+     - clock-pin slew at TT (sign-off's clocks check), the macros' input hold at FF and
+       their arrival against the bank registers in the route report, in B1 and F11
+   * - DR-22
+     - The floorplan derived the box from cell area, scan growth and macro area at 52%
+       and a 30% notch. The 1.2 box results only while cells and scan growth lie in a
+       window about 36 um2 wide, which the fold and the 20 SRAM gates use up. Past its
+       top the width snaps to 201.42 um, the die becomes 36,764 um2 (over the 36,665
+       goal), and the notch-edge link pins, banks 2 and 3 and the east edge move
+     - serious
+     - box, notch and VDD_SW region are fixed figures of the floorplan, and the
+       floorplan check judges the utilization. Sign-off compares ports, pin shapes, die,
+       core and macro placement with release 1.2's final layout
+     - frozen check in B1 and F11 (0 changes in each item), floorplan check (54.0% of
+       the L in B1)
+   * - DR-23
+     - An added bench counts for mutants but not at a release, and a mutant leaves the
+       draw only by sign-off's proof or its set-aside rule for idle RAM pins. The
+       release keeps 28 of 30 against a bar of 26
+     - minor
+     - each SRAM gate's enable is the same net as the macro's own enable, and the
+       register load enables come from existing valid and ready bits. No bench was
+       added
+     - sign-off's mutants on the locked testbench in F11. Survivor 9 (an SRAM gate's
+       test enable inverted, which clocks an idle macro) is caught by the own SRAM
+       gating check
