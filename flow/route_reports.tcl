@@ -41,7 +41,7 @@ foreach clock {core_clk reg_clk} {
 set sinks [dict create]
 foreach pin [concat [all_registers -clock_pins] \
     [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"] \
-    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name == clk"]] {
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]] {
   set name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
   if {[string match fake* [get_property $cell ref_name]]} {
