@@ -95,6 +95,34 @@ sram-gating-bad: $(CHECKS)/models.f
 	        "SRAM GATING" $$run sram_gating_monitor $$run/netlist.v $(CHECKS)/models.f $(SRAM_GATING_RUN) || status=1; \
 	done; exit $$status
 
+# CLOCK SLEW AT TT
+# Sign-off holds the registers' clock pins to 60 ps of slew at TT. The same limit holds here for the
+# other sinks of the tree, the clock gates' clock inputs and the SRAM clock pins, in every mode on
+# the final layout with the flow's extraction.
+CLOCK_SLEW_LIMIT := 60
+CLOCK_SLEW_MODES := func func_sw_off scan_shift
+CLOCK_SLEW_INPUTS = LIBS="$(call KIT_LIBS,TT)" FINAL_ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+    LIMIT_PS=$(CLOCK_SLEW_LIMIT)
+
+clock-slew:
+	@mkdir -p $(CHECKS)/clock_slew
+	@status=0; for mode in $(CLOCK_SLEW_MODES); do \
+	    $(CLOCK_SLEW_INPUTS) MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	        $(PNR_EXE) -threads 4 -exit scripts/clock_slew.tcl > $(CHECKS)/clock_slew/$$mode.log 2>&1; \
+	    grep -E '^(clock slew|CLOCK SLEW)' $(CHECKS)/clock_slew/$$mode.log; \
+	    grep -q "^CLOCK SLEW PASS: $$mode:" $(CHECKS)/clock_slew/$$mode.log \
+	        || { echo "CLOCK SLEW FAIL: $$mode did not pass, see $(CHECKS)/clock_slew/$$mode.log"; status=1; }; \
+	done; exit $$status
+
+# The bad case takes the leaf buffer out in front of one SRAM clock pin.
+clock-slew-bad:
+	@mkdir -p $(CHECKS)/clock_slew_bad
+	@$(CLOCK_SLEW_INPUTS) MODE=func MODE_SDC=constraints/func.sdc FAULT_MACRO_PIN=u_bank2.u_window_ram.u_macro/rclk \
+	    $(PNR_EXE) -threads 4 -exit scripts/clock_slew.tcl > $(CHECKS)/clock_slew_bad/func.log 2>&1; status=$$?; \
+	grep -E '^(Fault|CLOCK SLEW)' $(CHECKS)/clock_slew_bad/func.log; \
+	if [ $$status -ne 0 ] && grep -q '^CLOCK SLEW FAIL: func u_bank2.u_window_ram.u_macro/rclk has' $(CHECKS)/clock_slew_bad/func.log; then \
+	    echo "CLOCK SLEW: failed as expected"; else echo "CLOCK SLEW: the expected failure did not show"; exit 1; fi
+
 # SLVT SHARE
 SLVT_ARGS = $(foreach lef,$(PNR_LEFS),--lef $(lef))
 
@@ -120,7 +148,7 @@ check-floorplan-bad:
 
 # ALL OWN CHECKS
 # Every check runs, and the summary names those that failed.
-OWN_CHECKS := scan-shift reset-known power-cycle sram-gating slvt-share check-floorplan
+OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -134,4 +162,4 @@ own-checks-bad:
 	echo "OWN CHECKS BAD CASES PASS: each check failed on its bad case"
 
 .PHONY: scan-shift scan-shift-bad reset-known reset-known-bad power-cycle power-cycle-bad sram-gating sram-gating-bad \
-    slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad
+    clock-slew clock-slew-bad slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad
