@@ -10,7 +10,7 @@ change, which rejects records with any of bits 46:32 set and is made as an ECO o
 routed 1.1 layout. Rows DR-21 to DR-23 are the review of the release 1.3 change, which
 gates the SRAM clocks and wide registers to cut the cancel burst's power. Bench runs are
 named as in the testbench, and layout runs by their step. The ECO's runs are E1, E2 and
-its release run F10, the release 1.3 baseline is B1 and its release run F11, as listed
+its release run F10, the release 1.3 baseline is B1 and its release run F13, as listed
 in Runs.
 
 .. list-table::
@@ -263,8 +263,9 @@ in Runs.
      - the step holds each gate's clock input off the tree instead. Afterwards the gate
        is placed beside the register leaf driver nearest its macro pin, fed from that
        driver's input, with a copy of the driver between the gate and the pin
-     - clock-pin slew at TT (sign-off's clocks check), the macros' input hold at FF and
-       their arrival against the bank registers in the route report, in B1 and F11
+     - clock-pin slew at TT (the own clock slew check for the macro pins, sign-off's
+       clocks check for the registers), the macros' input hold at FF and their arrival
+       against the bank registers in the route report, in F12 and F13
    * - DR-22
      - The floorplan derived the box from cell area, scan growth and macro area at 52%
        and a 30% notch. The 1.2 box results only while cells and scan growth lie in a
@@ -275,8 +276,8 @@ in Runs.
      - box, notch and VDD_SW region are fixed figures of the floorplan, and the
        floorplan check judges the utilization. Sign-off compares ports, pin shapes, die,
        core and macro placement with release 1.2's final layout
-     - frozen check in B1 and F11 (0 changes in each item), floorplan check (54.0% of
-       the L in B1)
+     - frozen check in B1 and F13 (0 changes in each item), floorplan check (54.0% of
+       the L placed in B1, 54.4% in F13)
    * - DR-23
      - An added bench counts for mutants but not at a release, and a mutant leaves the
        draw only by sign-off's proof or its set-aside rule for idle RAM pins. The
@@ -285,6 +286,6 @@ in Runs.
      - each SRAM gate's enable is the same net as the macro's own enable, and the
        register load enables come from existing valid and ready bits. No bench was
        added
-     - sign-off's mutants on the locked testbench in F11. Survivor 9 (an SRAM gate's
-       test enable inverted, which clocks an idle macro) is caught by the own SRAM
-       gating check
+     - sign-off's mutants on the locked testbench in F13 (28 of 30). Survivor 10, an
+       SRAM gate's test enable inverted, clocks an idle macro and fails the own SRAM
+       gating check's second bad case

@@ -511,9 +511,12 @@ while the tree is built and joined to it afterwards.
 * A leaf buffer between the gate and the macro pin drives the pin's 25 fF, because
   a gate alone would give it a slew of over 200 ps at TT.
 
-Sign-off's clock check holds every clock pin within 60 ps of slew at TT. The macros'
-hold at FF and their clock arrival against the bank's registers are measured again
-in each release run.
+Sign-off's clock check holds the registers' clock pins within 60 ps of slew at TT,
+and the project's clock slew check holds the macro clock pins and the clock gates on
+the tree's leaves to the same limit in every mode. The SRAM clock gates' own clock
+inputs sit one level up, on nets whose slew the tree builder sets, so the check
+reports them without a limit. The route report gives each macro's clock arrival
+against its bank's registers, its slew and the hold slack at its inputs.
 
 Resets
 ------
