@@ -9,9 +9,7 @@ time and test it. The ports and registers are specified in Zuera-RG interface, a
 function in Zuera-RG specification.
 
 Figures taken from a layout name their run, as listed in Runs. Those given here come
-from release 1.2's layout E2, signed off by F10. The sources build the same function
-in a fresh layout with the outline, pins, macro placement and bumps described here,
-and its figures replace these after its release run.
+from F13, the release 1.3 run, made from a fresh clone of release commit 920e3a3.
 
 Outline and notch
 =================
@@ -33,9 +31,7 @@ past a row's outline. The core is the rows' box, so the power straps end inside 
 at least 0.24 um from the south, west, east and north edges, and the macros in the
 outer columns stand a site in from the side edges and a row in from the north and
 south edges. A neighbour that abuts the block therefore needs only its own half of
-the spacing at every edge. Release 1.0 left the bottom row's and the west arm's top
-row's rails, gate ends, rail vias and the M9 straps up to 23 nm past the south and
-north edges.
+the spacing at every edge.
 
 Pins
 ====
@@ -84,15 +80,16 @@ any of those bits set is rejected at decode (Zuera-RG interface, section Lanes).
 Senders must drive them to zero, and the top level must connect every one of the 120
 pins, because a floating pin can reject the lane's fills.
 
-- Each pin drives one ``BUFx2_ASAP7_75t_R`` (``input_laneN_dataB``). Those of lanes 0
-  to 3 are on VDD, and those of lanes 4 to 7 are on VDD_SW and in ``PD_SW``, like every
-  other input of those lanes. The Liberty models give 3.1 to 3.5 fF at these pins,
-  against about 4.1 fF at the other data bits.
+- Each pin drives one cell, an input buffer (``BUFx2_ASAP7_75t_R`` at 111 pins,
+  ``BUFx4_ASAP7_75t_R`` at 3) or a delay cell (``HB2xp67_ASAP7_75t_R`` at 6). Those of
+  lanes 0 to 3 are on VDD, and those of lanes 4 to 7 are on VDD_SW and in ``PD_SW``,
+  like every other input of those lanes. The slow timing model gives 0.56 to 4.61 fF
+  at these pins, against 0.63 to 8.24 fF at the other data bits.
 - The pins are timed at the lane budget like the other lane inputs, with a setup and a
   hold arc to ``core_clk`` in the timing models of func and scan_shift. In func_sw_off
   the arcs of lanes 4 to 7 drop out with the rest of those lanes' inputs.
 - Their paths end at one flop a lane, which holds the OR of the 15 bits and is in the
-  lane's scan chain. The worst slacks in F10 are in the port table below.
+  lane's scan chain. The worst slacks in F13 are in the port table below.
 
 Supplies and bumps
 ==================
@@ -125,8 +122,9 @@ Static IR drop
 The requirement is a static drop under 3% of the supply at 1.25 times peak load, where
 peak load is all eight lanes streaming during a cancel burst. Drops add down a
 hierarchy, so the top level's grid down to these bumps has only what the block leaves
-of the 3%. The figures below come from sign-off's ir check in run F10 (81.7 mW), which
-judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load.
+of the 3%. The figures below come from sign-off's ir check in run F13, at a peak load
+of 62.2 mW. The check judges the drop at peak load against 2.4%. Static drop is
+linear in the load, so the drop at 1.25 times peak load is the first figure times 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -138,27 +136,27 @@ judges the peak load against 2.4%, scaled by 1.25 to 1.25 times peak load.
      - Share of the top level's 3%
      - Left to the top level
    * - VDD
-     - 1.73% (12.1 mV)
-     - 2.16%
-     - 72%
-     - 0.84%
+     - 1.58% (11 mV)
+     - 1.97%
+     - 66%
+     - 1.03%
    * - VDD_SW
-     - 0.35% (2.5 mV)
-     - 0.44%
+     - 0.36% (2.55 mV)
+     - 0.46%
      - 15%
-     - 2.56%
+     - 2.54%
    * - VSS
-     - 2.14% (14.9 mV)
-     - 2.67%
-     - 89%
-     - 0.33%
+     - 1.81% (12.7 mV)
+     - 2.26%
+     - 75%
+     - 0.74%
 
-The worst VSS node lies at the south end of bank 3, the corner of the block farthest
-from the bumps of both nets. Release 1.0 read VDD 1.54%, VDD_SW 0.37% and VSS 1.99% at
-peak. Its layout had a row on the south edge, and the lowest VSS rail now runs at
-y = 0.54 um instead of along the edge, which is the likely cause of the rise. It was
-not measured apart. The grid, the bump map and the expected drop at the bound on
-burst power are given in Zuera-RG specification, section Power grid and IR.
+The worst node of each net is a clock buffer. On VSS it is a leaf driver of core_clk
+at the south end of bank 3, at (175.6, 12.4) um. On VDD it is the leaf buffer of the
+write clock of bank 2's open-bucket macro, at (156.0, 27.3) um, and on VDD_SW a leaf
+driver of the switched domain's clock at (13.7, 5.7) um. The grid, the bump map and
+the expected drop at the bound on burst power are given in Zuera-RG specification,
+section Power grid and IR.
 
 Clocks and resets
 =================
@@ -202,9 +200,19 @@ is in reset: ``laneN_ready`` and ``linkN_valid`` are low and ``csr_ack`` waits.
 Clock arrivals
 --------------
 
-Both clocks are balanced trees from their ports, with the SRAM macros' clock pins on the
-register tree of core_clk. The arrivals below are those of E2 in func at SS, from its
-route report, with the early (5% fast) and late (5% slow) derates.
+Both clocks are balanced trees from their ports. The 20 SRAM clock pins (``clk`` of
+each 256x64 macro, ``rclk`` and ``wclk`` of each 64x64 macro) are on the register tree
+of core_clk, and each sits behind its own clock gate, enabled by the macro's own enable
+and opened by ``test_mode``. The gate stands beside a register leaf driver near its
+macro and takes the clock from that driver's input, one level up the tree, and a leaf
+buffer beside it drives the macro pin. The macro pins therefore take the clock about a
+gate delay after the registers of their bank. In F13 the late arrival at each SRAM
+clock pin is 12.4 to 56.7 ps after the latest late arrival at its bank's registers at
+SS, and 1.8 to 24.0 ps after it at FF.
+
+The arrivals below are those of F13 in func at SS, from its route report, with the
+early (5% fast) and late (5% slow) derates. The SRAM row is taken from the report's
+lines for each macro clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -216,30 +224,31 @@ route report, with the early (5% fast) and late (5% slow) derates.
      - Late arrival (ps)
    * - flops on VDD
      - 11,460
-     - 231.6 to 271.9
-     - 273.6 to 316.2
+     - 229.0 to 271.5
+     - 270.1 to 319.3
    * - flops of lanes 4 to 7, on VDD_SW
      - 1,320
-     - 231.5 to 251.5
-     - 276.4 to 300.2
+     - 229.3 to 251.7
+     - 273.0 to 301.5
    * - SRAM clock pins
-     - 12
-     - 253.0 to 292.7
-     - 292.9 to 333.9
-   * - clock gates
-     - 953
-     - 88.2 to 235.6
-     - 100.4 to 275.8
+     - 20
+     - 278.0 to 319.7
+     - 320.9 to 371.5
+   * - clock gates, the 20 SRAM gates included
+     - 1,349
+     - 82.3 to 236.9
+     - 93.7 to 275.5
 
-The layout's route report gives the latency of core_clk as 231.5 to 333.9 ps at SS, a
-spread of 102.3 ps. That range runs from the earliest early arrival at any register,
-a flop of lane 6, to the latest late arrival, a clock pin of bank 0's 256x64 macro. It
-holds the derates (late and early differ by about 42 ps at one pin), the flops' own
-spread of about 40 ps, and the macros' clock pins, which stand up to 18 ps later than
-the last flop. Sign-off's clock skew, 42.2 ps in F10 (42.4 ps in F9, 33.9 ps in F7), counts the registers alone, one arrival
-for each, and neither macro pins nor clock gates. The clock gates stand above the branches that they
-gate, so they take the clock earlier than the registers. At FF the report reads
-132.9 to 199.0 ps. ``reg_clk`` reaches its 85 flops at 114.7 to 145.7 ps at SS.
+The route report gives the latency of core_clk as 229.0 to 371.5 ps at SS, a spread of
+142.4 ps. That range runs from the earliest early arrival at any register, a flop of
+the cancel sequencer, to the latest late arrival, the clock pin of bank 0's 256x64
+macro. It holds the derates (late and early differ by 42.9 to 51.8 ps at one SRAM
+pin), the flops' own spread of 42.5 ps early and 49.2 ps late, and the SRAM clock pins,
+which stand up to 52.2 ps later than the last flop. Sign-off's clock skew, 46.4 ps in
+F13, counts the registers alone, one arrival for each, and neither macro pins nor clock
+gates. The clock gates stand above the branches that they gate, so they take the clock
+earlier than the registers. At FF the report reads 131.9 to 213.2 ps. ``reg_clk``
+reaches its 85 flops at 117.4 to 150.5 ps at SS.
 
 Switched domain
 ===============
@@ -292,7 +301,7 @@ The design is full scan with eight chains, each within one clock and one supply.
 Every flop is an SDFH cell, which has only an inverted output, so every link of a
 chain inverts and a pattern comes out inverted after an odd number of flops. The
 chain order is written by the layout flow to ``build/flow/scan_chains.txt``. The
-lengths below are those of E2.
+lengths below are those of F13.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +326,7 @@ lengths below are those of E2.
      - ``scan_in[2:7]``, ``scan_out[2:7]``
      - core_clk
      - VDD
-     - 1,909, 1,910, 1,912, 1,909, 1,909 and 1,909
+     - 1,909, 1,910, 1,910, 1,909, 1,910 and 1,910
 
 To shift, hold both resets high, keep VDD_SW on, set ``test_mode`` and ``scan_en`` to
 1 and run both clocks at 10 ns (the scan shift simulation runs them in phase).
@@ -331,9 +340,10 @@ Timing budgets at the ports
 
 The block was timed with these external delays. They count from the mean clock
 arrival at the registers, so a port path is budgeted against the tree's average
-insertion delay, not against an ideal clock. Every input is driven by a
-BUFx4_ASAP7_75t_R and every output sees 10 fF. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps, with 5% derates on cells and nets.
+insertion delay, not against an ideal clock. In F13 every port register takes the
+clock within 17.3 ps of that mean at SS (6.1 ps for reg_clk). Every input is driven
+by a BUFx4_ASAP7_75t_R and every output sees 10 fF. Setup uncertainty is 30 ps and
+hold uncertainty 8 ps, with 5% derates on cells and nets.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +395,7 @@ the clocks are stopped.
 
 The hand-off constraints give the clock arrival as numbers: each input delay adds the
 late (setup) or early (hold) arrival at the register nearest the mean, and each output
-delay subtracts the early (setup) or late (hold) arrival. In E2 these arrivals were as
+delay subtracts the early (setup) or late (hold) arrival. In F13 these arrivals were as
 follows.
 
 .. list-table::
@@ -396,17 +406,17 @@ follows.
      - ``core_clk`` early to late (ps)
      - ``reg_clk`` early to late (ps)
    * - SS
-     - 249.0 to 292.2
-     - 119.3 to 141.8
+     - 247.7 to 290.9
+     - 122.9 to 146.4
    * - TT
-     - 184.4 to 215.2
-     - 83.7 to 98.7
+     - 183.9 to 211.6
+     - 86.8 to 102.6
    * - FF
-     - 148.0 to 170.9
-     - 64.6 to 75.7
+     - 145.6 to 168.6
+     - 67.4 to 79.0
 
 The worst slack of each group of ports in func, on sign-off's layout and parasitics of
-release run F10 (``make port-slack``), was as follows. The reserved inputs are counted
+release run F13 (``make port-slack``), was as follows. The reserved inputs are counted
 with the lane inputs and are given again on their own.
 
 .. list-table::
@@ -420,46 +430,48 @@ with the lane inputs and are given again on their own.
      - Budget
    * - lane inputs (``lane*_valid``, ``lane*_data``)
      - 776
-     - +42.0 / +277.5
-     - +51.3 / +15.6
+     - +72.8 / +288.7
+     - +34.7 / +14.9
      - 450 ps
    * - of those, reserved inputs (``lane*_data[46:32]``)
      - 120
-     - +239.8 / +387.6
-     - +51.3 / +15.6
+     - +142.4 / +348.7
+     - +39.6 / +19.7
      - 450 ps
    * - lane ready outputs
      - 8
-     - +119.9 / +308.2
-     - +118.2 / +62.7
+     - +175.0 / +328.2
+     - +152.3 / +73.7
      - 450 ps
    * - link outputs (``link*_valid``, ``link*_last``, ``link*_data``)
      - 528
-     - +186.8 / +373.8
-     - +86.4 / +37.6
+     - +189.9 / +363.7
+     - +99.4 / +44.1
      - 350 ps
    * - credit inputs (``link*_credit``)
      - 8
-     - +381.9 / +509.8
-     - +56.9 / +17.4
+     - +372.5 / +508.7
+     - +70.4 / +20.5
      - 350 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - 46
-     - +5,716.1 / +5,850.8
-     - +42.2 / +12.8
+     - +5,701.9 / +5,845.3
+     - +46.1 / +13.8
      - 4 ns
    * - register port outputs (``csr_ack``, ``csr_rdata``, ``csr_error``)
      - 34
-     - +5,709.4 / +5,837.6
-     - +101.9 / +51.1
+     - +5,665.4 / +5,819.0
+     - +130.4 / +58.6
      - 4 ns
 
-The worst setup path of the lane inputs runs from ``lane6_valid`` into the lane's ready
-register, and their worst hold path from ``lane1_data[33]`` into lane 1's reserved-bit
-flop. The reserved inputs' worst setup path runs from ``lane0_data[46]`` at SS and
-``lane6_data[39]`` at FF. The worst setup paths of the lane ready, link and register
-outputs start at the reset synchronizers, and every worst hold path is a single
-register to or from its pin.
+The worst setup path of the lane inputs runs from ``lane5_valid`` into the lane's ready
+register, and their worst hold path from ``lane5_data[24]`` into lane 5's input
+register. The reserved inputs' worst setup path runs from ``lane1_data[33]`` at SS and
+FF, and their worst hold path from ``lane5_data[44]`` at SS and ``lane0_data[39]`` at
+FF, each into its lane's reserved-bit flop. The worst setup path of the lane ready
+outputs starts at the clamp register in ``u_power``, and those of the link and register
+outputs at the reset synchronizers. Every worst hold path is a single register to or
+from its pin.
 
 Written as numbers, an output path loses the reconvergence credit that it earns when
 its launching register shares the tree with the reference register. On R4 at SS that
@@ -518,6 +530,13 @@ because a session holding several corners gives every view the slow clock-to-out
      - ``scripts/check_upf.tcl``, and OpenROAD's ``read_upf`` with ``zuera_rg.v``
        and the supply pins of ``zuera_rg_physical.v``
 
+The abstract is unchanged from release 1.2. In F13, sign-off's frozen check compared
+the ports, the pin shapes, the die and core outline and the placement of the 12 macros
+with release 1.2's layout and found no change, and the LEF written by ``make views`` is
+byte-identical to release 1.2's. The timing models are new, as are the netlists, the
+parasitics and the arrivals written into the constraints, because the layout inside
+the block is new.
+
 ASAP7 has one set of extraction rules, so the three parasitic files hold the same
 extraction. ``make views-bad`` shows that the abstract, GDS, outline, constraints, UPF
 and netlist power intent checks fail on the bad inputs in ``tests/cases``.
@@ -525,11 +544,11 @@ and netlist power intent checks fail on the bad inputs in ``tests/cases``.
 The func models also serve func_sw_off. That mode only adds case analysis that closes
 the clamps and the switched domain's clock gate, which removes the arcs of lanes 4 to 7
 and of the switched chain's scan input and slows no other path. We wrote func_sw_off
-models at SS and FF once to compare: they held the func arcs less those, and every
-shared arc within 0.01 ps. The top level therefore times func_sw_off with the func
-models and its own constraints for the mode. Scan shift needs models of its own,
-because only that mode has clock-to-output arcs on ``scan_out`` and the arcs of
-``scan_en``.
+models at SS and FF once to compare, on release 1.1's layout (run F9). They held the
+func arcs less those, and every shared arc within 0.01 ps. The top level therefore
+times func_sw_off with the func models and its own constraints for the mode. Scan
+shift needs models of its own, because only that mode has clock-to-output arcs on
+``scan_out`` and the arcs of ``scan_en``.
 
 Abstract and notch
 ------------------
@@ -577,7 +596,7 @@ that leaves ``PD_SW`` ends at a clamp, and every receiver or driver of a port bi
 the supply set that the UPF gives it. The first check counts a port bit without a
 receiver as received, so a second check (``scripts/check_receivers.py``) requires each
 of the 120 reserved inputs to have a receiver, on VDD_SW and in ``PD_SW`` for lanes 4
-to 7 and on VDD outside it for lanes 0 to 3. In the views of E2 these were:
+to 7 and on VDD outside it for lanes 0 to 3. In the views of F13 these were:
 
 .. list-table::
    :header-rows: 1
@@ -586,13 +605,13 @@ to 7 and on VDD outside it for lanes 0 to 3. In the views of E2 these were:
    * - Figure
      - Value
    * - Instances in ``PD_SW`` (all in the ``VDD_SW`` group)
-     - 5,136
+     - 5,078
    * - Physical cells on VDD_SW, in ``zuera_rg_physical.v`` only
-     - 6,106
+     - 5,788
    * - Isolation signal
-     - ``_11732_``, sense low
+     - ``net4270``, sense low
    * - Clamps reached, through buffers and inverters
-     - 353, through 16
+     - 353, through 12
    * - Signals leaving ``PD_SW``, each into a clamp
      - 353
    * - Input bits of lanes 4 to 7 received on VDD_SW
@@ -614,11 +633,10 @@ each edge it gives the number of shapes outside and the largest overhang, and, f
 information, the distance from the edge to the nearest shape that is not a pin. A
 shape inside the notch counts at the notch edge that it crosses least.
 
-The release 1.0 layout fails this check at two edges, 12,214 shapes past the south
-edge and 3,314 past the west arm's north edge, by up to 23 nm (M1 rails and M9 straps
-9 nm, gate cuts 22 nm, the rails' via stacks 23 nm). Later layouts have no shape
-outside any edge. The distance to the nearest shape counts a pin's own metal,
-so it reads 0 at the four edges that carry pins.
+F13's GDS has no shape outside any edge. The distance to the nearest shape counts a
+pin's own metal, so it reads 0 at the four edges that carry pins. At the other two it
+reads 0.054 um (the east edge of the south arm) and 0.247 um (the west arm's north
+edge).
 
 SRAM macros
 -----------

@@ -14,7 +14,8 @@ ran ``make signoff SIGNOFF_ARGS=--record``, which built and signed off release 1
 ECO, with the own checks on both layouts, then ``signoff run signoff/zuera_rg_eco.toml
 --release``, ``make views``, ``make eco-reports`` and ``make port-slack``. ``runs/signoff.csv``,
 ``runs/zuera_rg_eco_route.txt``, ``runs/zuera_rg_ports.txt`` and the pictures were copied from
-the clone.
+the clone. The ECO's route report and pictures left main with the ECO's make rules in release
+1.3, and stand at commit 27e9215.
 
 ``make signoff`` took 68 minutes. Release 1.1 rebuilt to the same layout as R10 (its route report
 differs only in run times) and gave SIGNOFF PASS with 28 checks, and its own checks passed. The

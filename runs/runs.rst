@@ -6,7 +6,8 @@ from sign-off where it ran and from the flow's own report otherwise. Overflow is
 over capacity at global routing (placement: the placer's density overflow). DRC counts the
 router's markers and sign-off's routing and deck faults. E1 was stopped once sign-off's
 equivalence check had failed, and the ECO's incremental global route prints no overflow
-figure.
+figure. G1 was timed by sign-off's slack check alone. From B1 the overflow counts gcell edges
+over their adjusted capacity that still had free tracks.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -37,5 +38,13 @@ F9    release sign-off on R10 (45c3cfb)       +29.8      0            +11.5    0
 E1    1.2 ECO on R10, one join (a35be1e)      --         --           --       --         0 router        185 cells added       10_release_1_2.rst
 E2    1.2 ECO, every join (981ac01)           +29.8      0            +11.0    --         0 routing, 0    9,677 um2, 56.0%      10_release_1_2.rst
 F10   release sign-off on E2 (27e9215)        +29.8      0            +11.0    --         0 routing, 0    9,677 um2             10_release_1_2.rst
+B1    baseline, 1.2 folded (e05433d)          +28.6      0            +10.9    1          0 routing, 0    9,710 um2, 56.1%      11_release_1_3.rst
+G1    SRAM gates alone (a015fc9)              +16.5      0            +11.3    2          0 router        9,717 um2, 56.1%      11_release_1_3.rst
+R11   SRAM and register gating (e981cc4)      +19.4      0            +12.2    22         0 router        9,922 um2, 56.9%      11_release_1_3.rst
+F11   full sign-off on R11                    +24.5      0            +11.0    22         0 routing, 0    9,922 um2             11_release_1_3.rst
+R12   lane registers load in reset (a12fc08)  +19.5      0            +12.1    3          0 router        9,849 um2, 56.6%      11_release_1_3.rst
+F12   first release sign-off (960f25b)        +26.8      0            +11.2    3          0 routing, 0    9,849 um2             11_release_1_3.rst
+R13   trial, tree at -max_slew 55             +9.0       0            +11.8    1          0 router        9,993 um2, 57.2%      11_release_1_3.rst
+F13   release sign-off on R12 (920e3a3)       +26.8      0            +11.2    3          0 routing, 0    9,849 um2             11_release_1_3.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 

@@ -8,62 +8,67 @@ venue's cancel message over eight credit links to the order-entry engine. It is 
 block of about 50,000 cells and 12 SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C), with
 lanes 4 to 7 on the switched supply VDD_SW.
 
-<img src="runs/zuera_rg_eco_routed.png" alt="Routed layout of release 1.2" width="360">
+<img src="runs/zuera_rg_routed.png" alt="Routed layout of release 1.3" width="360">
 
 The routed L: banks 0 and 1 in the north of the west arm, banks 2 and 3 in the east of the south
 arm, lanes on the west edge, credit links on the notch edges.
 
-The sources hold the function of release 1.2, in which a lane rejects a record with any of the
-reserved bits 46:32 set. The 120 inputs `lane*_data[46:32]` are read and timed at the lane
-budget, so senders must drive them to zero and the top level must connect them
+**Release 1.3**, commit 920e3a3, run F13. It keeps the function of release 1.2 and cuts the
+power of the cancel burst from 81.9 mW to 62.2 mW. Each SRAM clock pin has its own clock gate,
+enabled by the macro's own enable, and four groups of wide registers gained load enables
+([doc/specification.rst](doc/specification.rst), sections Macro clocks and Power at peak load).
+The abstract is unchanged from release 1.2: sign-off compared ports, pin shapes, die, core and
+macro placement with release 1.2's layout and found no change, and the LEF that `make views`
+wrote is the same file. The timing models are not the same, since the layout inside is new.
+The release run (F13 in [runs/runs.rst](runs/runs.rst), record
+[runs/11_release_1_3.rst](runs/11_release_1_3.rst)) started from a fresh clone with an empty build
+folder. `make signoff` gave SIGNOFF PASS with every one of the project's own checks passing,
+`signoff run signoff/zuera_rg.toml --release` then passed with nothing open, and `make views`
+wrote and read back every view. The function includes release 1.2's interface change: a lane
+rejects a record with any of the reserved bits 46:32 set, so senders must drive the 120 inputs
+`lane*_data[46:32]` to zero and the top level must connect them
 ([doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst)).
-`make signoff` builds one design from the sources and signs it off with
-`signoff/zuera_rg.toml`. The outline, pins, bumps and macro placement stay those of release 1.2,
-and sign-off compares the ports, pins, outline and macro placement with its final layout. Release
-1.3, which lowers the power of the cancel burst by gating the SRAM clocks, is in progress. The
-release run of 1.2 (F10 in [runs/runs.rst](runs/runs.rst), record
-[runs/10_release_1_2.rst](runs/10_release_1_2.rst)) gave SIGNOFF PASS from a fresh clone with
-every one of the project's own checks passing, and its figures stand below until the next
-release run.
 
 ## Targets
 
-Every figure below comes from release 1.2's sign-off in run F10 on commit 27e9215, sign-off's
-unless the row says otherwise.
+Every figure below comes from sign-off in run F13 on the release 1.3 sources, unless the row says
+otherwise.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup, func | slack >= 0 at SS and FF | +29.8 ps SS, +277.5 ps FF |
-| Setup, func_sw_off | slack >= 0 at SS and FF | +29.8 ps SS, +287.1 ps FF |
-| Setup, scan_shift | slack >= 0 at SS and FF | +1,265.1 ps SS, +1,582.8 ps FF |
-| Hold, every mode | slack >= 0 at SS and FF | +23.4 ps SS, +11.0 ps FF |
-| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +19.1 ps SS, hold +11.4 ps FF |
-| SLVT share of instances (own check) | at most 35% | 9.7% |
-| Lane input budget, lane inputs | 450 ps | worst setup +42.0 ps SS, +277.5 ps FF; hold +51.3 ps SS, +15.6 ps FF |
-| Lane input budget, of those the reserved inputs | 450 ps | worst setup +239.8 ps SS, +387.6 ps FF; hold +51.3 ps SS, +15.6 ps FF |
-| Lane input budget, lane ready outputs | 450 ps | worst setup +119.9 ps SS, +308.2 ps FF; hold +118.2 ps SS, +62.7 ps FF |
-| Credit link output budget, link outputs | 350 ps | worst setup +186.8 ps SS, +373.8 ps FF; hold +86.4 ps SS, +37.6 ps FF |
-| Credit link output budget, credit inputs | 350 ps | worst setup +381.9 ps SS, +509.8 ps FF; hold +56.9 ps SS, +17.4 ps FF |
-| Register port budget, inputs | 4 ns | worst setup +5,716.1 ps SS, +5,850.8 ps FF; hold +42.2 ps SS, +12.8 ps FF |
-| Register port budget, outputs | 4 ns | worst setup +5,709.4 ps SS, +5,837.6 ps FF; hold +101.9 ps SS, +51.1 ps FF |
+| Setup, func | slack >= 0 at SS and FF | +26.8 ps SS, +288.7 ps FF |
+| Setup, func_sw_off | slack >= 0 at SS and FF | +26.8 ps SS, +298.9 ps FF |
+| Setup, scan_shift | slack >= 0 at SS and FF | +1,292.0 ps SS, +1,595.3 ps FF |
+| Hold, every mode | slack >= 0 at SS and FF | +20.6 ps SS, +11.2 ps FF |
+| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +19.5 ps SS, hold +12.1 ps FF |
+| SLVT share of instances (own check) | at most 35% | 8.5% |
+| Lane input budget, lane inputs | 450 ps | worst setup +72.8 ps SS, +288.7 ps FF; hold +34.7 ps SS, +14.9 ps FF |
+| Lane input budget, of those the reserved inputs | 450 ps | worst setup +142.4 ps SS, +348.7 ps FF; hold +39.6 ps SS, +19.7 ps FF |
+| Lane input budget, lane ready outputs | 450 ps | worst setup +175.0 ps SS, +328.2 ps FF; hold +152.3 ps SS, +73.7 ps FF |
+| Credit link output budget, link outputs | 350 ps | worst setup +189.9 ps SS, +363.7 ps FF; hold +99.4 ps SS, +44.1 ps FF |
+| Credit link output budget, credit inputs | 350 ps | worst setup +372.5 ps SS, +508.7 ps FF; hold +70.4 ps SS, +20.5 ps FF |
+| Register port budget, inputs | 4 ns | worst setup +5,701.9 ps SS, +5,845.3 ps FF; hold +46.1 ps SS, +13.8 ps FF |
+| Register port budget, outputs | 4 ns | worst setup +5,665.4 ps SS, +5,819.0 ps FF; hold +130.4 ps SS, +58.6 ps FF |
 | Fill arrival to first cancel beat | at most 14 cycles | 12 cycles |
 | Sustained fills | at least 3,200 per 1,000 cycles | 3,522 |
-| Static IR drop at 1.25 times peak (81.7 mW peak) | under 3% | VDD 2.16%, VDD_SW 0.44%, VSS 2.67% |
+| Power of the cancel burst at TT (specification's bound) | at most 70 mW | 62.2 mW (81.9 mW before the gating, run B1) |
+| Static IR drop at 1.25 times peak (62.2 mW peak) | under 3% | VDD 1.97%, VDD_SW 0.46%, VSS 2.26% |
 | Power-down and power-up, four-state, routed netlist (own check) | no unknown passes a clamp, domain clock still while off | pass, 378 cycles, 353 clamps, 1,320 flops forced unknown, clock still in 165 cycles off |
-| Size | about 50,000 cells | 49,938 logic cells, 12,865 registers |
-| Utilization | 52% starting | 52% by sizing, 53.9% placed, 56.0% after the ECO |
-| Outline | L in a 1.1:1 box, notch 30%, box at most 36,665 um2 | 200.88 x 182.52 um box (36,665 um2), notch 109.62 x 100.44 um, L 25,654 um2, no shape outside the L |
-| ECO on the 1.1 layout (goals) | no 1.1 cell moved, removed or resized; at most 205 cells added and 419 nets rerouted | 0 moved, 0 removed, 0 resized, 195 added, 375 rerouted |
+| SRAM clock gating in the workload, routed netlist (own check) | each macro clock pin rises only with its enable, and with every enable | pass, 20 pins, 11,411 cycles, 76,828 edges for 76,828 enabled accesses |
+| Clock-pin slew at TT, SRAM and leaf clock gate pins (own check; sign-off judges the registers') | at most 60 ps | 49.4 ps worst, at a 256x64 clock pin; the SRAM gates' own clock inputs read up to 63.7 ps (open items) |
+| Size | about 50,000 cells | 49,740 logic cells, 12,865 registers, 1,361 clock gates |
+| Utilization | 52% starting, outline fixed | 52.5% of the L after scan replacement, 54.4% placed, 56.6% routed |
+| Outline | L in a 1.1:1 box, notch 30%, box at most 36,665 um2 | 200.88 x 182.52 um box (36,665 um2), notch 109.62 x 100.44 um, L 25,654 um2, no shape outside the L; ports, pins, die, core and macros as in release 1.2 |
 
-The port rows give the worst slack of each group of ports in func (`make port-slack` on F10's
+The port rows give the worst slack of each group of ports in func (`make port-slack` on F13's
 sign-off layout and parasitics, [runs/zuera_rg_ports.txt](runs/zuera_rg_ports.txt)).
-Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.73%, VDD_SW 0.35%, VSS
-2.14%); the table gives those figures times 1.25. Clock skew was 42.2 ps, port skew 10.4 ps and
-the clock-pin slew 47.0 ps at TT (limit 60 ps). Release 1.2's incremental routing ended with no
-fault and printed no overflow figure, and the detailed router ended with no violation. The SRAM
+Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.58%, VDD_SW 0.36%, VSS
+1.81%); the table gives those figures times 1.25. Clock skew was 46.4 ps, port skew 17.3 ps and
+the clock-pin slew 45.3 ps at TT (limit 60 ps). Global routing left 3 gcell edges over their
+adjusted capacity, all with free tracks, and the detailed router ended with no violation. The SRAM
 views are typical only, so every figure on a path through them, and the power and IR figures, are
 estimates. Flat timing across a hierarchy does not apply, since the block is flat. The flow's own
-figures come from F10's route report ([runs/zuera_rg_eco_route.txt](runs/zuera_rg_eco_route.txt)).
+figures come from F13's route report ([runs/zuera_rg_route.txt](runs/zuera_rg_route.txt)).
 
 ## Release history
 
@@ -72,6 +77,7 @@ figures come from F10's route report ([runs/zuera_rg_eco_route.txt](runs/zuera_r
 | 1.0 | afe6758 | F7 | First sign-off of the full design, with hand-off views |
 | 1.1 | 45c3cfb | F9 | Hand-off corrections: nothing of the layout beyond the outline, the switched lanes' inputs received on VDD_SW, power intent for the flat netlists, scan shift timing models, a check that the domain clock stops while off |
 | 1.2 | 27e9215 | F10 | Records with any of the reserved bits 46:32 set are rejected at decode, as a functional ECO on the routed 1.1 layout. Interface change: the 120 reserved inputs are read and timed, and senders drive them to zero |
+| 1.3 | 920e3a3 | F13 | The 1.2 change folded into the sources and the outline fixed as figures. Power of the cancel burst from 81.9 to 62.2 mW by SRAM clock gates and register load enables. Abstract unchanged, timing models new |
 
 Each release rebuilds from its commit, since every result comes from the committed files. Check
 out the release's commit from the table and run `make signoff` there. At 27e9215, `make signoff`
@@ -81,13 +87,16 @@ builds and signs off release 1.1 and then the 1.2 ECO on its layout.
 
 - Two of sign-off's 30 mutants survive the testbench. The slot-valid reset term is equivalent,
   as argued in [runs/07_closure.rst](runs/07_closure.rst); sign-off lists it as a survivor, not
-  as proved. The domain clock gate's test enable stuck at 1 is not equivalent: it keeps the
-  domain clock running while the rail is off, which only an internal net shows. Sign-off's bench
-  may not look inside the design, so the project's own power-cycle check watches that net on the
-  routed netlist and fails on this mutant ([runs/09_release_1_1.rst](runs/09_release_1_1.rst)).
-  Both stay in the draw.
-- VSS keeps 0.26 points of the 2.4% limit at peak, at the corner of bank 3 farthest from
-  the bumps. The bump map is fixed with the outline.
+  as proved. An SRAM clock gate's test enable inverted is not equivalent: it clocks an idle macro,
+  which only an internal net shows. Sign-off's bench may not look inside the design, so the
+  project's own SRAM gating check watches every macro clock pin on the routed netlist and fails on
+  this mutant ([runs/11_release_1_3.rst](runs/11_release_1_3.rst)). Both stay in the draw.
+- The 20 SRAM clock gates take the clock one level up the tree, and their own clock inputs read
+  up to 63.7 ps of slew at TT, where the stock tree's upper nets run at the same slew. The
+  macro pins behind them stay within 49.4 ps. A tree built to a tighter slew made it worse
+  ([runs/11_release_1_3.rst](runs/11_release_1_3.rst)).
+- The VSS margin item of release 1.2 is closed: VSS now drops 1.81% at peak against 2.4%, 0.59
+  points of margin where release 1.2 kept 0.26.
 
 ## Hand-off views
 
