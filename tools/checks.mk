@@ -130,7 +130,7 @@ slvt-share:
 	@python3 scripts/check_slvt.py --def $(FINAL_DEF) $(SLVT_ARGS)
 
 slvt-share-bad:
-	@if python3 scripts/check_slvt.py --def tests/cases/slvt_heavy.def $(SLVT_ARGS) | tee /dev/stderr \
+	@if python3 scripts/check_slvt.py --def tests/cases/slvt_heavy.def $(SLVT_ARGS) | tee -a /dev/stderr \
 	    | grep -q '^SLVT FAIL: 40.0 %'; then echo "SLVT: failed as expected"; \
 	else echo "SLVT: the expected failure did not show"; exit 1; fi
 

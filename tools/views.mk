@@ -193,22 +193,22 @@ check_power_intent = VIEW_STEP=check_power_intent DESIGN=$(DESIGN) TECH_LEFS="$(
 # Each read-back check must fail on a view that is wrong in the way it guards against.
 check-abstract-bad:
 	@if python3 scripts/check_abstract.py --lef tests/cases/abstract_notch.lef --def tests/cases/l_block.def \
-	    | tee /dev/stderr | grep -q '^ABSTRACT FAIL: obstruction on M1 lies in the notch'; then \
+	    | tee -a /dev/stderr | grep -q '^ABSTRACT FAIL: obstruction on M1 lies in the notch'; then \
 	    echo "ABSTRACT: failed as expected"; else echo "ABSTRACT: the expected failure did not show"; exit 1; fi
 	@if VIEW_STEP=check_lef DESIGN=$(DESIGN) TECH_LEFS="$(VIEW_TECH_LEF)" VIEW_LEF=tests/cases/abstract_notch.lef \
-	    FINAL_DEF=tests/cases/l_block.def openroad -no_init -exit flow/views.tcl 2>&1 | tee /dev/stderr \
+	    FINAL_DEF=tests/cases/l_block.def openroad -no_init -exit flow/views.tcl 2>&1 | tee -a /dev/stderr \
 	    | grep -q '2 shapes of $(DESIGN) lie in the notch'; then \
 	    echo "ABSTRACT READ BACK: failed as expected"; else echo "ABSTRACT READ BACK: the expected failure did not show"; exit 1; fi
 
 check-gds-bad:
 	@if $(VIEW_PYTHON) scripts/check_gds.py --gds tests/cases/gds_empty_macro.gds --top $(DESIGN) --def tests/cases/l_block.def $(VIEW_MACRO_ARGS) \
-	    | tee /dev/stderr | grep -q '^GDS FAIL: cell fakeregfile_64x64 is empty'; then \
+	    | tee -a /dev/stderr | grep -q '^GDS FAIL: cell fakeregfile_64x64 is empty'; then \
 	    echo "GDS: failed as expected"; else echo "GDS: the expected failure did not show"; exit 1; fi
 
 # One shape, a bottom rail that reaches 9 nm below the die, lies outside the outline.
 check-gds-outline-bad:
 	@if $(VIEW_PYTHON) scripts/check_gds.py --gds tests/cases/gds_south_rail.gds --top $(DESIGN) --def tests/cases/l_block.def $(VIEW_MACRO_ARGS) \
-	    | tee /dev/stderr | grep -q '^GDS FAIL: 1 shape outside the south edge (y 0, x 0 to 200.88 um), up to 0.009 um (19/0)'; then \
+	    | tee -a /dev/stderr | grep -q '^GDS FAIL: 1 shape outside the south edge (y 0, x 0 to 200.88 um), up to 0.009 um (19/0)'; then \
 	    echo "GDS OUTLINE: failed as expected"; else echo "GDS OUTLINE: the expected failure did not show"; exit 1; fi
 
 check-handoff-sdc-bad:
@@ -216,7 +216,7 @@ check-handoff-sdc-bad:
 	    echo "HAND-OFF SDC: the expected failure did not show"; exit 1; else echo "HAND-OFF SDC: failed as expected"; fi
 
 check-upf-bad:
-	@if tclsh scripts/check_upf.tcl tests/cases/upf_unclamped.upf /dev/null | tee /dev/stderr \
+	@if tclsh scripts/check_upf.tcl tests/cases/upf_unclamped.upf /dev/null | tee -a /dev/stderr \
 	    | grep -q '^UPF FAIL: isolation lanes_clamped has no -clamp_value'; then \
 	    echo "UPF: failed as expected"; else echo "UPF: the expected failure did not show"; exit 1; fi
 
@@ -224,7 +224,7 @@ check-upf-bad:
 check-power-intent-bad:
 	@subset=$$(mktemp) && tclsh scripts/check_upf.tcl tests/cases/switched_buffer_left_out.upf $$subset > /dev/null \
 	    && if $(call check_power_intent,tests/cases/switched_netlist,tests/cases/switched_buffer_left_out.upf,$$subset) 2>&1 \
-	    | tee /dev/stderr \
+	    | tee -a /dev/stderr \
 	    | grep -q '^POWER INTENT FAIL: instance hold12 is tied to VDD_SW but is not in PD_SW'; then \
 	    rm -f $$subset; echo "POWER INTENT: failed as expected"; else \
 	    rm -f $$subset; echo "POWER INTENT: the expected failure did not show"; exit 1; fi
@@ -233,7 +233,7 @@ check-power-intent-bad:
 check-receivers-bad:
 	@if python3 scripts/check_receivers.py --netlist tests/cases/reserved_receiver_on_vdd.v \
 	    --upf tests/cases/reserved_receiver_on_vdd.upf --ports 'lane0_data[32]' 'lane5_data[40]' --switched '^lane[4-7]_' \
-	    | tee /dev/stderr | grep -q '^RECEIVERS FAIL: lane5_data\[40\] is received by input_lane5_data40/A on VDD outside PD_SW'; then \
+	    | tee -a /dev/stderr | grep -q '^RECEIVERS FAIL: lane5_data\[40\] is received by input_lane5_data40/A on VDD outside PD_SW'; then \
 	    echo "RECEIVERS: failed as expected"; else echo "RECEIVERS: the expected failure did not show"; exit 1; fi
 
 views-bad:
