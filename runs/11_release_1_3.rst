@@ -312,9 +312,10 @@ Open and unchecked
   DR-21 placed them, where the stock tree has the same slew.
 * The own SRAM gating check runs without cell delays, so it does not see a gate's setup or a
   glitch; sign-off's timing covers the gates' enables.
-* The SLVT bad case pipes its report through ``tee /dev/stderr``, which truncates a log that
-  ``make own-checks-bad`` is redirected to, so such a log keeps only its last lines. Each bad case
-  was also run on its own in F13.
+* In F13 the SLVT and view bad cases piped their reports through ``tee /dev/stderr``, which
+  truncated the redirected logs of ``make own-checks-bad`` and ``make views-bad`` to their last
+  cases, so each bad case was also run on its own. Commit 9431705 makes those
+  pipes append.
 * ``scripts/check_gds.py`` prints a nearest-shape location for each edge that does not lie on that
   edge (for example y = 91.260 for the north edge at 182.52 um). Only the count of shapes outside
   the L is judged, and that count was read as 0.
