@@ -1,7 +1,7 @@
 set constraints [file dirname [file normalize [info script]]]
 
 # PERIODS AND BUDGETS
-set core_period 1000
+set core_period 909
 set reg_period 10000
 set lane_budget 450
 set link_budget 350

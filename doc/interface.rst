@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - 1.0 GHz, 100 MHz in scan shift
+     - 1.1 GHz (909 ps), 100 MHz in scan shift
    * - ``core_rst_n``
      - in
      - 1

@@ -11,7 +11,7 @@ which sends each venue's cancel message over its credit link to the order-entry
 engine in the notch of the block. Limits, templates and status are reached through
 a request and acknowledge register port on its own clock.
 
-The block is flat, in ASAP7, and closes at 1.0 GHz at SS (0.63 V, 100 C). It holds
+The block is flat, in ASAP7, and closes at 1.1 GHz (909 ps) at SS (0.63 V, 100 C). It holds
 about 50,000 standard cells and 12 SRAM macros. Lanes 4 to 7 and their queues sit
 on the switched supply VDD_SW, and everything else is on VDD. The ports and
 registers are given in full in the interface specification, and the findings of the
@@ -535,13 +535,14 @@ ASAP7 has no scan flop with an asynchronous reset. Lanes 4 to 7 take the domain 
      - Minimum low time
      - What it must cover
    * - ``core_rst_n``
-     - 40 core_clk cycles (4 reg_clk periods)
+     - 40 core_clk cycles (36.4 ns at 909 ps)
      - every core flop resets at the first edge, but the reg side may still be
        taking an acknowledge raised before the reset. It needs up to three reg_clk
-       edges to take it and drop its request, and the core side must not start the
-       access again or load its reply meanwhile. The model needs two reg_clk
-       periods, and we keep one more for the reset synchronizer and one for the
-       phase of the clocks
+       edges, at most 30 ns, to take it and drop its request, and the core side must
+       not start the access again or load its reply meanwhile. 40 cycles of 909 ps
+       are 36.4 ns, which covers the three reg_clk edges and leaves 6.4 ns for the
+       core reset synchronizer and the phase of the clocks. The count stays 40
+       cycles, as at the 1.0 GHz grade, where it was 4 reg_clk periods
    * - ``reg_rst_n``
      - 4 reg_clk cycles
      - the core side must see the request low, end the access without an
@@ -586,7 +587,7 @@ Modes
      - Clocks
    * - ``func``
      - ``scan_en`` 0, ``test_mode`` 0, VDD_SW on
-     - core_clk 1 ns, reg_clk 10 ns
+     - core_clk 909 ps (1.1 GHz), reg_clk 10 ns
    * - ``func_sw_off``
      - as func, clamps on, domain clock gate off
      - as func

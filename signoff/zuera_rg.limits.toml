@@ -21,7 +21,7 @@ to_ns = "burst_end_ns"
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func", "func_sw_off"]
-period_ns = 1.0
+period_ns = 0.909                      # 1.1 GHz speed grade
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
