@@ -33,4 +33,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [llength $::macro_clock_gates] macro clock gates held off the tree"
 
+# CLOCK GATE SIZES
+# The gates are sized before the tree, so that the tree builder balances their registers with the
+# ungated ones. The SRAM gates drive one leaf buffer each, which post_cts.tcl adds.
+source [file join [file dirname [file normalize [info script]]] clock_gate_sizes.tcl]
+size_clock_gates [lmap item $::macro_clock_gates {lindex $item 2}]
+
 source [file join [file dirname [file normalize [info script]]] region_legalize.tcl]

@@ -46,6 +46,7 @@ proc register_leaves {source_net} {
 # cells stand by the driver rather than by the macro, whose pin edge is the most crowded part of
 # the channel.
 set dbu [$block getDbUnitsPerMicron]
+set ::macro_gate_leaves [dict create]
 set leaves [dict create]
 set index 0
 foreach item $::macro_clock_gates {
@@ -73,6 +74,7 @@ foreach item $::macro_clock_gates {
 
   set gate [$block findInst $gate_name]
   [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  dict set ::macro_gate_leaves $gate_name [$nearest getName]
   $gate setLocation $driver_x $driver_y
   $gate setPlacementStatus PLACED
 
@@ -93,6 +95,11 @@ foreach item $::macro_clock_gates {
   incr index
 }
 
+# GATES WITH A TREE OF THEIR OWN
+# A gate whose load was beyond the largest size now drives the buffers of its own tree.
+source [file join [file dirname [file normalize [info script]]] clock_gate_sizes.tcl]
+size_clock_gates [lmap item $::macro_clock_gates {lindex $item 2}]
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which the constraints find
 # once the tree is built.
@@ -101,6 +108,118 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# SRAM CLOCKS FROM BOTH SIDES
+# A macro's gates may take their clock from the leaf driver's output, or from one or two levels
+# further up the tree, in place of the leaf driver's input. The level taken evens out the setup
+# slack into the macro (address, data, enables and the gates' own enables) with that out of its
+# read data, while the hold slack at its inputs and behind its read data stays at 20 ps or more.
+# Slacks are those of the placed data paths on the built tree, and a level moves every one of
+# them by the change in the gates' clock arrival.
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return ""
+}
+proc net_arrival {net property} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
+    }
+  }
+  return ""
+}
+proc pin_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set gates_of [dict create]
+foreach item $::macro_clock_gates {
+  lassign $item inst_name pin gate_name
+  dict lappend gates_of $inst_name $gate_name
+}
+dict for {inst_name gate_names} $gates_of {
+  set cell [get_cells $inst_name]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk && name != rclk && name != wclk"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set enables [lmap name $gate_names {get_pins $name/ENA}]
+  set setup_in [expr {min([pin_slack $inputs slack_max], [pin_slack $enables slack_max])}]
+  set read_data [pin_slack $outputs slack_max]
+  set hold_in [pin_slack $inputs slack_min]
+  set hold_out [pin_slack $outputs slack_min]
+
+  # Candidate nets of each gate, from the leaf net (level -1) to two levels above its own.
+  set choices [dict create]
+  foreach name $gate_names {
+    set current [[[$block findInst $name] findITerm CLK] getNet]
+    set nets [list [[[$block findInst [dict get $::macro_gate_leaves $name]] findITerm Y] getNet] $current]
+    set net $current
+    for {set level 1} {$level <= 2} {incr level} {
+      set net [tree_parent $net]
+      if {$net eq ""} {
+        break
+      }
+      lappend nets $net
+    }
+    dict set choices $name [list $current $nets]
+  }
+  set best_level 0
+  set best_slack [expr {min($setup_in, $read_data)}]
+  set best_shift 0.0
+  foreach level {-1 1 2} {
+    set shifts {}
+    set usable 1
+    foreach name $gate_names {
+      lassign [dict get $choices $name] current nets
+      set net [lindex $nets [expr {$level + 1}]]
+      if {$net eq ""} {
+        set usable 0
+        break
+      }
+      lappend shifts [list [expr {[net_arrival $net arrival_max_rise] - [net_arrival $current arrival_max_rise]}] \
+        [expr {[net_arrival $net arrival_min_rise] - [net_arrival $current arrival_min_rise]}]]
+    }
+    if {!$usable} {
+      continue
+    }
+    set late [lsort -real [lmap shift $shifts {lindex $shift 0}]]
+    set early [lsort -real [lmap shift $shifts {lindex $shift 1}]]
+    if {$hold_in - [lindex $early end] < 20 || $hold_out + [lindex $early 0] < 20} {
+      continue
+    }
+    set slack [expr {min($setup_in + [lindex $late 0], $read_data - [lindex $late end])}]
+    if {$slack > $best_slack + 2} {
+      set best_level $level
+      set best_slack $slack
+      set best_shift [lindex $late end]
+    }
+  }
+  if {$best_level != 0} {
+    foreach name $gate_names {
+      lassign [dict get $choices $name] current nets
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [lindex $nets [expr {$best_level + 1}]]
+    }
+  }
+  puts [format "Clock: %s setup in %.1f, read data %.1f, hold in %.1f, hold out %.1f ps; level %d, %+.1f ps" \
+    $inst_name $setup_in $read_data $hold_in $hold_out $best_level $best_shift]
+}
+estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -109,6 +109,69 @@ if {$mode eq "func"} {
   }
 }
 
+# CLOCK GATE ENABLES
+# Each enable is timed against its own gate's clock pin, which arrives ahead of the gate's registers.
+if {$mode ne "scan_shift"} {
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+  set below 0
+  set worst ""
+  foreach pin $enables {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$slack < 0} {
+      incr below
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name $pin]]
+    }
+  }
+  puts [format "gate_enables %s %s %d enables, %d below zero, worst %.1f ps at %s" $mode $corner \
+    [llength $enables] $below [lindex $worst 0] [lindex $worst 1]]
+}
+
+# SRAM TIMING
+# Setup into each macro (address, data and enables), into its clock gates' enables and out of its
+# read data, with the hold slack at its inputs. The worst slack through a pin covers every path
+# that passes it.
+proc worst_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+if {$mode eq "func"} {
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    set inputs {}
+    set gates {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin name] ni {clk rclk wclk}} {
+        lappend inputs $pin
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      for {set level 0} {$level < 4} {incr level} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set driver_cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $driver_cell ref_name]]} {
+          lappend gates [get_pins -of_objects $driver_cell -filter "name == ENA"]
+          break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+      }
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    puts [format "macro_timing %s %s %s setup_in %s gate_enable %s read_data %s hold_in %s ps" $mode $corner \
+      [get_full_name $cell] [worst_slack $inputs slack_max] [worst_slack $gates slack_max] \
+      [worst_slack $outputs slack_max] [worst_slack $inputs slack_min]]
+  }
+}
+
 # CELLS, AREA AND THRESHOLD FLAVOURS
 if {$mode eq "func" && $corner eq "slow"} {
   set block [ord::get_db_block]

@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clock
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clock),
     .ENA  (enable),
     .SE   (test_enable),
