@@ -79,7 +79,7 @@ PNR_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 ORFS_LAYOUT = $(ORFS) $(ORFS_KEEP_SYNTH) CTS_ARGS='$(PNR_CTS_ARGS)'
 FINAL_FILES = $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,flow/cts.tcl flow/post_cts.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,flow/cts.tcl flow/post_cts.tcl flow/clock_gate_sizes.tcl \
     flow/region_buffers.tcl flow/parasitics.tcl flow/region_legalize.tcl)
 	$(ORFS_LAYOUT) do-cts > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
 
@@ -127,7 +127,7 @@ route-reports:
 	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    $(PNR_EXE) -threads $(PNR_CORES) -exit flow/route_reports.tcl > $(FLOW_OUT)/timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/timing_$${mode}_$$corner.log; exit 1; }; \
-	    grep -hE '^(timing|clock|sinks|macro_clock|cells|threshold) ' $(FLOW_OUT)/timing_$${mode}_$$corner.log >> $(FLOW_OUT)/route_summary.txt; \
+	    grep -hE '^(timing|clock|sinks|macro_clock|gate_enables|macro_timing|cells|threshold) ' $(FLOW_OUT)/timing_$${mode}_$$corner.log >> $(FLOW_OUT)/route_summary.txt; \
 	done; done
 	{ grep -h 'GRT-9010' $(FLOW_OUT)/logs/asap7/zuera_rg/base/5_1_grt.log | tail -1 \
 	    | sed 's/.*GRT-9010. \([0-9]*\) gcell edges.* by \([0-9]*\) tracks.*/overflow \1 gcell edges, \2 tracks/' \

@@ -16,7 +16,7 @@ read_liberty $kit/fakeregfile_64x64.lib
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQ* DHL* DLL* SDF* DFFHQN*_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
-    ICGx1_ASAP7_75t_L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICGx1_ASAP7_75t_R ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
 # DESIGN
@@ -36,13 +36,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATES
-set_clock_gating -cells ICGx1_ASAP7_75t_R -auto
+set_clock_gating -cells ICGx1_ASAP7_75t_L -auto
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Instantiated clock gates and isolation clamps stay as written, also where an enable is constant.
-set_dont_touch [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R || ref_name == AND2x2_ASAP7_75t_R" *]
+set_dont_touch [get_cells -filter "ref_name == ICGx1_ASAP7_75t_L || ref_name == AND2x2_ASAP7_75t_R" *]
 
 # SYNTHESIS
 synthesize -stages $out/stages
