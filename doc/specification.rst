@@ -866,6 +866,14 @@ about 2.14 x 70 / 81.7 = 1.83% at the bound, against the 2.4% limit. Like every
 figure that rests on the SRAM models, these are estimates. The figures of the
 release run are in Runs.
 
+At 1.1 GHz the bound stays one of energy. 70 mW at 1 ns is 70 pJ a cycle, and the
+same energy in a 909 ps cycle is 70 / 0.909 = 77.0 mW, so we bound ``power_mw`` at
+77 mW. Leakage is 1.7 mW of the 62.2 mW that release 1.3 drew in the burst (run F13),
+and the rest is switching that scales with the clock rate, so the same design at
+909 ps would draw about 1.7 + 60.5 x 1.1 = 68.3 mW. Larger clock gates add a little
+clock power. VSS, at 1.81% with 62.2 mW in F13, would read about
+1.81 x 77 / 62.2 = 2.24% at the bound, against the 2.4% limit.
+
 Register clock gating
 ---------------------
 

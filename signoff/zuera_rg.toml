@@ -15,10 +15,11 @@ keep = ["ports", "pins", "outline", "placement"]
 reason = "the abstract that chip integration holds is release 1.2's"
 
 # POWER
-# The cancel burst's bound, derived in the specification's power section (Power at peak load).
+# The cancel burst's bound of 70 pJ a cycle at 909 ps, derived in the specification's power
+# section (Power at peak load).
 [[goal]]
 figure = "power_mw"
-max = 70
+max = 77
 
 # MACROS
 [[macro]]
