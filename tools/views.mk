@@ -91,7 +91,17 @@ views: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
 	grep -hE '^check |^worst slack|unannotated|Elapsed' $(VIEW_TIMING_CHECKS)
 	grep -h '^worst slack\|^constraints' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).log)) /dev/null
 	$(VIEW_PYTHON) scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --top $(DESIGN) --def $(VIEW_DEF) $(VIEW_MACRO_ARGS)
+	$(MAKE) --no-print-directory check-abstract-release
 	ls -l $(VIEW_FILES)
+
+# RELEASED ABSTRACT
+# The LEF must equal release 1.3's, whose committed copy differs only in its first line.
+ABSTRACT_RELEASE := signoff/zuera_rg_release_1_3.lef
+ABSTRACT_LEF ?= $(VIEWS)/$(DESIGN).lef
+check-abstract-release:
+	tail -n +2 $(ABSTRACT_RELEASE) > $(VIEWS)/release_abstract.lef
+	tail -n +2 $(ABSTRACT_LEF) | cmp - $(VIEWS)/release_abstract.lef
+	@echo "ABSTRACT RELEASE PASS: $(ABSTRACT_LEF) equals the release 1.3 abstract"
 
 # TIMING CONSTRAINTS OF THE MODELS
 # The timing views are written from the functional constraints without their set_driving_cell lines.
@@ -236,8 +246,13 @@ check-receivers-bad:
 	    | tee -a /dev/stderr | grep -q '^RECEIVERS FAIL: lane5_data\[40\] is received by input_lane5_data40/A on VDD outside PD_SW'; then \
 	    echo "RECEIVERS: failed as expected"; else echo "RECEIVERS: the expected failure did not show"; exit 1; fi
 
+# A LEF with the notch's obstruction differs from the released abstract.
+check-abstract-release-bad:
+	mkdir -p $(VIEWS)
+	! $(MAKE) --no-print-directory check-abstract-release ABSTRACT_LEF=tests/cases/abstract_notch.lef
+
 views-bad:
-	@failed=""; for check in check-abstract-bad check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad \
+	@failed=""; for check in check-abstract-bad check-abstract-release-bad check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad \
 	    check-power-intent-bad check-receivers-bad; do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "VIEW CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
@@ -246,5 +261,5 @@ views-bad:
 # Each session is started alone, to stay within the thread count.
 .NOTPARALLEL: views
 
-.PHONY: views views-bad check-abstract-bad check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad \
+.PHONY: check-abstract-release check-abstract-release-bad views views-bad check-abstract-bad check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad \
     check-power-intent-bad check-receivers-bad
