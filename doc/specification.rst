@@ -67,7 +67,7 @@ Units
 
 Every kit cell and macro sits behind a wrapper: ``ram_1r1w_64x64``
 (fakeregfile_64x64), ``ram_sp_256x64`` (fakeram_256x64), ``clock_gate``
-(ICGx1_ASAP7_75t_R), ``sync_2ff``, ``reset_sync`` and ``iso_clamp``
+(ICGx1_ASAP7_75t_L), ``sync_2ff``, ``reset_sync`` and ``iso_clamp``
 (AND2x2_ASAP7_75t_R). The lane module contains its queue, so the switched domain is
 exactly the cells under ``u_lane4`` to ``u_lane7``. The clamps stand in ``u_power``,
 outside it.
@@ -488,7 +488,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``core_clk``
-     - 1.0 ns, 10 ns in scan shift
+     - 909 ps (1.1 GHz), 10 ns in scan shift
      - everything but the reg side of the bridge
    * - ``reg_clk``
      - 10 ns, asynchronous to core_clk
@@ -501,22 +501,42 @@ reply.
 Clock tree
 ----------
 
-Each clock is a balanced tree from its port. The SRAM clock pins hang on the
-register tree of ``core_clk``, because a tree of their own would reach them well
-ahead of the bank registers around them. The pins are therefore taken off the clock
-while the tree is built and joined to it afterwards.
+Each clock is a balanced tree from its port. Every clock gate is LVT and is sized
+to its load before the tree is built, so that its delay and output slew are those of
+a leaf buffer and the tree builder balances its registers with the ungated ones. A
+gate takes the smallest size whose output slew at SS stays within 40 ps at its pin
+and wire load, the median slew of the buffer-driven register pins in the first
+909 ps trial. A gate whose load is beyond the largest size gets a tree of its own and
+is sized to it once it is built.
+
+The SRAM clock pins hang on the register tree of ``core_clk``, because a tree of
+their own would reach them well ahead of the bank registers around them. The pins
+are therefore taken off the clock while the tree is built and joined to it
+afterwards.
 
 * Each macro clock gate is placed beside the register leaf driver nearest its macro
   pin and is fed from that driver's input, one level up the tree.
 * A leaf buffer between the gate and the macro pin drives the pin's 25 fF, because
   a gate alone would give it a slew of over 200 ps at TT.
+* Each macro's clock is then placed from both sides. Its gates may take their clock
+  from the leaf net or from one or two levels further up, whichever evens out the
+  setup slack into the macro (address, data, enables and the gates' enables) with
+  that out of its read data, as long as the hold slack at its inputs and behind its
+  read data stays at 20 ps or more at FF. The closed-bucket macros, whose read data
+  feeds the bank's adders, usually move up, and the others stay.
+
+A gate's clock pin arrives a gate delay ahead of its registers, so each enable is
+timed against its own gate's clock.
 
 Sign-off's clock check holds the registers' clock pins within 60 ps of slew at TT,
 and the project's clock slew check holds the macro clock pins and the clock gates on
 the tree's leaves to the same limit in every mode. The SRAM clock gates' own clock
 inputs sit one level up, on nets whose slew the tree builder sets, so the check
 reports them without a limit. The route report gives each macro's clock arrival
-against its bank's registers, its slew and the hold slack at its inputs.
+against its bank's registers, its slew and the hold slack at its inputs, and for each
+macro the worst setup slack into its pins and into its gates' enables, out of its read
+data, and its input hold at FF. It also counts the clock gate enables below zero and
+gives the worst.
 
 Resets
 ------
