@@ -5,8 +5,10 @@ module bank_slot_valid (
   input  logic [5:0] read_entry,
   input  logic [1:0] read_slot,
   output logic read_valid,
-  input  logic set,                           // RETIRE of read_entry into read_slot
-  input  logic clear                          // CLEAR of read_entry
+  input  logic [5:0] change_entry,
+  input  logic [1:0] change_slot,
+  input  logic set,                           // RETIRE of change_entry into change_slot
+  input  logic clear                          // CLEAR of change_entry
 );
 
   logic [3:0] valid [64];
@@ -17,13 +19,13 @@ module bank_slot_valid (
   // DECODE
   always_comb begin
     for (int entry = 0; entry < 64; entry++) begin
-      entry_select[entry] = read_entry == 6'(entry);
+      entry_select[entry] = change_entry == 6'(entry);
     end
     for (int slot = 0; slot < 4; slot++) begin
-      slot_select[slot] = set && read_slot == 2'(slot);
+      slot_select[slot] = set && change_slot == 2'(slot);
     end
     for (int group = 0; group < 16; group++) begin
-      group_change[group] = (set || clear) && read_entry[5:2] == 4'(group);
+      group_change[group] = (set || clear) && change_entry[5:2] == 4'(group);
     end
   end
 

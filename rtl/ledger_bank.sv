@@ -62,8 +62,11 @@ module ledger_bank
 
   // ISSUE STAGE
   logic init_active;
+  logic init_active_next;
   logic clear_all_active;
+  logic clear_all_active_next;
   logic [5:0] sequence_entry;
+  logic [5:0] sequence_entry_next;
   logic sequence_last;
   logic closed_read;
   logic op_take;
@@ -72,28 +75,38 @@ module ledger_bank
   logic [5:0] pending_entry;
   logic [2:0] pending_word;
   logic [CLASS_WIDTH-1:0] pending_class;
-  logic pending_closed_read;
   logic clear_all_start;
   logic sequence_op;
   logic issue_register;
-  logic issue_retire;
+  logic issue_register_next;
+  logic issue_retire;                   // flop, decided a cycle ahead
+  logic issue_retire_next;
   logic issue_fill;
-  logic issue_valid;
+  logic issue_valid;                    // flop, decided a cycle ahead
   logic issue_clear;
-  logic issue_closed_read;
   logic issue_last;
   logic [2:0] issue_kind;
   logic [5:0] issue_entry;
   logic [1:0] issue_slot;
+  logic closed_read_next;
+  logic closing_next;
   logic [1:0] retire_in_flight;          // RETIRE issued one and two cycles ago
   logic [7:0] last_retire_address;
   logic closed_read_wait;
   logic slot_valid;
   logic head_valid;
-  bank_fill_t head;
+  logic head_valid_next;
+  logic [5:0] head_entry;
+  logic [15:0] head_contracts;
+  logic [7:0] head_negative;
+  logic [7:0] head_one;
+  logic [7:0] head_two;
   logic retire_request;
+  logic retire_request_next;
   logic [5:0] retire_entry;
+  logic [5:0] retire_entry_next;
   logic [1:0] retire_slot;
+  logic [1:0] retire_slot_next;
   logic retire_last;
   logic rotation_last_presented;
 
@@ -117,8 +130,11 @@ module ledger_bank
   logic hit_s2;
   logic hit_s3;
   logic hit_delay1;
+  logic take_result;
+  logic take_delay;
+  logic take_read;
 
-  // STAGE 2, READ REGISTERS AND INCREMENTS
+  // STAGE 2, FORWARD VALUES AND INCREMENTS
   logic s2_valid;
   logic [2:0] s2_kind;
   logic [5:0] s2_entry;
@@ -140,16 +156,16 @@ module ledger_bank
   logic s2_aux_window;
   logic s2_aux_open;
   logic s2_aux_closed;
-  word_t s2_window_read;
-  word_t s2_open_read;
+  word_t s2_older_window;               // forward value of the older ops or the read word
+  word_t s2_older_open;
   logic signed [11:0] addend_fills;
   logic signed [20:0] addend_contracts;
   logic signed [28:0] addend_delta;
+  logic addend_carry;                   // carry into the window adders
   logic select_result;
   logic select_result_open;
-  logic select_delay1;
-  logic select_delay2;
-  logic select_read;
+  logic select_older_window;
+  logic select_older_open;
 
   // STAGE 3, RESULT REGISTERS
   logic s3_valid;
@@ -167,8 +183,6 @@ module ledger_bank
   logic [5:0] delay1_entry;
   word_t delay1_window;
   word_t delay1_open;
-  word_t delay2_window;
-  word_t delay2_open;
 
   // UPDATE
   word_t forward_window;
@@ -176,6 +190,9 @@ module ledger_bank
   word_t window_next;
   word_t open_next;
   word_t aux_next;
+  logic [13:0] window_fills_carried;
+  logic [22:0] window_contracts_carried;
+  logic [30:0] window_delta_carried;
   logic [12:0] window_fills_sum;
   logic [12:0] open_fills_sum;
   logic [21:0] window_contracts_sum;
@@ -188,20 +205,46 @@ module ledger_bank
   logic open_delta_under;
   logic open_reach_max;
   logic open_reach_min;
+  logic open_low_ones;
+  logic open_low_zero;
+  logic window_fills_at_max;
+  logic window_contracts_at_max;
+  logic window_delta_at_max;
+  logic window_delta_at_min;
+  logic window_delta_held;
+  logic fills_saturated;
+  logic contracts_saturated;
+  logic delta_saturated;
   logic window_saturated_next;
 
   // MEMORIES
   word_t window_read_data;
   word_t open_read_data;
   word_t closed_read_data;
-  logic closed_enable;
-  logic [7:0] closed_address;
+  logic closed_enable;                  // flop, decided a cycle ahead
+  logic [7:0] closed_address;           // flop, decided a cycle ahead
+  logic [7:0] closed_issue_address;     // slot and entry of an issuing RETIRE or closed READ
 
   // INITIALIZATION AND CLEAR ALL SEQUENCE
-  // Both walk the 64 entries in consecutive cycles, so they share one entry counter.
+  // Both walk the 64 entries in consecutive cycles, so they share one entry counter. The arbiter also
+  // reads the next state.
   assign sequence_last = sequence_entry == 6'd63;
   assign clear_all_start = op_pending && pending_kind == OP_CLEAR_ALL;
   assign sequence_op = init_active || clear_all_active || clear_all_start;
+
+  always_comb begin
+    init_active_next = init_active;
+    clear_all_active_next = clear_all_active;
+    sequence_entry_next = sequence_entry;
+    if (init_active) begin
+      init_active_next = !sequence_last;
+      sequence_entry_next = sequence_entry + 6'd1;
+    end
+    else if (clear_all_active || clear_all_start) begin
+      clear_all_active_next = !sequence_last;
+      sequence_entry_next = sequence_entry + 6'd1;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -209,13 +252,10 @@ module ledger_bank
       clear_all_active <= 1'b0;
       sequence_entry <= 6'd0;
     end
-    else if (init_active) begin
-      init_active <= !sequence_last;
-      sequence_entry <= sequence_entry + 6'd1;
-    end
-    else if (clear_all_active || clear_all_start) begin
-      clear_all_active <= !sequence_last;
-      sequence_entry <= sequence_entry + 6'd1;
+    else begin
+      init_active <= init_active_next;
+      clear_all_active <= clear_all_active_next;
+      sequence_entry <= sequence_entry_next;
     end
   end
 
@@ -247,7 +287,6 @@ module ledger_bank
       pending_entry <= op_entry;
       pending_word <= op_word;
       pending_class <= op_class;
-      pending_closed_read <= closed_read;
     end
   end
 
@@ -269,13 +308,54 @@ module ledger_bank
   // ARBITER
   // Initialization first, then register ops, RETIRE and FILL.
   assign issue_register = !init_active && (clear_all_active || op_pending);
-  assign issue_retire = !init_active && !issue_register && retire_request;
   assign issue_fill = !init_active && !issue_register && !retire_request && head_valid;
-  assign issue_valid = init_active || issue_register || retire_request || head_valid;
   assign issue_clear = sequence_op || (issue_register && pending_kind == OP_CLEAR);
-  assign issue_closed_read = issue_register && !sequence_op && pending_closed_read;
   assign issue_slot = issue_retire ? retire_slot : pending_word[1:0];
   assign issue_last = sequence_op ? sequence_last : retire_last;
+
+  // ISSUE DECIDED A CYCLE AHEAD
+  // RETIRE issue, the read enable of the window and open memories, and the closed-bucket enable and
+  // address are registered from the next state of their requests. Each macro enable, which is also
+  // its clock gate's enable, then comes straight from a flop. An op taken now issues in the next
+  // cycle, because ops are taken only after initialization and outside CLEAR ALL.
+  assign issue_register_next = !init_active_next && (clear_all_active_next || op_take);
+  assign issue_retire_next = !init_active_next && !issue_register_next && retire_request_next;
+  assign closed_read_next = op_take && closed_read;
+  assign closing_next = s2_valid && s2_closing;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      issue_valid <= 1'b1;
+      issue_retire <= 1'b0;
+      closed_enable <= 1'b0;
+    end
+    else begin
+      issue_valid <= init_active_next || issue_register_next || retire_request_next || head_valid_next;
+      issue_retire <= issue_retire_next;
+      closed_enable <= closing_next || issue_retire_next || closed_read_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (closing_next) begin
+      closed_address <= {s2_slot, s2_entry};
+    end
+    else if (issue_retire_next) begin
+      closed_address <= {retire_slot_next, retire_entry_next};
+    end
+    else begin
+      closed_address <= {op_word[1:0], op_entry};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (issue_retire_next) begin
+      closed_issue_address <= {retire_slot_next, retire_entry_next};
+    end
+    else begin
+      closed_issue_address <= {op_word[1:0], op_entry};
+    end
+  end
 
   always_comb begin
     if (init_active) begin
@@ -291,7 +371,7 @@ module ledger_bank
         default: issue_kind = RES_CLEAR;
       endcase
     end
-    else if (retire_request) begin
+    else if (issue_retire) begin
       issue_kind = RES_RETIRE;
     end
     else begin
@@ -306,11 +386,11 @@ module ledger_bank
     else if (issue_register) begin
       issue_entry = pending_entry;
     end
-    else if (retire_request) begin
+    else if (issue_retire) begin
       issue_entry = retire_entry;
     end
     else begin
-      issue_entry = head.entry;
+      issue_entry = head_entry;
     end
   end
 
@@ -323,7 +403,12 @@ module ledger_bank
     .fill(fill),
     .fill_ready(fill_ready),
     .head_valid(head_valid),
-    .head(head),
+    .head_valid_next(head_valid_next),
+    .head_entry(head_entry),
+    .head_contracts(head_contracts),
+    .head_negative(head_negative),
+    .head_one(head_one),
+    .head_two(head_two),
     .take(issue_fill)
   );
 
@@ -338,17 +423,23 @@ module ledger_bank
     .retire_entry(retire_entry),
     .retire_slot(retire_slot),
     .retire_last(retire_last),
+    .retire_request_next(retire_request_next),
+    .retire_entry_next(retire_entry_next),
+    .retire_slot_next(retire_slot_next),
     .rotation_busy(rotation_busy)
   );
 
   // CLOSED SLOT VALID BITS
-  // Read and changed at issue, so they follow op order.
+  // Read and changed at issue, so they follow op order. Only RETIRE and closed READ use the bit
+  // read, so the read takes their address, decided a cycle ahead, in a flop of its own.
   bank_slot_valid u_slot_valid (
     .clock(clock),
     .reset(reset),
-    .read_entry(issue_entry),
-    .read_slot(issue_slot),
+    .read_entry(closed_issue_address[5:0]),
+    .read_slot(closed_issue_address[7:6]),
     .read_valid(slot_valid),
+    .change_entry(issue_entry),
+    .change_slot(issue_slot),
     .set(issue_retire),
     .clear(issue_clear)
   );
@@ -356,9 +447,10 @@ module ledger_bank
   // MULTIPLIER
   bank_multiplier u_multiplier (
     .clock(clock),
-    .contracts(head.contracts),
-    .delta(head.delta),
-    .sell(head.side),
+    .contracts(head_contracts),
+    .digit_negative(head_negative),
+    .digit_one(head_one),
+    .digit_two(head_two),
     .product(product)
   );
 
@@ -387,9 +479,6 @@ module ledger_bank
     .write_address(s3_entry),
     .write_data(open_write_data)
   );
-
-  assign closed_enable = s3_closing || issue_retire || issue_closed_read;
-  assign closed_address = s3_closing ? {s3_slot, s3_entry} : {issue_slot, issue_entry};
 
   ram_sp_256x64 u_closed_ram (
     .clock(clock),
@@ -420,7 +509,7 @@ module ledger_bank
     s1_word_closed <= pending_word[2];
     s1_word_open <= pending_word[0];
     s1_class <= pending_class;
-    s1_contracts <= head.contracts;
+    s1_contracts <= head_contracts;
   end
 
   assign s1_fill = s1_kind == RES_FILL;
@@ -428,18 +517,22 @@ module ledger_bank
   assign s1_clear = s1_kind == RES_CLEAR || s1_kind == RES_CLEAR_ALL || s1_kind == KIND_INIT;
 
   // FORWARD SELECT
-  // The entry is compared one stage early with the three ops ahead, which are in the result and delay
-  // registers when this op updates. The newest match wins.
+  // The entry is compared one stage early with the three ops ahead, and the newest match wins. The op
+  // just ahead will be in the result register when this op updates, so that choice is registered as a
+  // select. The two older ops are now in the result and delay registers, so their word, or else the
+  // read word, is chosen in this stage and registered, and the update picks between two words only.
   assign hit_s2 = s2_valid && s2_entry == s1_entry;
   assign hit_s3 = s3_valid && s3_entry == s1_entry;
   assign hit_delay1 = delay1_valid && delay1_entry == s1_entry;
+  assign take_result = hit_s3;
+  assign take_delay = !hit_s3 && hit_delay1;
+  assign take_read = !hit_s3 && !hit_delay1;
 
   always_ff @(posedge clock) begin
     select_result <= hit_s2;
     select_result_open <= hit_s2 && s2_kind != RES_RETIRE;
-    select_delay1 <= !hit_s2 && hit_s3;
-    select_delay2 <= !hit_s2 && !hit_s3 && hit_delay1;
-    select_read <= !hit_s2 && !hit_s3 && !hit_delay1;
+    select_older_window <= !hit_s2;
+    select_older_open <= !hit_s2;
   end
 
   // INCREMENTS
@@ -471,13 +564,15 @@ module ledger_bank
   end
 
   // ADDENDS
-  // The adders get the increment with its sign applied, zero for ops that add nothing. The product is
-  // clamped to 29 bits, which leaves every saturated sum as it was and keeps the adders narrow.
+  // The adders get the increment with its sign applied, zero for ops that add nothing. RETIRE gives the
+  // ones' complement of the closed bucket and a carry into the window adders, so that no negation
+  // follows the closed read data. The product is clamped to 29 bits, which leaves every saturated sum
+  // as it was and keeps the adders narrow.
   always_comb begin
-    if (product > 32'sd268435455) begin
+    if (!product[31] && product[30:28] != 3'b000) begin
       product_clamped = 29'sd268435455;
     end
-    else if (product < -32'sd268435456) begin
+    else if (product[31] && product[30:28] != 3'b111) begin
       product_clamped = -29'sd268435456;
     end
     else begin
@@ -490,16 +585,19 @@ module ledger_bank
       addend_fills <= 12'sd1;
       addend_contracts <= $signed({5'd0, s1_contracts});
       addend_delta <= product_clamped;
+      addend_carry <= 1'b0;
     end
     else if (s1_retire) begin
-      addend_fills <= -$signed({1'b0, closed_word.fills});
-      addend_contracts <= -$signed({1'b0, closed_word.contracts});
-      addend_delta <= -$signed({closed_word.delta[DELTA_WIDTH-1], closed_word.delta});
+      addend_fills <= ~$signed({1'b0, closed_word.fills});
+      addend_contracts <= ~$signed({1'b0, closed_word.contracts});
+      addend_delta <= ~$signed({closed_word.delta[DELTA_WIDTH-1], closed_word.delta});
+      addend_carry <= 1'b1;
     end
     else begin
       addend_fills <= '0;
       addend_contracts <= '0;
       addend_delta <= '0;
+      addend_carry <= 1'b0;
     end
   end
 
@@ -535,8 +633,16 @@ module ledger_bank
       || (s1_kind == RES_READ && !s1_word_closed && !s1_word_open);
     s2_aux_open <= s1_kind == RES_READ && !s1_word_closed && s1_word_open;
     s2_aux_closed <= s1_kind == RES_READ && s1_word_closed;
-    s2_window_read <= window_read_data;
-    s2_open_read <= open_read_data;
+  end
+
+  // OLDER FORWARD VALUES
+  always_ff @(posedge clock) begin
+    s2_older_window <= ({64{take_result}} & s3_window)
+      | ({64{take_delay}} & delay1_window)
+      | ({64{take_read}} & window_read_data);
+    s2_older_open <= ({64{take_result}} & open_write_data)
+      | ({64{take_delay}} & delay1_open)
+      | ({64{take_read}} & open_read_data);
   end
 
   assign rotation_last_presented = s2_valid && s2_rotation_last;
@@ -544,29 +650,28 @@ module ledger_bank
   // FORWARD MUX
   // A RETIRE leaves its old open word in the result register for the closed write, so the open
   // fields forwarded from there read as zero after a RETIRE.
-  assign forward_window = ({64{select_result}} & s3_window)
-    | ({64{select_delay1}} & delay1_window)
-    | ({64{select_delay2}} & delay2_window)
-    | ({64{select_read}} & s2_window_read);
+  assign forward_window = ({64{select_result}} & s3_window) | ({64{select_older_window}} & s2_older_window);
 
   assign forward_open.class_code = ({CLASS_WIDTH{select_result}} & s3_open.class_code)
-    | ({CLASS_WIDTH{select_delay1}} & delay1_open.class_code)
-    | ({CLASS_WIDTH{select_delay2}} & delay2_open.class_code)
-    | ({CLASS_WIDTH{select_read}} & s2_open_read.class_code);
+    | ({CLASS_WIDTH{select_older_open}} & s2_older_open.class_code);
 
   assign {forward_open.fills, forward_open.contracts, forward_open.delta} =
       ({59{select_result_open}} & {s3_open.fills, s3_open.contracts, s3_open.delta})
-    | ({59{select_delay1}} & {delay1_open.fills, delay1_open.contracts, delay1_open.delta})
-    | ({59{select_delay2}} & {delay2_open.fills, delay2_open.contracts, delay2_open.delta})
-    | ({59{select_read}} & {s2_open_read.fills, s2_open_read.contracts, s2_open_read.delta});
+    | ({59{select_older_open}} & {s2_older_open.fills, s2_older_open.contracts, s2_older_open.delta});
 
   // SATURATING SUMS
-  assign window_fills_sum = {2'b00, forward_window.fills} + {addend_fills[11], addend_fills};
+  // The window adders take the carry through an extra low bit on both operands. The open sums are not
+  // used by RETIRE, the only op with a carry.
+  assign window_fills_carried = {2'b00, forward_window.fills, 1'b1} + {addend_fills[11], addend_fills, addend_carry};
+  assign window_contracts_carried = {2'b00, forward_window.contracts, 1'b1}
+    + {addend_contracts[20], addend_contracts, addend_carry};
+  assign window_delta_carried = {{2{forward_window.delta[DELTA_WIDTH-1]}}, forward_window.delta, 1'b1}
+    + {addend_delta[28], addend_delta, addend_carry};
+  assign window_fills_sum = window_fills_carried[13:1];
+  assign window_contracts_sum = window_contracts_carried[22:1];
+  assign window_delta_sum = window_delta_carried[30:1];
   assign open_fills_sum = {2'b00, forward_open.fills} + {addend_fills[11], addend_fills};
-  assign window_contracts_sum = {2'b00, forward_window.contracts} + {addend_contracts[20], addend_contracts};
   assign open_contracts_sum = {2'b00, forward_open.contracts} + {addend_contracts[20], addend_contracts};
-  assign window_delta_sum = {{2{forward_window.delta[DELTA_WIDTH-1]}}, forward_window.delta}
-    + {addend_delta[28], addend_delta};
   assign open_delta_sum = {{2{forward_open.delta[DELTA_WIDTH-1]}}, forward_open.delta}
     + {addend_delta[28], addend_delta};
 
@@ -575,11 +680,35 @@ module ledger_bank
   assign open_delta_over = !open_delta_sum[29] && open_delta_sum[28:27] != 2'b00;
   assign open_delta_under = open_delta_sum[29] && open_delta_sum[28:27] != 2'b11;
 
+  // EXACT SUMS
+  // Whether the low bits of a sum equal a value is found from the operands, in parallel with the
+  // adder. The value fixes the carry that each bit must receive, and each bit is checked against the
+  // carry that the bit below then gives, so no carry chain is needed.
+  function automatic logic sum_matches(input logic [27:0] left, input logic [27:0] right,
+                                       input logic [27:0] value, input logic carry, input int width);
+    logic [27:0] carries;
+    logic [27:0] mask;
+    carries = (left & right) | ((left | right) & ~value);
+    mask = (28'd1 << width) - 28'd1;
+    return (((left ^ right ^ value) ^ {carries[26:0], carry}) & mask) == 28'd0;
+  endfunction
+
+  assign open_low_ones = sum_matches(28'(forward_open.delta[26:0]), 28'(addend_delta[26:0]), '1, 1'b0, 27);
+  assign open_low_zero = sum_matches(28'(forward_open.delta[26:0]), 28'(addend_delta[26:0]), '0, 1'b0, 27);
+  assign window_fills_at_max = sum_matches(28'(forward_window.fills), 28'(addend_fills[10:0]), 28'(FILLS_MAX),
+    addend_carry, FILLS_WIDTH);
+  assign window_contracts_at_max = sum_matches(28'(forward_window.contracts), 28'(addend_contracts[19:0]),
+    28'(CONTRACTS_MAX), addend_carry, CONTRACTS_WIDTH);
+  assign window_delta_at_max = sum_matches(forward_window.delta, addend_delta[27:0], DELTA_MAX, addend_carry,
+    DELTA_WIDTH);
+  assign window_delta_at_min = sum_matches(forward_window.delta, addend_delta[27:0], DELTA_MIN, addend_carry,
+    DELTA_WIDTH);
+
   // A field at its limit counts as saturated and stays there until cleared. An open delta that
   // reaches a limit takes the window's delta to the same limit, because the window can no longer be
   // kept equal to the sum of its buckets.
-  assign open_reach_max = open_delta_over || (!open_delta_sum[29] && &open_delta_sum[26:0]);
-  assign open_reach_min = open_delta_under || (open_delta_sum[29] && open_delta_sum[26:0] == 27'd0);
+  assign open_reach_max = open_delta_over || (!open_delta_sum[29] && open_low_ones);
+  assign open_reach_min = open_delta_under || (open_delta_sum[29] && open_low_zero);
 
   // WINDOW UPDATE
   always_comb begin
@@ -622,7 +751,7 @@ module ledger_bank
     if (s2_clear) begin
       window_next.delta = '0;
     end
-    else if (forward_window.delta == DELTA_MAX || forward_window.delta == DELTA_MIN) begin
+    else if (window_delta_held) begin
       window_next.delta = forward_window.delta;
     end
     else if (s2_fill && open_reach_max) begin
@@ -724,10 +853,21 @@ module ledger_bank
     end
   end
 
-  assign window_saturated_next = window_next.fills == FILLS_MAX
-    || window_next.contracts == CONTRACTS_MAX
-    || window_next.delta == DELTA_MAX
-    || window_next.delta == DELTA_MIN;
+  // SATURATION OF THE NEW WINDOW
+  // Taken field by field from the conditions of the window update rather than from its result, which
+  // arrives last.
+  assign window_delta_held = forward_window.delta == DELTA_MAX || forward_window.delta == DELTA_MIN;
+  assign fills_saturated = forward_window.fills == FILLS_MAX
+    || (!window_fills_sum[12] && (window_fills_sum[11] || window_fills_at_max));
+  assign contracts_saturated = forward_window.contracts == CONTRACTS_MAX
+    || (!window_contracts_sum[21] && (window_contracts_sum[20] || window_contracts_at_max));
+  assign delta_saturated = window_delta_held
+    || (s2_fill && (open_reach_max || open_reach_min))
+    || window_delta_over
+    || window_delta_under
+    || window_delta_at_max
+    || window_delta_at_min;
+  assign window_saturated_next = !s2_clear && (fills_saturated || contracts_saturated || delta_saturated);
 
   // STAGE 3
   always_ff @(posedge clock) begin
@@ -770,7 +910,7 @@ module ledger_bank
 
   assign open_write_data = s3_closing ? {s3_open.class_code, 59'd0} : s3_open;
 
-  // DELAY REGISTERS
+  // DELAY REGISTER
   always_ff @(posedge clock) begin
     if (reset) begin
       delay1_valid <= 1'b0;
@@ -784,8 +924,6 @@ module ledger_bank
     delay1_entry <= s3_entry;
     delay1_window <= s3_window;
     delay1_open <= open_write_data;
-    delay2_window <= delay1_window;
-    delay2_open <= delay1_open;
   end
 
   // INITIALIZATION DONE
