@@ -130,54 +130,54 @@ module drop_copy_lane
   assign taken = queue_take[0] | queue_take[1];
 
   // READY
-  // Ready is raised only while the queue has room for every record in flight,
-  // because the input and decode stages never hold. The take arrives late from
-  // the crossbar, so it selects between the two precomputed answers.
-  logic [1:0] arriving;               // records entering the queue, decode or input stage
-  logic       full_kept;
-  logic       full_taken;
+  // Ready is raised only while the queue has room for every record in flight, because the input
+  // and decode stages never hold. The session's valid and the crossbar's take both arrive late,
+  // so the next ready is prepared from flops for each of their cases, and they select just
+  // before the register.
+  logic [1:0] arriving_idle;          // records entering the queue or decode stage
+  logic [1:0] arriving_transfer;      // the same with a record entering the input stage
+  logic [1:0] ready_idle;             // next ready without a transfer, by take
+  logic [1:0] ready_transfer;         // next ready after a transfer, by take
+  logic [1:0] ready_valid;            // next ready with valid high, by take
 
-  assign arriving = 2'(decode_valid) + 2'(decode_valid_next) + 2'(input_valid_next);
-
-  always_comb begin
+  // Room for one more record after this cycle, as {with a take, without}.
+  function automatic logic [1:0] room(input logic [1:0] arriving, input logic [3:0] occupied);
     case (arriving)
-      2'd0: begin
-        full_kept = held[3];
-        full_taken = 1'b0;
-      end
-      2'd1: begin
-        full_kept = held[2];
-        full_taken = held[3];
-      end
-      2'd2: begin
-        full_kept = held[1];
-        full_taken = held[2];
-      end
-      default: begin
-        full_kept = held[0];
-        full_taken = held[1];
-      end
+      2'd0: return {1'b1, ~occupied[3]};
+      2'd1: return {~occupied[3], ~occupied[2]};
+      2'd2: return {~occupied[2], ~occupied[1]};
+      default: return {~occupied[1], ~occupied[0]};
     endcase
-  end
+  endfunction
+
+  assign arriving_idle = 2'(decode_valid) + 2'(decode_valid_next);
+  assign arriving_transfer = arriving_idle + 2'd1;
+
+  assign ready_idle = {2{ready_enable}} & room(arriving_idle, held);
+  assign ready_transfer = {2{ready_enable}} & room(arriving_transfer, held);
+  assign ready_valid = in_ready ? ready_transfer : ready_idle;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= ready_enable & ~(taken ? full_taken : full_kept);
+      in_ready <= in_valid ? ready_valid[taken] : ready_idle[taken];
     end
   end
 
   // IDLE
-  logic queue_empty_next;
+  // Prepared as ready is, for valid low and high and for each take.
+  logic [1:0] empty_next;             // stages empty next cycle without a transfer, by take
+  logic [1:0] empty_valid;            // the same with valid high, by take
 
-  assign queue_empty_next = ~held[1] & ~(held[0] & ~taken) & ~decode_valid;
+  assign empty_next = {~held[1], ~held[1] & ~held[0]} & {2{~decode_valid & ~decode_valid_next}};
+  assign empty_valid = empty_next & {2{~in_ready}};
 
   always_ff @(posedge clock) begin
     if (reset) begin
       idle <= 1'b1;
     end else begin
-      idle <= ~input_valid_next & ~decode_valid_next & queue_empty_next;
+      idle <= in_valid ? empty_valid[taken] : empty_next[taken];
     end
   end
 

@@ -1,4 +1,4 @@
-// Four-entry shifting queue of one lane, oldest entry in slot 0.
+// Four-entry queue of one lane, whose entries stay in the slot that they were pushed into.
 module lane_queue
   import zuera_rg_pkg::*;
 (
@@ -13,7 +13,7 @@ module lane_queue
   output logic [1:0] head_valid,
   output fill_t      head_entry0,
   output fill_t      head_entry1,
-  input  logic [1:0] take,            // bit 0 takes slot 0, bit 1 takes slot 1
+  input  logic [1:0] take,            // bit 0 takes position 0, bit 1 takes position 1
 
   // OCCUPANCY
   output logic [3:0] held             // thermometer
@@ -21,62 +21,103 @@ module lane_queue
 
   localparam int DEPTH = 4;
 
-  fill_t [DEPTH-1:0] entry;
-  logic [DEPTH-1:0] valid;            // thermometer
-
-  // SLOT CONTROL
-  logic taken;
-  logic [DEPTH-2:0] shift;
-  logic [DEPTH-1:0] valid_kept;
-  logic [DEPTH-1:0] push_slot;
-  logic [DEPTH-1:0] valid_next;
+  // The take arrives late from the crossbar, so it moves no entry. It only selects among next
+  // values of a few control flops, which are prepared from flops for every take.
+  fill_t [DEPTH-1:0]     slot;
+  logic [DEPTH-1:0][1:0] order;       // slot of each queue position, oldest first
+  logic [DEPTH-1:0]      valid;       // thermometer, by position
+  logic [1:0]            head_bank0;  // copy of the bank of position 0
+  logic [1:0]            head_bank1;  // copy of the bank of position 1
+  logic                  taken;
 
   assign taken = take[0] | take[1];
 
-  // Slot 0 keeps its entry when slot 1 is taken, every higher slot moves down.
-  assign shift = {{(DEPTH - 2){taken}}, take[0]};
+  // OCCUPANCY
+  logic [DEPTH-1:0] valid_shifted;
+  logic [DEPTH-1:0] push_kept;        // position that a push fills without a take
+  logic [DEPTH-1:0] push_taken;       // position that a push fills with a take
+  logic [DEPTH-1:0] valid_kept;
+  logic [DEPTH-1:0] valid_taken;
 
-  assign valid_kept = taken ? {1'b0, valid[DEPTH-1:1]} : valid;
-  assign push_slot = {DEPTH{push_valid}} & ~valid_kept & {valid_kept[DEPTH-2:0], 1'b1};
-  assign valid_next = valid_kept | push_slot;
+  assign valid_shifted = {1'b0, valid[DEPTH-1:1]};
+  assign push_kept = {DEPTH{push_valid}} & ~valid & {valid[DEPTH-2:0], 1'b1};
+  assign push_taken = {DEPTH{push_valid}} & ~valid_shifted & {valid_shifted[DEPTH-2:0], 1'b1};
+  assign valid_kept = valid | push_kept;
+  assign valid_taken = valid_shifted | push_taken;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= valid_next;
+      valid <= taken ? valid_taken : valid_kept;
     end
   end
 
-  // ENTRIES
-  // Entries reset to zero although the crossbar reads them only when valid, because the
-  // switched lanes' entries pass the clamps and must be known once the clamps open.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    if (i < DEPTH - 1) begin : g_shifting
-      always_ff @(posedge clock) begin
-        if (reset) begin
-          entry[i] <= '0;
-        end else if (push_slot[i]) begin
-          entry[i] <= push_entry;
-        end else if (shift[i]) begin
-          entry[i] <= entry[i+1];
-        end
+  // ORDER
+  // A take removes its position, the younger positions move up, and the freed slot goes last.
+  logic [DEPTH-1:0][1:0] order_first;   // after a take of position 0
+  logic [DEPTH-1:0][1:0] order_second;  // after a take of position 1
+
+  assign order_first = {order[0], order[3], order[2], order[1]};
+  assign order_second = {order[1], order[3], order[2], order[0]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      order <= {2'd3, 2'd2, 2'd1, 2'd0};
+    end else begin
+      order <= take[0] ? order_first : (take[1] ? order_second : order);
+    end
+  end
+
+  // SLOTS
+  // A push fills the slot of the first free position. A take moves positions but no slot, so
+  // that slot is the same with or without a take, and its load enable comes from flops alone.
+  // Ready keeps a push away from a full queue. Slots reset to zero although the crossbar reads
+  // them only when valid, because the switched lanes' entries pass the clamps and must be known
+  // once the clamps open.
+  logic [1:0] push_slot;
+
+  assign push_slot = valid[2] ? order[3] : (valid[1] ? order[2] : (valid[0] ? order[1] : order[0]));
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        slot[s] <= '0;
+      end else if (push_valid && push_slot == 2'(s)) begin
+        slot[s] <= push_entry;
       end
-    end else begin : g_top
-      always_ff @(posedge clock) begin
-        if (reset) begin
-          entry[i] <= '0;
-        end else if (push_slot[i]) begin
-          entry[i] <= push_entry;
-        end
-      end
+    end
+  end
+
+  // HEAD BANKS
+  // The crossbar's requests start from the banks of positions 0 and 1, so these are kept in
+  // flops of their own rather than read through the slot multiplexers. Their next values come
+  // from the slots and not from the copies, so that synthesis makes no load enable of the take.
+  logic [DEPTH-2:0][1:0] position_bank;   // bank of each position after a cycle without a take
+
+  for (genvar p = 0; p < DEPTH - 1; p++) begin : g_position
+    assign position_bank[p] = valid[p] ? slot[order[p]].bank : push_entry.bank;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_bank0 <= '0;
+      head_bank1 <= '0;
+    end else begin
+      head_bank0 <= take[0] ? position_bank[1] : position_bank[0];
+      head_bank1 <= taken ? position_bank[2] : position_bank[1];
     end
   end
 
   // OUTPUTS
+  always_comb begin
+    head_entry0 = slot[order[0]];
+    head_entry0.bank = head_bank0;
+    head_entry1 = slot[order[1]];
+    head_entry1.bank = head_bank1;
+  end
+
   assign head_valid = valid[1:0];
-  assign head_entry0 = entry[0];
-  assign head_entry1 = entry[1];
   assign held = valid;
 
 endmodule
