@@ -117,7 +117,9 @@ report_worst_slack -min -digits 1
 # slack into the macro (address, data, enables and the gates' own enables) with that out of its
 # read data, while the hold slack at its inputs and behind its read data stays at 20 ps or more.
 # Slacks are those of the placed data paths on the built tree, and a level moves every one of
-# them by the change in the gates' clock arrival.
+# them by the change in the gates' clock arrival. A macro whose worse side keeps a tenth of the
+# period stays where it is, and a level whose driver stands over 30 um from a gate is not taken,
+# because a long branch off a trunk slows the edges of the whole trunk.
 proc tree_parent {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -137,6 +139,16 @@ proc net_arrival {net property} {
   }
   return ""
 }
+proc driver_distance {net inst} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lassign [$inst getLocation] inst_x inst_y
+      return [expr {double(abs($x - $inst_x) + abs($y - $inst_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    }
+  }
+  return 1e9
+}
 proc pin_slack {pins property} {
   set worst 1e9
   foreach pin $pins {
@@ -147,6 +159,7 @@ proc pin_slack {pins property} {
   }
   return $worst
 }
+set ample_slack [expr {0.1 * [get_property [get_clocks core_clk] period]}]
 set gates_of [dict create]
 foreach item $::macro_clock_gates {
   lassign $item inst_name pin gate_name
@@ -180,13 +193,13 @@ dict for {inst_name gate_names} $gates_of {
   set best_level 0
   set best_slack [expr {min($setup_in, $read_data)}]
   set best_shift 0.0
-  foreach level {-1 1 2} {
+  foreach level [expr {$best_slack < $ample_slack ? {-1 1 2} : {}}] {
     set shifts {}
     set usable 1
     foreach name $gate_names {
       lassign [dict get $choices $name] current nets
       set net [lindex $nets [expr {$level + 1}]]
-      if {$net eq ""} {
+      if {$net eq "" || [driver_distance $net [$block findInst $name]] > 30} {
         set usable 0
         break
       }
