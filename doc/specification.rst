@@ -241,8 +241,19 @@ reject term ``input_rejected``: an underlying above 255, zero contracts or
 
 The reject term feeds four registers of the lane: decode valid, reject, ready
 (through the count of arriving records) and idle. It reads only the input register,
-so it joins the ready register's cone on the flop side. The path from ``laneN_valid``
-into that register is the worst of the lane input budget.
+so it joins the ready register's cone on the flop side.
+
+``laneN_valid`` arrives 450 ps into the 909 ps cycle and the crossbar's take late in
+it, so neither may pass the arriving count or the queue's occupancy. The next ready
+and the next idle are prepared from flops for valid low and valid high and for a
+take or none, and valid (with the ready flop) and the take select between them just
+before the register. Valid passes one level of logic to reach a D pin.
+
+The lane queue does not shift. An entry stays in the slot into which it was pushed,
+a small order register lists the slots from the oldest, and copies of the banks of
+the two head entries feed the crossbar's requests from flops. A push goes to a slot
+chosen from flops, so every slot loads with an early enable, and a take changes only
+the valid, order, head bank, ready and idle flops, 18 flops a lane.
 
 Ledger bank
 ===========
@@ -322,10 +333,31 @@ with no other op competing the bank takes one fill a cycle.
 The 1R1W macros are read by every op and written from the result register one cycle
 after the add, so the adder drives flops only. An op therefore misses the writes of
 the three ops issued before it, and the read of an entry in the cycle in which that
-entry is written is undefined. Forwarding covers those three ops from the result
-register and two delay registers, newest first. The entry compares are made one
-stage early, so the forward select is a register and the loop is result register,
-4:1 mux, saturating adders, result register.
+entry is written is undefined. Forwarding covers those three ops, newest first. The
+entry compares are made one stage early. The op just ahead will be in the result
+register at the update, so that choice stays a registered select. The two older ops
+are at that point in the result register and the delay register, so their word, or
+the read word, is chosen and registered at edge 6. The loop is result register, 2:1
+mux, saturating adders, result register. The saturated flag of the new window, and
+an open delta that reaches a limit, are found field by field from the update
+conditions and the operands, so they do not wait for the adders' carries.
+
+Every SRAM enable is a flop. RETIRE issue, the read enable of the window and open
+macros, and the closed macro's chip enable and address are registered a cycle ahead
+from the next state of the sequencer, the register-op acceptance, the sweep and the
+fill queue. An op taken in one cycle issues in the next, because ops are taken only
+after initialization and outside CLEAR ALL. The slot's valid bit is read at issue
+from a flop that holds the slot and entry of the RETIRE or closed READ.
+
+The multiplier's partial products start a stage early. As each fill is written into
+the fill queue, the signed delta is recoded into eight radix-4 digits (negative, one,
+two), and a sell inverts the sign of every digit. At edge 5 the multiplier registers
+its nine rows reduced by four levels of full adders to a sum word and a carry word.
+Each row carries its sign bit inverted, and one constant restores the sign
+extensions. Stage 2 adds the two words beside the SRAM read, so the product is ready
+at edge 6 as before. RETIRE registers the ones' complement of the closed bucket and a
+carry into the window adders, in place of the negated bucket, so the closed read data
+passes only the valid gate and the addend mux before its register.
 
 The closed-slot valid bits are flops, read and changed at issue, so they change in
 op order. A CLEAR that follows a RETIRE of the same entry clears the bit that the
@@ -351,8 +383,8 @@ the cycles of its own access. The wrappers hold one clock gate for each clock pi
 
 Each gate's enable is the same net that drives the macro's own enable pin, so a gate
 held open changes only the macro's pins in cycles in which it is idle. The enables
-are flops or a few gates from flops, and they meet the gate's setup without logic
-moved a cycle ahead. The gates are ``clock_gate`` wrappers with ``test_mode`` as
+are flops, decided a cycle ahead (section Arbiter and stages), so that the macro
+clocks can be placed from both sides of the macro (section Clock tree). The gates are ``clock_gate`` wrappers with ``test_mode`` as
 test enable, like every other gate, so they stay open in scan shift.
 
 A macro that is not clocked holds its output, so the bank behaves as it would with
@@ -991,9 +1023,9 @@ clock-to-output of 218 ps becomes 240 ps and their setup and hold of 50 ps becom
    :widths: 40 60
 
    * - Path
-     - Budget at 1.0 ns
+     - Budget at 909 ps
    * - bank read-add-write loop
-     - about 450 ps of logic (result register, 4:1 mux, saturating adders), the
+     - about 400 ps of logic (result register, 2:1 mux, saturating adders), the
        planned critical path
    * - macro output to read register
      - 240 ps clock-to-output (estimate) and the wire from the column's pin edge
