@@ -1025,8 +1025,8 @@ clock-to-output of 218 ps becomes 240 ps and their setup and hold of 50 ps becom
    * - Path
      - Budget at 909 ps
    * - bank read-add-write loop
-     - about 400 ps of logic (result register, 2:1 mux, saturating adders), the
-       planned critical path
+     - result register, 2:1 mux and saturating adders, the planned critical path
+       (4:1 mux and about 450 ps of logic at 1.0 ns)
    * - macro output to read register
      - 240 ps clock-to-output (estimate) and the wire from the column's pin edge
    * - macro inputs
