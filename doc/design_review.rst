@@ -8,10 +8,12 @@ Rows SR-1 to SR-6 are the cases of a second review, which held for the plan and 
 settled in the specification. Rows DR-15 to DR-20 are the review of the release 1.2
 change, which rejects records with any of bits 46:32 set and is made as an ECO on the
 routed 1.1 layout. Rows DR-21 to DR-23 are the review of the release 1.3 change, which
-gates the SRAM clocks and wide registers to cut the cancel burst's power. Bench runs are
+gates the SRAM clocks and wide registers to cut the cancel burst's power. Rows DR-24 to
+DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Bench runs are
 named as in the testbench, and layout runs by their step. The ECO's runs are E1, E2 and
-its release run F10, the release 1.3 baseline is B1 and its release run F13, as listed
-in Runs.
+its release run F10, the release 1.3 baseline is B1 and its release run F13, and the
+release 1.4 trial is T1, its candidates C1 to C3 and its release run F14, as listed in
+Runs.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,66 @@ in Runs.
      - sign-off's mutants on the locked testbench in F13 (28 of 30). Survivor 10, an
        SRAM gate's test enable inverted, clocks an idle macro and fails the own SRAM
        gating check's second bad case
+   * - DR-24
+     - Moving a gate's or a macro's clock trades setup across it. In 1.3 at SS the
+       macro pins arrive at 278.0 to 371.5 ps against 231.7 to 319.3 ps for the bank
+       registers, so the closed-bucket read data to ``addend_delta`` misses by 48.8 to
+       56.8 ps at 909 ps on the 1.3 layout, while the paths into the macros would lose
+       as much if the clock moved early. A gate balanced with its registers moves its
+       own clock pin earlier, and 92 gate enables miss at 909 ps on that layout
+     - serious
+     - every SRAM enable, and so every SRAM gate enable, is a flop decided a cycle
+       ahead. RETIRE takes the ones' complement of the closed word, so the read data
+       passes two levels before its register. Each macro's clock is placed from both
+       sides after the tree, within hold at 20 ps. Gate enables are timed against
+       their own gate's clock
+     - the route report's per-macro setup in, gate enable, read data and input hold,
+       and its gate enable count below zero with the worst, in C1, C3 and F14 (no
+       enable below zero in either; closed-bucket read data +246.2 ps or more in C3)
+   * - DR-25
+     - ``lane5_valid`` to the lane's ready flop reads +72.8 ps in 1.3 and -23.1 ps at
+       909 ps, because the 450 ps input delay stays. Its cone (valid and the ready
+       flop, the arriving count, the case on the held count, the take select) has no
+       free cycle
+     - serious
+     - the next ready and idle are prepared from flops for valid low and high and for
+       a take or none, and valid with the ready flop and the take select just before
+       the D pin. The queue keeps entries in their slots, so a take reaches 18 flops a
+       lane and no longer 170
+     - ``make port-slack`` at SS and FF on C3 and F14, with lane input hold at FF
+       (C3: lane inputs +60.3 ps setup at SS, +17.2 ps hold at FF)
+   * - DR-26
+     - The 1R1W macros are read at edge 5 and written at edge 8, so forwarding covers
+       three ops. A register added between them lets a FILL and another FILL to the
+       same entry four ops later read and write it in one cycle. The second reads the
+       old word, the first fill leaves the window, and a breach can go untripped. The
+       closed macro's read at 5 and write at 8 also set the RETIRE spacing and the
+       closed-word READ wait, and the threshold's rotation-idle count assumes the
+       bank-to-sum depth
+     - serious
+     - no stage was added. A stage may go before edge 4, or after edge 7 with the
+       threshold's counts moved with it, and never between edges 5 and 8 without
+       deeper forwarding, new spacing, a new run of the bank protocol model and new
+       tests. The bank's changes kept the edges, the three-op forwarding, the spacing
+       and the READ wait
+     - the locked bench's bank run on every RTL change and in F14 (12 cycles from fill
+       to cancel unchanged)
+   * - DR-27
+     - The specification gave the core reset's 40 core_clk cycles as four reg_clk
+       periods. At 909 ps that is 36.4 ns, which still covers the three reg_clk edges
+       (at most 30 ns) that the handshake needs, but the stated derivation no longer
+       holds
+     - minor
+     - the specification keeps 40 cycles, which the locked bench tests, and gives the
+       derivation at 909 ps
+     - the locked bench's reset runs at 909 ps in C1, C3 and F14
+   * - DR-28
+     - Sign-off passes ``+period_ns`` to the bench from the first clock of
+       ``design.json``. Changing only the limits would leave the bench, the gate-level
+       runs, the mutants and the power activity at 1,000 ps, and power would read about
+       62 mW instead of about 69 mW
+     - minor
+     - the period changed in the limits, ``design.json`` and both functional
+       constraint files in one commit
+     - the bench's burst window of 6,705 to 6,723 ns (7,146 to 7,165 ns at 1 ns) and
+       ``power_mw`` of 71.97 mW in C1, the first full 909 ps sign-off
