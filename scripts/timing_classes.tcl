@@ -1,5 +1,6 @@
-# Setup misses of one mode at one corner, by the unit that captures them. It reads a placed
-# database (parasitics estimated from placement) or a routed one with its SPEF, and judges nothing.
+# Setup slack of one mode at one corner under a bound (0 by default, the misses), by the unit that
+# captures it. It reads a placed database (parasitics estimated from placement) or a routed one
+# with its SPEF, and judges nothing.
 
 # DESIGN
 foreach lib $::env(LIBS) {
@@ -45,8 +46,9 @@ proc endpoint_class {path} {
   }
 }
 
-# MISSES
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+# ENDPOINTS UNDER THE BOUND
+set bound [expr {[info exists ::env(SLACK_BOUND)] ? $::env(SLACK_BOUND) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $bound]
 set count {}
 set worst {}
 foreach path $paths {
@@ -59,8 +61,8 @@ foreach path $paths {
   }
 }
 
-puts [format "mode %s corner %s wns %.1f ps tns %.1f ps endpoints %d" $::env(MODE) $::env(CORNER) \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [llength $paths]]
+puts [format "mode %s corner %s wns %.1f ps tns %.1f ps, %d endpoints under %s ps" $::env(MODE) $::env(CORNER) \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [llength $paths] $bound]
 if {[llength $paths] > 0} {
   foreach class [lsort [dict keys $count]] {
     lassign [dict get $worst $class] slack start end
