@@ -165,14 +165,16 @@ parasitics-gap:
 
 .PHONY: parasitics-gap floorplan place place-reports check-floorplan cts route eco final route-reports
 
-# SETUP MISSES BY UNIT
+# SETUP SLACK BY UNIT
 # func at SS, on the placed database with estimated parasitics, or with CLASSES_STAGE=final on the
-# final one with its extraction and the built tree. The report judges nothing.
+# final one with its extraction and the built tree, for endpoints under SLACK_BOUND ps. The report
+# judges nothing.
 CLASSES_STAGE ?= place
+SLACK_BOUND ?= 0
 timing-classes:
 	if [ $(CLASSES_STAGE) = final ]; then odb=$(FLOW_RESULTS)/6_final.odb; spef=$(FLOW_RESULTS)/6_final.spef; sdc=constraints/func.sdc; \
 	    else odb=$(FLOW_RESULTS)/3_place.odb; spef=; sdc=$(FLOW_SDC); fi; \
-	    LIBS="$(PNR_LIBS)" ODB=$$odb SPEF=$$spef MODE_SDC=$$sdc MODE=func CORNER=SS PLATFORM_DIR=$(KIT_DIR) \
+	    LIBS="$(PNR_LIBS)" ODB=$$odb SPEF=$$spef MODE_SDC=$$sdc MODE=func CORNER=SS PLATFORM_DIR=$(KIT_DIR) SLACK_BOUND=$(SLACK_BOUND) \
 	    $(PNR_EXE) -threads $(PNR_CORES) -exit scripts/timing_classes.tcl > $(FLOW_OUT)/timing_classes_$(CLASSES_STAGE).log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/timing_classes_$(CLASSES_STAGE).log; exit 1; }
 	grep -E '^(mode|class) ' $(FLOW_OUT)/timing_classes_$(CLASSES_STAGE).log
