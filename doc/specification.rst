@@ -554,8 +554,11 @@ afterwards.
   from the leaf net or from one or two levels further up, whichever evens out the
   setup slack into the macro (address, data, enables and the gates' enables) with
   that out of its read data, as long as the hold slack at its inputs and behind its
-  read data stays at 20 ps or more at FF. The closed-bucket macros, whose read data
-  feeds the bank's adders, usually move up, and the others stay.
+  read data stays at 20 ps or more at FF. A macro whose worse side keeps a tenth of
+  the period stays where it is, and no gate takes a net whose driver is over 30 um
+  away, because a long branch slows the edges of a whole trunk. With every SRAM
+  enable a flop and the closed read data two levels from its register, every macro
+  kept a tenth of the period on both sides in the candidate runs and stayed.
 
 A gate's clock pin arrives a gate delay ahead of its registers, so each enable is
 timed against its own gate's clock.
