@@ -87,7 +87,7 @@ while {$joined > 0} {
     if {![new_cell $inst]} {
       continue
     }
-    set buffer [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    set buffer [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
     if {($buffer && ([driven_from_group $inst $region_group] || [driven_from_switched_port $inst])) ||
         ([inside $inst $region_box] && [loads_in_group $inst $region_group])} {
       $region_group addInst $inst

@@ -287,7 +287,7 @@ def main():
                     found.add(load)
                 elif pin == "A" and master.startswith(("BUF", "HB")):
                     queue.append((net_of.get((load, "Y")), inversions))
-                elif pin == "A" and master.startswith("INV"):
+                elif pin == "A" and master.startswith(("INV", "CKINV")):
                     queue.append((net_of.get((load, "Y")), inversions + 1))
         return found
 
