@@ -58,7 +58,6 @@ module threshold_unit
   localparam int FILL_SUM_WIDTH = FILLS_WIDTH + 2;
   localparam int CONTRACT_SUM_WIDTH = CONTRACTS_WIDTH + 2;
   localparam int DELTA_SUM_WIDTH = PRODUCT_WIDTH + 2;
-  localparam int OLD_DELTA_SUM_WIDTH = DELTA_WIDTH + 2;
 
   // Pending retires plus cleared windows
   localparam int DECREMENT_FILLS_WIDTH = FIRM_FILLS_WIDTH + 1;
@@ -156,10 +155,12 @@ module threshold_unit
 
   // RESULTS REGISTERED, EDGE 8
   // The bank results are registered with their class before the limits are selected, so the wires from
-  // the banks have a cycle of their own and the limit multiplexers sit next to the compares.
+  // the banks have a cycle of their own and the limit multiplexers sit next to the compares. The class is
+  // registered one-hot, so that its decode stays out of the compare stage. A class of CLASS_COUNT or
+  // above selects no limits and reads zero, as a binary select does.
   logic [BANKS-1:0]                      check_valid;
   logic [BANKS-1:0]                      check_saturated;
-  logic [BANKS-1:0][CLASS_WIDTH-1:0]     check_class;
+  logic [BANKS-1:0][CLASS_COUNT-1:0]     check_class_select;
   logic [BANKS-1:0][FILLS_WIDTH-1:0]     check_fills;
   logic [BANKS-1:0][CONTRACTS_WIDTH-1:0] check_contracts;
   logic [BANKS-1:0][DELTA_WIDTH-1:0]     check_delta;
@@ -181,7 +182,9 @@ module threshold_unit
     end
 
     always_ff @(posedge clock) begin
-      check_class[b] <= res_class[b];
+      for (int c = 0; c < CLASS_COUNT; c++) begin
+        check_class_select[b][c] <= res_class[b] == CLASS_WIDTH'(c);
+      end
       check_fills[b] <= res_fills[b];
       check_contracts[b] <= res_contracts[b];
       check_delta[b] <= res_delta[b];
@@ -202,6 +205,14 @@ module threshold_unit
   logic [CONTRACT_SUM_WIDTH-1:0]            retired_contracts_next;
   logic signed [DELTA_SUM_WIDTH-1:0]        retired_delta_next;
 
+  // Increments are masked rather than chosen, so that each field of the four banks is one adder tree
+  // with one carry network.
+  logic [BANKS-1:0] inc_added;
+  logic [BANKS-1:0] inc_retired;
+
+  assign inc_added = inc_valid & ~inc_retire;
+  assign inc_retired = inc_valid & inc_retire;
+
   always_comb begin
     added_fills_next = '0;
     added_contracts_next = '0;
@@ -210,16 +221,12 @@ module threshold_unit
     retired_contracts_next = '0;
     retired_delta_next = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (inc_valid[b] && !inc_retire[b]) begin
-        added_fills_next += FILL_SUM_WIDTH'(inc_fills[b]);
-        added_contracts_next += CONTRACT_SUM_WIDTH'(inc_contracts[b]);
-        added_delta_next += DELTA_SUM_WIDTH'($signed(inc_delta[b]));
-      end
-      if (inc_valid[b] && inc_retire[b]) begin
-        retired_fills_next += FILL_SUM_WIDTH'(inc_fills[b]);
-        retired_contracts_next += CONTRACT_SUM_WIDTH'(inc_contracts[b]);
-        retired_delta_next += DELTA_SUM_WIDTH'($signed(inc_delta[b]));
-      end
+      added_fills_next += FILL_SUM_WIDTH'(inc_fills[b] & {FILLS_WIDTH{inc_added[b]}});
+      added_contracts_next += CONTRACT_SUM_WIDTH'(inc_contracts[b] & {CONTRACTS_WIDTH{inc_added[b]}});
+      added_delta_next += DELTA_SUM_WIDTH'($signed(inc_delta[b] & {PRODUCT_WIDTH{inc_added[b]}}));
+      retired_fills_next += FILL_SUM_WIDTH'(inc_fills[b] & {FILLS_WIDTH{inc_retired[b]}});
+      retired_contracts_next += CONTRACT_SUM_WIDTH'(inc_contracts[b] & {CONTRACTS_WIDTH{inc_retired[b]}});
+      retired_delta_next += DELTA_SUM_WIDTH'($signed(inc_delta[b] & {PRODUCT_WIDTH{inc_retired[b]}}));
     end
   end
 
@@ -238,24 +245,6 @@ module threshold_unit
       retired_fills <= retired_fills_next;
       retired_contracts <= retired_contracts_next;
       retired_delta <= retired_delta_next;
-    end
-  end
-
-  // CLEARED WINDOWS
-  logic [FILL_SUM_WIDTH-1:0]             cleared_fills;
-  logic [CONTRACT_SUM_WIDTH-1:0]         cleared_contracts;
-  logic signed [OLD_DELTA_SUM_WIDTH-1:0] cleared_delta;
-
-  always_comb begin
-    cleared_fills = '0;
-    cleared_contracts = '0;
-    cleared_delta = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (res_valid[b] && res_kind[b] == RES_CLEAR) begin
-        cleared_fills += FILL_SUM_WIDTH'(res_old_fills[b]);
-        cleared_contracts += CONTRACT_SUM_WIDTH'(res_old_contracts[b]);
-        cleared_delta += OLD_DELTA_SUM_WIDTH'($signed(res_old_delta[b]));
-      end
     end
   end
 
@@ -315,24 +304,43 @@ module threshold_unit
   end
 
   // DECREMENT REGISTER
+  // The old windows of CLEAR and, once the banks are idle, the pending retires are masked into one adder
+  // tree, so that the select on the result kind meets the tree at its leaves.
+  logic [BANKS-1:0]                         res_cleared;
   logic [DECREMENT_FILLS_WIDTH-1:0]         decrement_fills;
   logic [DECREMENT_CONTRACTS_WIDTH-1:0]     decrement_contracts;
   logic signed [DECREMENT_DELTA_WIDTH-1:0]  decrement_delta;
+  logic [DECREMENT_FILLS_WIDTH-1:0]         decrement_fills_next;
+  logic [DECREMENT_CONTRACTS_WIDTH-1:0]     decrement_contracts_next;
+  logic signed [DECREMENT_DELTA_WIDTH-1:0]  decrement_delta_next;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_cleared
+    assign res_cleared[b] = res_valid[b] && res_kind[b] == RES_CLEAR;
+  end
+
+  always_comb begin
+    decrement_fills_next = DECREMENT_FILLS_WIDTH'(pending_fills & {FIRM_FILLS_WIDTH{pending_apply}});
+    decrement_contracts_next =
+        DECREMENT_CONTRACTS_WIDTH'(pending_contracts & {FIRM_CONTRACTS_WIDTH{pending_apply}});
+    decrement_delta_next = DECREMENT_DELTA_WIDTH'($signed(pending_delta & {FIRM_DELTA_WIDTH{pending_apply}}));
+    for (int b = 0; b < BANKS; b++) begin
+      decrement_fills_next += DECREMENT_FILLS_WIDTH'(res_old_fills[b] & {FILLS_WIDTH{res_cleared[b]}});
+      decrement_contracts_next +=
+          DECREMENT_CONTRACTS_WIDTH'(res_old_contracts[b] & {CONTRACTS_WIDTH{res_cleared[b]}});
+      decrement_delta_next +=
+          DECREMENT_DELTA_WIDTH'($signed(res_old_delta[b] & {DELTA_WIDTH{res_cleared[b]}}));
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset || clear_all_done) begin
       decrement_fills <= '0;
       decrement_contracts <= '0;
       decrement_delta <= '0;
-    end else if (pending_apply) begin
-      decrement_fills <= DECREMENT_FILLS_WIDTH'(cleared_fills) + DECREMENT_FILLS_WIDTH'(pending_fills);
-      decrement_contracts <= DECREMENT_CONTRACTS_WIDTH'(cleared_contracts)
-          + DECREMENT_CONTRACTS_WIDTH'(pending_contracts);
-      decrement_delta <= DECREMENT_DELTA_WIDTH'(cleared_delta) + DECREMENT_DELTA_WIDTH'(pending_delta);
     end else begin
-      decrement_fills <= DECREMENT_FILLS_WIDTH'(cleared_fills);
-      decrement_contracts <= DECREMENT_CONTRACTS_WIDTH'(cleared_contracts);
-      decrement_delta <= DECREMENT_DELTA_WIDTH'(cleared_delta);
+      decrement_fills <= decrement_fills_next;
+      decrement_contracts <= decrement_contracts_next;
+      decrement_delta <= decrement_delta_next;
     end
   end
 
@@ -417,11 +425,41 @@ module threshold_unit
   end
 
   // LIMITS SELECTED AND COMPARED, EDGE 9
-  logic [BANKS-1:0] class_over;
-  logic             class_cause;
-  logic             firm_cause;
-  logic             saturation_cause;
-  logic             gap_cause;
+  // Each compare has its own cause register, and they are ORed in the trip stage, which has time to
+  // spare. The wide class compares are cut in halves, so that no carry chain spans the word. A short
+  // check, the negated delta above the limit, is taken as the delta not above the inverted limit, and
+  // the firm one as the sign of the delta plus the limit, so that no negation comes first.
+  logic [BANKS-1:0][3:0] class_over;          // short, long, contracts, fills
+  logic [3:0]            firm_over;
+  logic [BANKS-1:0][3:0] class_causes;
+  logic [3:0]            firm_causes;
+  logic                  saturation_cause;
+  logic                  gap_cause;
+
+  localparam int CONTRACTS_LOWER_WIDTH = CONTRACTS_WIDTH / 2;
+  localparam int DELTA_LOWER_WIDTH = CHECK_DELTA_WIDTH / 2;
+
+  function automatic logic contracts_greater(input logic [CONTRACTS_WIDTH-1:0] value,
+                                             input logic [CONTRACTS_WIDTH-1:0] limit);
+    logic [CONTRACTS_WIDTH-CONTRACTS_LOWER_WIDTH-1:0] value_upper;
+    logic [CONTRACTS_WIDTH-CONTRACTS_LOWER_WIDTH-1:0] limit_upper;
+    value_upper = value[CONTRACTS_WIDTH-1:CONTRACTS_LOWER_WIDTH];
+    limit_upper = limit[CONTRACTS_WIDTH-1:CONTRACTS_LOWER_WIDTH];
+    return value_upper > limit_upper
+        || (value_upper == limit_upper
+         && value[CONTRACTS_LOWER_WIDTH-1:0] > limit[CONTRACTS_LOWER_WIDTH-1:0]);
+  endfunction
+
+  function automatic logic delta_greater(input logic signed [CHECK_DELTA_WIDTH-1:0] value,
+                                         input logic signed [CHECK_DELTA_WIDTH-1:0] limit);
+    logic signed [CHECK_DELTA_WIDTH-DELTA_LOWER_WIDTH-1:0] value_upper;
+    logic signed [CHECK_DELTA_WIDTH-DELTA_LOWER_WIDTH-1:0] limit_upper;
+    value_upper = value[CHECK_DELTA_WIDTH-1:DELTA_LOWER_WIDTH];
+    limit_upper = limit[CHECK_DELTA_WIDTH-1:DELTA_LOWER_WIDTH];
+    return value_upper > limit_upper
+        || (value_upper == limit_upper
+         && value[DELTA_LOWER_WIDTH-1:0] > limit[DELTA_LOWER_WIDTH-1:0]);
+  endfunction
 
   for (genvar b = 0; b < BANKS; b++) begin : g_class_compare
     logic [FILLS_WIDTH-1:0]              fills_limit;
@@ -436,41 +474,39 @@ module threshold_unit
       long_limit = '0;
       short_limit = '0;
       for (int c = 0; c < CLASS_COUNT; c++) begin
-        if (check_class[b] == CLASS_WIDTH'(c)) begin
-          fills_limit |= class_fills_limit[c];
-          contracts_limit |= class_contracts_limit[c];
-          long_limit |= class_long_limit[c];
-          short_limit |= class_short_limit[c];
-        end
+        fills_limit |= class_fills_limit[c] & {FILLS_WIDTH{check_class_select[b][c]}};
+        contracts_limit |= class_contracts_limit[c] & {CONTRACTS_WIDTH{check_class_select[b][c]}};
+        long_limit |= class_long_limit[c] & {LONG_LIMIT_WIDTH{check_class_select[b][c]}};
+        short_limit |= class_short_limit[c] & {SHORT_LIMIT_WIDTH{check_class_select[b][c]}};
       end
     end
 
     assign delta = CHECK_DELTA_WIDTH'($signed(check_delta[b]));
-    assign class_over[b] = check_valid[b]
-        && (check_fills[b] > fills_limit
-         || check_contracts[b] > contracts_limit
-         || delta > $signed(CHECK_DELTA_WIDTH'(long_limit))
-         || -delta > $signed(CHECK_DELTA_WIDTH'(short_limit)));
+    assign class_over[b][0] = check_valid[b] && check_fills[b] > fills_limit;
+    assign class_over[b][1] = check_valid[b] && contracts_greater(check_contracts[b], contracts_limit);
+    assign class_over[b][2] = check_valid[b] && delta_greater(delta, CHECK_DELTA_WIDTH'(long_limit));
+    assign class_over[b][3] = check_valid[b] && !delta_greater(delta, ~CHECK_DELTA_WIDTH'(short_limit));
   end
 
   logic signed [FIRM_CHECK_WIDTH-1:0] firm_check_delta;
-  logic                               firm_over;
+  logic signed [FIRM_CHECK_WIDTH-1:0] firm_short_sum;
 
   assign firm_check_delta = FIRM_CHECK_WIDTH'(firm_delta);
-  assign firm_over = firm_fills > firm_fills_limit
-      || firm_contracts > firm_contracts_limit
-      || firm_check_delta > $signed(FIRM_CHECK_WIDTH'(firm_long_limit))
-      || -firm_check_delta > $signed(FIRM_CHECK_WIDTH'(firm_short_limit));
+  assign firm_short_sum = firm_check_delta + $signed(FIRM_CHECK_WIDTH'(firm_short_limit));
+  assign firm_over[0] = firm_fills > firm_fills_limit;
+  assign firm_over[1] = firm_contracts > firm_contracts_limit;
+  assign firm_over[2] = firm_check_delta > $signed(FIRM_CHECK_WIDTH'(firm_long_limit));
+  assign firm_over[3] = firm_short_sum < 0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      class_cause <= 1'b0;
-      firm_cause <= 1'b0;
+      class_causes <= '0;
+      firm_causes <= '0;
       saturation_cause <= 1'b0;
       gap_cause <= 1'b0;
     end else begin
-      class_cause <= |class_over;
-      firm_cause <= firm_over;
+      class_causes <= class_over;
+      firm_causes <= firm_over;
       saturation_cause <= (|check_saturated) || firm_clipped;
       gap_cause <= |(lane_gap & gap_enable);
     end
@@ -480,7 +516,7 @@ module threshold_unit
   logic [3:0] cause;
   logic       new_trip;
 
-  assign cause = {gap_cause, saturation_cause, firm_cause, class_cause} & {4{trip_arm}};
+  assign cause = {gap_cause, saturation_cause, |firm_causes, |class_causes} & {4{trip_arm}};
   assign new_trip = (|cause) && (!tripped || trip_clear);
 
   always_ff @(posedge clock) begin
