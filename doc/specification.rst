@@ -456,6 +456,19 @@ window given on ``res_old_*``. When ``res_clear_all_last`` arrives, the firm tot
 their saturated flag and the pending register take the value of that cycle's FILL
 increments alone. A saturated window saturates the firm totals until CLEAR ALL.
 
+The unit keeps every stage edge of the pipeline table at 909 ps. Each bank's result
+is registered at edge 8 with its class decoded one-hot, so the limit multiplexers at
+edge 9 are plain AND-OR selects, and a class of ``CLASS_COUNT`` or above selects no
+limits and is checked against limits of zero. The four banks' firm increments are
+summed at edge 7 with each bank's operand masked by its FILL or RETIRE flag, and the
+decrement register at edge 8 takes the old windows of CLEAR as one masked sum,
+together with the pending register in the cycle in which the pending retires are
+applied. Each of the sixteen class compares and four firm compares sets its own cause
+register at edge 9, and the trip register ORs them at edge 10 into the class and firm
+bits of ``TRIP_CAUSE``. The contracts, long and short compares are made in two
+halves, and a short check is taken as the delta not above the inverted limit for a
+class and as the sign of delta plus limit for the firm totals.
+
 Cancel sequencer and credit links
 =================================
 
