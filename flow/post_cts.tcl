@@ -111,6 +111,25 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# TRUNKS TO CLOCK GATES
+# A gate with a tree of its own hangs high up, at the far end of a trunk. In the first release run
+# the domain clock gate's clock input read 63.0 ps at TT (80 ps at SS) on a BUFx12 trunk that
+# carried 53 fF, over the 60 ps limit. The driver of every net that brings a gate's clock input
+# more than 70 ps at SS becomes a BUFx24, which moves the whole branch by a few picoseconds.
+foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
+  set clock_pin [get_pins [get_full_name $inst]/CLK]
+  if {[get_property $clock_pin slew_max_rise] <= 70} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  if {[string match BUF* [get_property $driver ref_name]] && [get_property $driver ref_name] ne "BUFx24_ASAP7_75t_L"} {
+    puts [format "Clock: %s drives %s with %.1f ps at SS, now a BUFx24" [get_full_name $driver] \
+      [get_full_name $clock_pin] [get_property $clock_pin slew_max_rise]]
+    replace_cell $driver BUFx24_ASAP7_75t_L
+  }
+}
+estimate_parasitics -placement
+
 # SRAM CLOCKS FROM BOTH SIDES
 # A macro's gates may take their clock from the leaf driver's output, or from one or two levels
 # further up the tree, in place of the leaf driver's input. The level taken evens out the setup
