@@ -6,8 +6,8 @@ from sign-off where it ran and from the flow's own report otherwise. Overflow is
 over capacity at global routing (placement: the placer's density overflow). DRC counts the
 router's markers and sign-off's routing and deck faults. E1 was stopped once sign-off's
 equivalence check had failed, and the ECO's incremental global route prints no overflow
-figure. G1 was timed by sign-off's slack check alone. From B1 the overflow counts gcell edges
-over their adjusted capacity that still had free tracks.
+figure. G1 and T1 were timed by sign-off's slack check alone, and C2 and C5 by the flow alone.
+From B1 the overflow counts gcell edges over their adjusted capacity that still had free tracks.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -46,5 +46,13 @@ R12   lane registers load in reset (a12fc08)  +19.5      0            +12.1    3
 F12   first release sign-off (960f25b)        +26.8      0            +11.2    3          0 routing, 0    9,849 um2             11_release_1_3.rst
 R13   trial, tree at -max_slew 55             +9.0       0            +11.8    1          0 router        9,993 um2, 57.2%      11_release_1_3.rst
 F13   release sign-off on R12 (920e3a3)       +26.8      0            +11.2    3          0 routing, 0    9,849 um2             11_release_1_3.rst
+T1    1.3 RTL at 909 ps, trial (b8a5219)      +25.8      0            +11.3    2          0 router        10,002 um2, 57.2%     12_release_1_4.rst
+C1    sized LVT gates, SRAM clocks (3360e67)  +5.7       0            +11.0    4          0 routing, 0    9,638 um2             12_release_1_4.rst
+C2    bank at 909 ps (2a1f7d0)                +27.7      0            +11.2    6          0 router        9,640 um2, 55.8%      12_release_1_4.rst
+C3    lanes, SRAM clock rule (53040e6)        +33.1      0            +11.1    5          0 routing, 0    9,792 um2             12_release_1_4.rst
+C4    threshold and crossbar, not kept        +29.3      0            +10.9    17         0 routing, 0    9,763 um2             12_release_1_4.rst
+C5    trunk driver rule on F14's placement    +27.1      0            +11.8    22         0 router        9,746 um2, 56.2%      12_release_1_4.rst
+F14   first release run (74a728b)             +27.5      0            +11.3    9          0 routing, 0    9,740 um2             12_release_1_4.rst
+F15   release sign-off (3154cba)              +35.7      0            +11.3    22         0 routing, 0    9,746 um2             12_release_1_4.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 
