@@ -12,8 +12,8 @@ gates the SRAM clocks and wide registers to cut the cancel burst's power. Rows D
 DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Bench runs are
 named as in the testbench, and layout runs by their step. The ECO's runs are E1, E2 and
 its release run F10, the release 1.3 baseline is B1 and its release run F13, and the
-release 1.4 trial is T1, its candidates C1 to C3 and its release run F14, as listed in
-Runs.
+release 1.4 trial is T1, its candidates C1 to C5, its first release run F14 and its
+release run F15, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +305,8 @@ Runs.
        sides after the tree, within hold at 20 ps. Gate enables are timed against
        their own gate's clock
      - the route report's per-macro setup in, gate enable, read data and input hold,
-       and its gate enable count below zero with the worst, in C1, C3 and F14 (no
-       enable below zero in either; closed-bucket read data +246.2 ps or more in C3)
+       and its gate enable count below zero with the worst, in C1, C3 and F15 (no
+       enable below zero in any; closed-bucket read data +246.2 ps or more in C3)
    * - DR-25
      - ``lane5_valid`` to the lane's ready flop reads +72.8 ps in 1.3 and -23.1 ps at
        909 ps, because the 450 ps input delay stays. Its cone (valid and the ready
@@ -317,7 +317,7 @@ Runs.
        a take or none, and valid with the ready flop and the take select just before
        the D pin. The queue keeps entries in their slots, so a take reaches 18 flops a
        lane and no longer 170
-     - ``make port-slack`` at SS and FF on C3 and F14, with lane input hold at FF
+     - ``make port-slack`` at SS and FF on C3 and F15, with lane input hold at FF
        (C3: lane inputs +60.3 ps setup at SS, +17.2 ps hold at FF)
    * - DR-26
      - The 1R1W macros are read at edge 5 and written at edge 8, so forwarding covers
@@ -333,7 +333,7 @@ Runs.
        deeper forwarding, new spacing, a new run of the bank protocol model and new
        tests. The bank's changes kept the edges, the three-op forwarding, the spacing
        and the READ wait
-     - the locked bench's bank run on every RTL change and in F14 (12 cycles from fill
+     - the locked bench's bank run on every RTL change and in F15 (12 cycles from fill
        to cancel unchanged)
    * - DR-27
      - The specification gave the core reset's 40 core_clk cycles as four reg_clk
@@ -343,7 +343,7 @@ Runs.
      - minor
      - the specification keeps 40 cycles, which the locked bench tests, and gives the
        derivation at 909 ps
-     - the locked bench's reset runs at 909 ps in C1, C3 and F14
+     - the locked bench's reset runs at 909 ps in C1, C3 and F15
    * - DR-28
      - Sign-off passes ``+period_ns`` to the bench from the first clock of
        ``design.json``. Changing only the limits would leave the bench, the gate-level

@@ -9,7 +9,9 @@ time and test it. The ports and registers are specified in Zuera-RG interface, a
 function in Zuera-RG specification.
 
 Figures taken from a layout name their run, as listed in Runs. Those given here come
-from F13, the release 1.3 run, made from a fresh clone of release commit 920e3a3.
+from F15, the release 1.4 run, made from a fresh clone of release commit 3154cba with
+an empty build folder. Release 1.3, the signed-off 1.0 GHz part, is commit 920e3a3,
+and earlier releases rebuild from their own commits.
 
 Outline and notch
 =================
@@ -80,16 +82,16 @@ any of those bits set is rejected at decode (Zuera-RG interface, section Lanes).
 Senders must drive them to zero, and the top level must connect every one of the 120
 pins, because a floating pin can reject the lane's fills.
 
-- Each pin drives one cell, an input buffer (``BUFx2_ASAP7_75t_R`` at 111 pins,
-  ``BUFx4_ASAP7_75t_R`` at 3) or a delay cell (``HB2xp67_ASAP7_75t_R`` at 6). Those of
+- Each pin drives one cell, an input buffer (``BUFx2_ASAP7_75t_R`` at 105 pins) or a
+  delay cell (``HB2xp67_ASAP7_75t_R`` at 14, ``HB1xp67_ASAP7_75t_R`` at 1). Those of
   lanes 0 to 3 are on VDD, and those of lanes 4 to 7 are on VDD_SW and in ``PD_SW``,
-  like every other input of those lanes. The slow timing model gives 0.56 to 4.61 fF
-  at these pins, against 0.63 to 8.24 fF at the other data bits.
+  like every other input of those lanes. The slow timing model gives 0.53 to 5.19 fF
+  at these pins, against 0.62 to 5.88 fF at the other data bits.
 - The pins are timed at the lane budget like the other lane inputs, with a setup and a
   hold arc to ``core_clk`` in the timing models of func and scan_shift. In func_sw_off
   the arcs of lanes 4 to 7 drop out with the rest of those lanes' inputs.
 - Their paths end at one flop a lane, which holds the OR of the 15 bits and is in the
-  lane's scan chain. The worst slacks in F13 are in the port table below.
+  lane's scan chain. The worst slacks in F15 are in the port table below.
 
 Supplies and bumps
 ==================
@@ -122,8 +124,8 @@ Static IR drop
 The requirement is a static drop under 3% of the supply at 1.25 times peak load, where
 peak load is all eight lanes streaming during a cancel burst. Drops add down a
 hierarchy, so the top level's grid down to these bumps has only what the block leaves
-of the 3%. The figures below come from sign-off's ir check in run F13, at a peak load
-of 62.2 mW. The check judges the drop at peak load against 2.4%. Static drop is
+of the 3%. The figures below come from sign-off's ir check in run F15, at a peak load
+of 71.2 mW. The check judges the drop at peak load against 2.4%. Static drop is
 linear in the load, so the drop at 1.25 times peak load is the first figure times 1.25.
 
 .. list-table::
@@ -136,27 +138,27 @@ linear in the load, so the drop at 1.25 times peak load is the first figure time
      - Share of the top level's 3%
      - Left to the top level
    * - VDD
-     - 1.58% (11 mV)
-     - 1.97%
+     - 1.59% (11.1 mV)
+     - 1.99%
      - 66%
-     - 1.03%
+     - 1.01%
    * - VDD_SW
-     - 0.36% (2.55 mV)
-     - 0.46%
-     - 15%
-     - 2.54%
+     - 0.29% (2.05 mV)
+     - 0.37%
+     - 12%
+     - 2.63%
    * - VSS
-     - 1.81% (12.7 mV)
-     - 2.26%
-     - 75%
-     - 0.74%
+     - 1.94% (13.6 mV)
+     - 2.42%
+     - 81%
+     - 0.58%
 
-The worst node of each net is a clock buffer. On VSS it is a leaf driver of core_clk
-at the south end of bank 3, at (175.6, 12.4) um. On VDD it is the leaf buffer of the
-write clock of bank 2's open-bucket macro, at (156.0, 27.3) um, and on VDD_SW a leaf
-driver of the switched domain's clock at (13.7, 5.7) um. The grid, the bump map and
-the expected drop at the bound on burst power are given in Zuera-RG specification,
-section Power grid and IR.
+The worst nodes of VDD and VDD_SW are clock buffers. On VDD it is a branch buffer of
+core_clk beside bank 1's window macro, at (25.2, 132.6) um, and on VDD_SW a leaf
+driver of the switched domain's clock at (4.0, 7.8) um. On VSS it is a hold buffer
+on a write data input of bank 3's window macro, in the pin channel at the macro's
+east edge, at (175.4, 9.2) um. The grid, the bump map and the expected drop at the
+bound on burst power are given in Zuera-RG specification, section Power grid and IR.
 
 Clocks and resets
 =================
@@ -169,7 +171,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``core_clk``
-     - 1.0 ns, 10 ns in scan shift
+     - 909 ps (1.1 GHz) in func and func_sw_off, 10 ns in scan shift
      - everything but the register side of the bridge, on VDD and VDD_SW
    * - ``reg_clk``
      - 10 ns, asynchronous to core_clk
@@ -187,11 +189,12 @@ is in reset: ``laneN_ready`` and ``linkN_valid`` are low and ``csr_ack`` waits.
      - Minimum low time
      - Effect when asserted alone
    * - ``core_rst_n``
-     - 40 core_clk cycles (4 reg_clk periods)
+     - 40 core_clk cycles (36.4 ns at 909 ps)
      - every unit on core_clk returns to reset, the banks initialize again (64
        cycles, during which bank register ops wait), and the switched domain goes to
        off with its clamps on and ``sw_off_ack`` high. A register transfer in progress
-       completes
+       completes. The minimum covers the three reg_clk edges (at most 30 ns) that
+       the register side needs to take its acknowledge and drop its request
    * - ``reg_rst_n``
      - 4 reg_clk cycles
      - the register side of the bridge returns to idle. A transfer in progress ends
@@ -200,17 +203,26 @@ is in reset: ``laneN_ready`` and ``linkN_valid`` are low and ``csr_ack`` waits.
 Clock arrivals
 --------------
 
-Both clocks are balanced trees from their ports. The 20 SRAM clock pins (``clk`` of
-each 256x64 macro, ``rclk`` and ``wclk`` of each 64x64 macro) are on the register tree
-of core_clk, and each sits behind its own clock gate, enabled by the macro's own enable
-and opened by ``test_mode``. The gate stands beside a register leaf driver near its
-macro and takes the clock from that driver's input, one level up the tree, and a leaf
-buffer beside it drives the macro pin. The macro pins therefore take the clock about a
-gate delay after the registers of their bank. In F13 the late arrival at each SRAM
-clock pin is 12.4 to 56.7 ps after the latest late arrival at its bank's registers at
-SS, and 1.8 to 24.0 ps after it at FF.
+Both clocks are balanced trees from their ports. Every clock gate is LVT and is sized
+to its load before the tree is built, so that its delay and output slew are those of
+a leaf buffer. A trunk that brings a gate's clock input over 70 ps of slew at SS gets
+a BUFx24 driver. In F15 that was only the trunk to the switched domain's clock gate,
+whose clock input read 87.2 ps at SS with the tree's own driver.
 
-The arrivals below are those of F13 in func at SS, from its route report, with the
+The 20 SRAM clock pins (``clk`` of each 256x64 macro, ``rclk`` and ``wclk`` of each
+64x64 macro) are on the register tree of core_clk, and each sits behind its own clock
+gate, enabled by the macro's own enable and opened by ``test_mode``. The gate stands
+beside the register leaf driver nearest its macro and takes the clock from that
+driver's input, one level up the tree, and a leaf buffer beside it drives the macro
+pin. The macro pins therefore take the clock about a gate delay after the registers of
+their bank. After the tree is built, a macro's gates may move to the leaf net or one
+or two levels further up, to even out the setup slack into the macro with that out of
+it. A macro that keeps a tenth of the period on both sides stays where it is. Every
+macro stayed in F15, where the late arrival at each SRAM clock pin is 16.7 to 47.5 ps
+after the latest late arrival at its bank's registers at SS, and 5.0 to 24.1 ps after
+it at FF.
+
+The arrivals below are those of F15 in func at SS, from its route report, with the
 early (5% fast) and late (5% slow) derates. The SRAM row is taken from the report's
 lines for each macro clock pin.
 
@@ -223,32 +235,32 @@ lines for each macro clock pin.
      - Early arrival (ps)
      - Late arrival (ps)
    * - flops on VDD
-     - 11,460
-     - 229.0 to 271.5
-     - 270.1 to 319.3
+     - 11,266
+     - 204.5 to 235.6
+     - 240.9 to 277.4
    * - flops of lanes 4 to 7, on VDD_SW
-     - 1,320
-     - 229.3 to 251.7
-     - 273.0 to 301.5
+     - 1,368
+     - 222.7 to 232.4
+     - 262.1 to 271.8
    * - SRAM clock pins
      - 20
-     - 278.0 to 319.7
-     - 320.9 to 371.5
+     - 245.2 to 275.1
+     - 282.2 to 318.4
    * - clock gates, the 20 SRAM gates included
-     - 1,349
-     - 82.3 to 236.9
-     - 93.7 to 275.5
+     - 1,085
+     - 95.9 to 201.0
+     - 109.8 to 235.3
 
-The route report gives the latency of core_clk as 229.0 to 371.5 ps at SS, a spread of
-142.4 ps. That range runs from the earliest early arrival at any register, a flop of
-the cancel sequencer, to the latest late arrival, the clock pin of bank 0's 256x64
-macro. It holds the derates (late and early differ by 42.9 to 51.8 ps at one SRAM
-pin), the flops' own spread of 42.5 ps early and 49.2 ps late, and the SRAM clock pins,
-which stand up to 52.2 ps later than the last flop. Sign-off's clock skew, 46.4 ps in
-F13, counts the registers alone, one arrival for each, and neither macro pins nor clock
+The route report gives the latency of core_clk as 204.5 to 318.4 ps at SS, a spread of
+113.8 ps. That range runs from the earliest early arrival at any register, a flop of
+lane 3's queue, to the latest late arrival, the clock pin of bank 0's 256x64 macro. It
+holds the derates (late and early differ by 36.1 to 43.3 ps at one SRAM pin), the
+flops' own spread of 31.1 ps early and 36.5 ps late, and the SRAM clock pins, which
+stand up to 41.0 ps later than the last flop. Sign-off's clock skew, 33.9 ps in F15,
+counts the registers alone, one arrival for each, and neither macro pins nor clock
 gates. The clock gates stand above the branches that they gate, so they take the clock
-earlier than the registers. At FF the report reads 131.9 to 213.2 ps. ``reg_clk``
-reaches its 85 flops at 117.4 to 150.5 ps at SS.
+earlier than the registers. At FF the report reads 127.4 to 192.8 ps. ``reg_clk``
+reaches its 85 flops at 110.8 to 146.1 ps at SS.
 
 Switched domain
 ===============
@@ -301,7 +313,7 @@ The design is full scan with eight chains, each within one clock and one supply.
 Every flop is an SDFH cell, which has only an inverted output, so every link of a
 chain inverts and a pattern comes out inverted after an odd number of flops. The
 chain order is written by the layout flow to ``build/flow/scan_chains.txt``. The
-lengths below are those of F13.
+lengths below are those of F15.
 
 .. list-table::
    :header-rows: 1
@@ -321,12 +333,12 @@ lengths below are those of F13.
      - ``scan_in[1]``, ``scan_out[1]``
      - core_clk
      - VDD_SW
-     - 1,320, lanes 4 to 7
+     - 1,368, lanes 4 to 7
    * - 2 to 7
      - ``scan_in[2:7]``, ``scan_out[2:7]``
      - core_clk
      - VDD
-     - 1,909, 1,910, 1,910, 1,909, 1,910 and 1,910
+     - 1,877, 1,877, 1,878, 1,877, 1,877 and 1,878
 
 To shift, hold both resets high, keep VDD_SW on, set ``test_mode`` and ``scan_en`` to
 1 and run both clocks at 10 ns (the scan shift simulation runs them in phase).
@@ -340,8 +352,8 @@ Timing budgets at the ports
 
 The block was timed with these external delays. They count from the mean clock
 arrival at the registers, so a port path is budgeted against the tree's average
-insertion delay, not against an ideal clock. In F13 every port register takes the
-clock within 17.3 ps of that mean at SS (6.1 ps for reg_clk). Every input is driven
+insertion delay, not against an ideal clock. In F15 every port register takes the
+clock within 13.9 ps of that mean at SS (11.2 ps for reg_clk). Every input is driven
 by a BUFx4_ASAP7_75t_R and every output sees 10 fF. Setup uncertainty is 30 ps and
 hold uncertainty 8 ps, with 5% derates on cells and nets.
 
@@ -395,7 +407,7 @@ the clocks are stopped.
 
 The hand-off constraints give the clock arrival as numbers: each input delay adds the
 late (setup) or early (hold) arrival at the register nearest the mean, and each output
-delay subtracts the early (setup) or late (hold) arrival. In F13 these arrivals were as
+delay subtracts the early (setup) or late (hold) arrival. In F15 these arrivals were as
 follows.
 
 .. list-table::
@@ -406,17 +418,17 @@ follows.
      - ``core_clk`` early to late (ps)
      - ``reg_clk`` early to late (ps)
    * - SS
-     - 247.7 to 290.9
-     - 122.9 to 146.4
+     - 218.5 to 252.9
+     - 120.8 to 141.0
    * - TT
-     - 183.9 to 211.6
-     - 86.8 to 102.6
+     - 165.2 to 190.7
+     - 86.8 to 101.0
    * - FF
-     - 145.6 to 168.6
-     - 67.4 to 79.0
+     - 135.2 to 155.2
+     - 68.3 to 78.8
 
 The worst slack of each group of ports in func, on sign-off's layout and parasitics of
-release run F13 (``make port-slack``), was as follows. The reserved inputs are counted
+release run F15 (``make port-slack``), was as follows. The reserved inputs are counted
 with the lane inputs and are given again on their own.
 
 .. list-table::
@@ -430,48 +442,46 @@ with the lane inputs and are given again on their own.
      - Budget
    * - lane inputs (``lane*_valid``, ``lane*_data``)
      - 776
-     - +72.8 / +288.7
-     - +34.7 / +14.9
+     - +72.4 / +263.4
+     - +50.5 / +14.8
      - 450 ps
    * - of those, reserved inputs (``lane*_data[46:32]``)
      - 120
-     - +142.4 / +348.7
-     - +39.6 / +19.7
+     - +72.4 / +263.4
+     - +67.5 / +25.5
      - 450 ps
    * - lane ready outputs
      - 8
-     - +175.0 / +328.2
-     - +152.3 / +73.7
+     - +83.5 / +238.9
+     - +176.3 / +86.9
      - 450 ps
    * - link outputs (``link*_valid``, ``link*_last``, ``link*_data``)
      - 528
-     - +189.9 / +363.7
-     - +99.4 / +44.1
+     - +91.6 / +292.1
+     - +103.0 / +44.1
      - 350 ps
    * - credit inputs (``link*_credit``)
      - 8
-     - +372.5 / +508.7
-     - +70.4 / +20.5
+     - +290.9 / +417.9
+     - +67.8 / +21.3
      - 350 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - 46
-     - +5,701.9 / +5,845.3
-     - +46.1 / +13.8
+     - +5,723.6 / +5,849.1
+     - +44.7 / +11.9
      - 4 ns
    * - register port outputs (``csr_ack``, ``csr_rdata``, ``csr_error``)
      - 34
-     - +5,665.4 / +5,819.0
-     - +130.4 / +58.6
+     - +5,720.7 / +5,850.7
+     - +113.7 / +53.3
      - 4 ns
 
-The worst setup path of the lane inputs runs from ``lane5_valid`` into the lane's ready
-register, and their worst hold path from ``lane5_data[24]`` into lane 5's input
-register. The reserved inputs' worst setup path runs from ``lane1_data[33]`` at SS and
-FF, and their worst hold path from ``lane5_data[44]`` at SS and ``lane0_data[39]`` at
-FF, each into its lane's reserved-bit flop. The worst setup path of the lane ready
-outputs starts at the clamp register in ``u_power``, and those of the link and register
-outputs at the reset synchronizers. Every worst hold path is a single register to or
-from its pin.
+At SS and FF alike, the worst setup path of the lane inputs is that of a reserved
+input, from ``lane5_data[38]`` into lane 5's reserved-bit flop. Their worst hold path
+runs from ``lane4_data[68]`` into lane 4's input register, and that of the reserved
+inputs from ``lane3_data[43]`` into lane 3's reserved-bit flop. The worst setup paths
+of the lane ready, link and register outputs start at the reset synchronizers. Every
+worst hold path is a single register to or from its pin.
 
 Written as numbers, an output path loses the reconvergence credit that it earns when
 its launching register shares the tree with the reference register. On R4 at SS that
@@ -530,12 +540,14 @@ because a session holding several corners gives every view the slow clock-to-out
      - ``scripts/check_upf.tcl``, and OpenROAD's ``read_upf`` with ``zuera_rg.v``
        and the supply pins of ``zuera_rg_physical.v``
 
-The abstract is unchanged from release 1.2. In F13, sign-off's frozen check compared
-the ports, the pin shapes, the die and core outline and the placement of the 12 macros
-with release 1.2's layout and found no change, and the LEF written by ``make views`` is
-byte-identical to release 1.2's. The timing models are new, as are the netlists, the
-parasitics and the arrivals written into the constraints, because the layout inside
-the block is new.
+The abstract is unchanged from releases 1.2 and 1.3. In F15, sign-off's frozen check
+compared the ports, the pin shapes, the die and core outline and the placement of the
+12 macros with release 1.2's layout and found no change. ``make views`` compares the
+LEF that it writes with the release 1.3 abstract kept in ``signoff/`` and fails on any
+difference below the header line. In F15 it passed, and the LEF is byte-identical to
+release 1.3's, which was byte-identical to release 1.2's. The timing models are new,
+as are the netlists, the parasitics and the arrivals written into the constraints,
+because the layout inside the block and the period are new.
 
 ASAP7 has one set of extraction rules, so the three parasitic files hold the same
 extraction. ``make views-bad`` shows that the abstract, GDS, outline, constraints, UPF
@@ -596,7 +608,7 @@ that leaves ``PD_SW`` ends at a clamp, and every receiver or driver of a port bi
 the supply set that the UPF gives it. The first check counts a port bit without a
 receiver as received, so a second check (``scripts/check_receivers.py``) requires each
 of the 120 reserved inputs to have a receiver, on VDD_SW and in ``PD_SW`` for lanes 4
-to 7 and on VDD outside it for lanes 0 to 3. In the views of F13 these were:
+to 7 and on VDD outside it for lanes 0 to 3. In the views of F15 these were:
 
 .. list-table::
    :header-rows: 1
@@ -605,13 +617,13 @@ to 7 and on VDD outside it for lanes 0 to 3. In the views of F13 these were:
    * - Figure
      - Value
    * - Instances in ``PD_SW`` (all in the ``VDD_SW`` group)
-     - 5,078
+     - 5,349
    * - Physical cells on VDD_SW, in ``zuera_rg_physical.v`` only
-     - 5,788
+     - 5,582
    * - Isolation signal
-     - ``net4270``, sense low
+     - ``_19287_``, sense low
    * - Clamps reached, through buffers and inverters
-     - 353, through 12
+     - 353, through 14
    * - Signals leaving ``PD_SW``, each into a clamp
      - 353
    * - Input bits of lanes 4 to 7 received on VDD_SW
@@ -633,7 +645,7 @@ each edge it gives the number of shapes outside and the largest overhang, and, f
 information, the distance from the edge to the nearest shape that is not a pin. A
 shape inside the notch counts at the notch edge that it crosses least.
 
-F13's GDS has no shape outside any edge. The distance to the nearest shape counts a
+F15's GDS has no shape outside any edge. The distance to the nearest shape counts a
 pin's own metal, so it reads 0 at the four edges that carry pins. At the other two it
 reads 0.054 um (the east edge of the south arm) and 0.247 um (the west arm's north
 edge).
