@@ -411,11 +411,26 @@ Each lane queue shows its two oldest entries, with their banks, to four arbiters
 ``u_crossbar``. Each arbiter grants at most one lane a cycle, round-robin, and only
 in a cycle in which its bank's ``fill_ready`` is high. If both shown entries of a
 lane are for the same bank, the older one is taken, so one lane's fills to one bank
-keep their order. A lane gives at most one entry a cycle. When two arbiters want
-different entries of one lane, a fixed rule with a rotating first choice picks one.
-Because the second entry is shown as well, a fill behind a head that waits for a busy
-bank goes to its own free bank without waiting for the head, and reaches it at most
-one cycle later than it would with the lane to itself.
+keep their order. A lane gives at most one entry a cycle.
+
+Arbitration runs in two rounds within each cycle:
+
+* First round. Each lane offers one entry: its head, or, when its two shown entries
+  are for different banks, the entry whose turn it is. The turn starts with the head
+  after reset and passes to the other entry at each grant to that lane while its
+  entries are for different banks. Each arbiter with an offer picks one lane,
+  round-robin from the lane after the last one it granted (lane 0 first after reset),
+  whether or not its bank is ready.
+* Second round. An arbiter that had no first-round offer picks, in the same order,
+  among the other shown entries of lanes that no arbiter picked in the first round.
+
+A pick becomes a grant when the bank's ``fill_ready`` is high. The second round is
+required behaviour: a fill behind a head that lost its bank's first round to another
+lane, or whose bank is busy and picked another lane, issues to its own ready bank in
+the same cycle when no lane offers that bank a first-round entry, so it reaches the
+bank no later than it would with the lane to itself. Where the head's busy bank
+picked the head's own lane, the fill behind it waits for its turn and reaches its
+bank at most one cycle later than it would with the lane to itself.
 The grant pops the queue in the same cycle (``queue_take`` is combinational from
 registered queue outputs), because the queues and arbiters both sit in the west arm
 and the path is short. The granted fill is registered at edge 3 and again at the
