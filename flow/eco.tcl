@@ -108,4 +108,16 @@ if {[slack -max] < $::env(SETUP_SLACK_MARGIN) || [slack -min] < $::env(HOLD_SLAC
   puts "ECO: every end meets the margins, the routed design stays as it is"
 }
 
+# SPARE FLOPS
+# The chains, the tree and the repairs have wired the spare flops by now, so they join the other
+# spares under dont_touch for the metal-only fixes to come.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "ECO: $kept spare flops kept from later changes"
+
 write_db $::env(ECO_OUTPUT)

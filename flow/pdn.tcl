@@ -43,6 +43,19 @@ foreach inst [$block getInsts] {
 }
 puts "Power: $switched_cells cells and $switched_taps taps on VDD_SW"
 
+# SPARE CELLS
+# The database refuses any connection to a dont_touch cell, so spare logic, ties and clamps take it
+# only now that their supply pins are on their rails. The spare flops stay open to the chain
+# stitching, the tree and repair.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Spares: $kept cells kept from repair"
+
 # DOMAINS
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SWITCHED -region VDD_SW -power VDD_SW -ground VSS

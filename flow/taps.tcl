@@ -36,3 +36,5 @@ foreach row [$block getRows] {
   }
 }
 puts "Taps: $added short rows given a tap"
+
+source [file join [file dirname [info script]] spares.tcl]
