@@ -62,7 +62,8 @@ reset-known-bad: $(CHECKS)/models.f
 # SWITCHED DOMAIN POWER CYCLE
 power-cycle: $(CHECKS)/models.f
 	@mkdir -p $(CHECKS)/power_cycle
-	@python3 scripts/switched_domain.py --netlist $(LAYOUT_NETLIST) --out $(CHECKS)/power_cycle/switched_domain.svh
+	@python3 scripts/switched_domain.py --netlist $(LAYOUT_NETLIST) --spares $(FLOW_OUT)/spares.csv \
+	    --out $(CHECKS)/power_cycle/switched_domain.svh
 	@$(CHECK_SIM) "POWER CYCLE" $(CHECKS)/power_cycle power_cycle_tb $(LAYOUT_NETLIST) $(CHECKS)/models.f
 
 POWER_CYCLE_CASES := power_open_clamp domain_clock_running
@@ -71,7 +72,8 @@ power-cycle-bad: $(CHECKS)/models.f
 	@status=0; for name in $(POWER_CYCLE_CASES); do \
 	    run=$(CHECKS)/power_cycle_bad/$$name; mkdir -p $$run; \
 	    python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case tests/cases/$$name.txt --out $$run/netlist.v && \
-	    python3 scripts/switched_domain.py --netlist $$run/netlist.v --out $$run/switched_domain.svh && \
+	    python3 scripts/switched_domain.py --netlist $$run/netlist.v --spares $(FLOW_OUT)/spares.csv \
+	        --out $$run/switched_domain.svh && \
 	    $(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/$$name.txt)" \
 	        "POWER CYCLE" $$run power_cycle_tb $$run/netlist.v $(CHECKS)/models.f || status=1; \
 	done; exit $$status
@@ -79,7 +81,8 @@ power-cycle-bad: $(CHECKS)/models.f
 # SRAM CLOCK GATING
 # The locked testbench runs its workload on the layout netlist, and a monitor beside it judges each
 # macro clock pin against the macro's own enable pin in every core_clk cycle.
-SRAM_GATING_RUN := --top zuera_rg_tb rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv +test=workload +seed=1
+SRAM_GATING_RUN := --top zuera_rg_tb rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv +test=workload +seed=1 \
+    +period_ns=0.909
 
 sram-gating: $(CHECKS)/models.f
 	@$(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating sram_gating_monitor $(LAYOUT_NETLIST) $(CHECKS)/models.f \
@@ -148,7 +151,7 @@ check-floorplan-bad:
 
 # ALL OWN CHECKS
 # Every check runs, and the summary names those that failed.
-OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan
+OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan check-spares
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
