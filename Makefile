@@ -20,6 +20,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/compare.mk
 -include model/model.mk
 
 # SUPPLY FEED POINTS
@@ -32,6 +33,48 @@ check-power-sources: $(FLOW_OUT)/bumps.csv
 
 check-power-sources-bad:
 	! python3 scripts/power_sources.py --check tests/cases/bumps_moved.csv signoff/zuera_rg.bumps.toml
+
+# SPARE CELLS
+# Each spare stays where the placement script put it, tied and wired for a metal-only fix. The
+# report lists the groups, and the bad cases float an input, drop a group and move a spare.
+SPARES_DEF ?= $(FLOW_OUT)/final.def
+SPARES_ARGS = --spares $(FLOW_OUT)/spares.csv $(foreach lef,$(PNR_LEFS),--lef $(lef))
+SPARE_CASES := floating missing moved
+
+check-spares:
+	python3 scripts/check_spares.py --def $(SPARES_DEF) $(SPARES_ARGS) --report $(RUNS_DIR)/zuera_rg_spares.csv
+
+check-spares-bad:
+	@mkdir -p build/checks/spares_bad
+	@status=0; for case in $(SPARE_CASES); do \
+	    expect=$$(python3 scripts/spare_faults.py --def $(SPARES_DEF) --case $$case --out build/checks/spares_bad/$$case.def \
+	        | sed -n 's/^expect //p'); \
+	    if [ -z "$$expect" ]; then echo "SPARES: the $$case case could not be written"; status=1; continue; fi; \
+	    python3 scripts/check_spares.py --def build/checks/spares_bad/$$case.def $(SPARES_ARGS) \
+	        > build/checks/spares_bad/$$case.log 2>&1; \
+	    if [ $$? -ne 0 ] && grep -qF "$$expect" build/checks/spares_bad/$$case.log; then \
+	        echo "SPARES: the $$case case failed as expected ($$expect)"; \
+	    else echo "SPARES: the $$case case did not fail with $$expect"; status=1; fi; \
+	done; exit $$status
+
+# BASE LAYERS
+# The release run writes the digest of every instance's master, place and orientation. A metal-only
+# fix rebuilds the released database and compares it with the digest before any step of its own.
+BASE_LAYERS := runs/zuera_rg_base_layers.txt
+
+base-layers:
+	python3 scripts/base_layers.py --def $(FLOW_OUT)/final.def --write $(BASE_LAYERS)
+
+check-base-layers:
+	python3 scripts/base_layers.py --def $(FLOW_OUT)/final.def --check $(BASE_LAYERS)
+
+check-base-layers-bad:
+	@mkdir -p build/checks/base_layers_bad
+	@python3 scripts/base_layers.py --def $(FLOW_OUT)/final.def --write build/checks/base_layers_bad/digest.txt > /dev/null
+	@python3 scripts/spare_faults.py --def $(FLOW_OUT)/final.def --case moved --out build/checks/base_layers_bad/moved.def > /dev/null
+	@if python3 scripts/base_layers.py --def build/checks/base_layers_bad/moved.def --check build/checks/base_layers_bad/digest.txt \
+	    > build/checks/base_layers_bad/check.log; then echo "BASE LAYERS: a moved spare was not found"; exit 1; fi
+	@grep -q '^BASE LAYERS FAIL' build/checks/base_layers_bad/check.log && echo "BASE LAYERS: a moved spare failed as expected"
 
 # SIGN-OFF
 # The layout is built and signed off, and the own checks and the views' read-back then run on its
@@ -70,4 +113,5 @@ port-slack:
 ci:
 	bash .ci/run
 
-.PHONY: all FORCE signoff port-slack ci power-sources check-power-sources check-power-sources-bad
+.PHONY: all FORCE signoff port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
+    check-spares-bad base-layers check-base-layers check-base-layers-bad

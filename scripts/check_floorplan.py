@@ -120,12 +120,29 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--bumps", required=True)
+    parser.add_argument("--spares", help="the spare grid of the placement script")
     args = parser.parse_args()
 
     check = Check()
     sizes = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
     settings = read_config(args.config)
+
+    # Spares in the VDD_SW region are members of the domain, as the spare grid gives them.
+    switched_spares = set()
+    spare_names = set()
+    if args.spares:
+        for line in open(args.spares):
+            parts = line.strip().split(",")
+            if len(parts) == 7 and parts[1].startswith("spare_"):
+                spare_names.add(parts[1])
+                if parts[6] == "VDD_SW":
+                    switched_spares.add(parts[1])
+    unlisted = [n for n in design["components"] if n.startswith("spare_") and n not in spare_names]
+    check.expect(not unlisted, "spare grid", f"{len(spare_names)} spares listed, {len(unlisted)} in the layout without a grid entry")
+
+    def switched(name):
+        return bool(SWITCHED.match(name)) or name in switched_spares
 
     # OUTLINE
     die = design["die"]
@@ -150,14 +167,18 @@ def main():
 
     # UTILIZATION OF THE L
     area = 0.0
+    spare_area = 0.0
     for name, (master, x, y, orient) in design["components"].items():
         if master.startswith(("FILLER", "DECAP")):
             continue
         w, h = sizes[master]
         area += w * h
+        if name in spare_names:
+            spare_area += w * h
     utilization = 100 * area / l_area
     check.expect(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1], "utilization",
-                 f"{utilization:.1f} % of {l_area:.0f} um2 (target {TARGET_UTILIZATION:.0f} %)")
+                 f"{utilization:.1f} % of {l_area:.0f} um2 (target {TARGET_UTILIZATION:.0f} %), "
+                 f"{100 * (area - spare_area) / l_area:.1f} % without the {spare_area:.1f} um2 of spares")
 
     # KEEP-OUTS
     inside = [n for n, (m, x, y, o) in design["components"].items() if in_notch(x, y)]
@@ -232,6 +253,11 @@ def main():
     members = set(unescape(m) for m in members)
     lane_cells = {n for n in design["components"] if SWITCHED.match(n)}
     check.expect(lane_cells <= members, "VDD_SW group", f"{len(lane_cells & members)} of {len(lane_cells)} lane 4 to 7 cells")
+    spares_in = {n for n in design["components"] if n in switched_spares}
+    spares_out = {n for n in design["components"] if n in spare_names - switched_spares}
+    check.expect(spares_in <= members and not spares_out & members, "VDD_SW spares",
+                 f"{len(spares_in & members)} of {len(spares_in)} region spare cells in the group, "
+                 f"{len(spares_out & members)} always-on spare cells in it")
     outside = [n for n in members if n in design["components"] and not (
         region[0] <= design["components"][n][1] <= region[2] and region[1] <= design["components"][n][2] <= region[3])]
     check.expect(not outside, "VDD_SW placement", f"{len(outside)} group cells outside the region")
@@ -258,9 +284,10 @@ def main():
     chained = [f for flops in chains.values() for f in flops]
     check.expect(len(chained) == len(set(chained)) and set(chained) == scan_flops, "chain cover",
                  f"{len(set(chained))} of {len(scan_flops)} scan flops, each once")
-    check.expect(all(SWITCHED.match(f) for f in chains.get(1, [])), "switched chain", "chain 1 holds only lanes 4 to 7")
-    check.expect(not any(SWITCHED.match(f) for c in chains if c != 1 for f in chains[c]), "always-on chains",
-                 "no lane 4 to 7 flop outside chain 1")
+    check.expect(all(switched(f) for f in chains.get(1, [])), "switched chain",
+                 f"chain 1 holds only flops of lanes 4 to 7 and {sum(f in switched_spares for f in chains.get(1, []))} VDD_SW spares")
+    check.expect(not any(switched(f) for c in chains if c != 1 for f in chains[c]), "always-on chains",
+                 "no flop of the VDD_SW domain outside chain 1")
     lengths = [len(chains[c]) for c in range(2, 8)]
     check.expect(max(lengths) - min(lengths) <= 1, "chain balance", f"chains 2 to 7: {lengths}")
     ends = [c for c in chains if chains[c] and "first_stage" in chains[c][-1]]
