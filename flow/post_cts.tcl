@@ -130,6 +130,24 @@ foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
 }
 estimate_parasitics -placement
 
+# A gate that the tree builder hung on the root net is still slow after that, since the root
+# drives the longest wires of the tree. With the spare flops in, the domain clock gate landed
+# there in the first trial (104.5 ps at SS, 66.2 ps at TT behind the BUFx24), so such a gate gets
+# a buffer of its own beside it, which leaves the root's edge on one buffer input.
+foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
+  set clock_pin [get_pins [get_full_name $inst]/CLK]
+  if {[get_property $clock_pin slew_max_rise] <= 70} {
+    continue
+  }
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "Clock: %s has %.1f ps at SS, now behind a buffer of its own" [get_full_name $clock_pin] \
+    [get_property $clock_pin slew_max_rise]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clock_pin -buffer_name gate_clock_buffer \
+    -net_name gate_clock -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+estimate_parasitics -placement
+
 # SRAM CLOCKS FROM BOTH SIDES
 # A macro's gates may take their clock from the leaf driver's output, or from one or two levels
 # further up the tree, in place of the leaf driver's input. The level taken evens out the setup
