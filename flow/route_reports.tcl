@@ -179,6 +179,10 @@ if {$mode eq "func" && $corner eq "slow"} {
   set cell_area 0.0
   set macro_area 0.0
   set cells 0
+  set spare_cells 0
+  set spare_registers 0
+  set spare_area 0.0
+  set registers 0
   set flavors [dict create L 0 R 0 SL 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -192,6 +196,13 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    set register [string match *DF* [$master getName]]
+    incr registers $register
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_cells
+      incr spare_registers $register
+      set spare_area [expr {$spare_area + $area}]
+    }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
       dict incr flavors $flavor
     }
@@ -206,6 +217,9 @@ if {$mode eq "func" && $corner eq "slow"} {
   set die_area [expr {abs($die_area) / ($dbu * $dbu)}]
   puts [format "cells %d cell_area %.0f um2 macro_area %.0f um2 die_area %.0f um2 utilization %.1f %%" \
     $cells $cell_area $macro_area $die_area [expr {100.0 * ($cell_area + $macro_area) / $die_area}]]
+  puts [format "spares %d cells %d registers %.1f um2, without them: cells %d registers %d cell_area %.0f um2 utilization %.1f %%" \
+    $spare_cells $spare_registers $spare_area [expr {$cells - $spare_cells}] [expr {$registers - $spare_registers}] \
+    [expr {$cell_area - $spare_area}] [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $die_area}]]
   puts [format "threshold LVT %d RVT %d SLVT %d slvt_share %.1f %%" [dict get $flavors L] [dict get $flavors R] \
     [dict get $flavors SL] [expr {100.0 * [dict get $flavors SL] / $cells}]]
 }
