@@ -4,7 +4,8 @@ module power_cycle_tb;
 
   `include "dut_ports.svh"
 
-  localparam real CORE_PERIOD = 1.0;
+  localparam real CORE_PERIOD = 0.909;
+  localparam real CORE_HIGH = 0.454;    // the 1 ps grid cannot halve 909 ps
   localparam real REG_PERIOD = 10.0;
 
   logic monitor = 1'b0;
@@ -18,7 +19,10 @@ module power_cycle_tb;
   `include "switched_domain.svh"
 
   // CLOCKS
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always begin
+    #(CORE_HIGH) core_clk = ~core_clk;
+    #(CORE_PERIOD - CORE_HIGH) core_clk = ~core_clk;
+  end
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
   // MONITOR

@@ -4,7 +4,8 @@ module reset_known_tb;
 
   `include "dut_ports.svh"
 
-  localparam real CORE_PERIOD = 1.0;
+  localparam real CORE_PERIOD = 0.909;
+  localparam real CORE_HIGH = 0.454;    // the 1 ps grid cannot halve 909 ps
   localparam real REG_PERIOD = 10.0;
   localparam string NAMES [27] = '{"sw_off_ack", "csr_error", "csr_ack",
       "link0_last", "link1_last", "link2_last", "link3_last", "link4_last", "link5_last", "link6_last", "link7_last",
@@ -19,7 +20,10 @@ module reset_known_tb;
   int   stalled = 0;
 
   // CLOCKS
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always begin
+    #(CORE_HIGH) core_clk = ~core_clk;
+    #(CORE_PERIOD - CORE_HIGH) core_clk = ~core_clk;
+  end
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
   // MONITOR

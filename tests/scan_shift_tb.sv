@@ -7,7 +7,8 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int PATTERN_BITS = 96;
   localparam int MAX_LENGTH = 4096;
-  localparam real PERIOD = 10.0;
+  localparam real PERIOD = 0.909;
+  localparam real HIGH = 0.454;         // the 1 ps grid cannot halve 909 ps
 
   int length [CHAINS];
   bit pattern [CHAINS][MAX_LENGTH + PATTERN_BITS];
@@ -16,7 +17,11 @@ module scan_shift_tb;
   int longest;
 
   // SHIFT CLOCKS
-  always #(PERIOD / 2) begin
+  always begin
+    #(HIGH);
+    core_clk = ~core_clk;
+    reg_clk = ~reg_clk;
+    #(PERIOD - HIGH);
     core_clk = ~core_clk;
     reg_clk = ~reg_clk;
   end
