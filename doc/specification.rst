@@ -1097,6 +1097,11 @@ The threshold unit grows by an estimated 500 cells a class, so ``CLASS_COUNT`` b
 total nearest 50,000 after the first synthesis. The cell ceiling of sign-off is twice
 the planned figure.
 
+Spare cells for metal-only fixes are added by the layout and are not part of the RTL.
+About 100 groups on a 14 um grid, with a few spare clamps, take about 1.5% of the logic
+cell area. The size target counts the design without them, and the layout reports
+cells, registers, area and utilization with and without them.
+
 Protocol checks
 ===============
 
