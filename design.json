@@ -67,7 +67,8 @@
       "+test=errors +seed=1",
       "+test=registers +seed=1",
       "+test=sweep +seed=1",
-      "+test=reserved +seed=1"
+      "+test=reserved +seed=1",
+      "+test=crossbar +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,6 +160,8 @@ module zuera_rg_tb;
   int stream_reserved [LANES];          // percent of streamed records with reserved bits set
   longint lane_taken [LANES];
   longint lane_waits [LANES];           // cycles with valid high and ready low
+  bit waits_recorded = 1'b0;
+  longint wait_edges [LANES][$];        // edges of those cycles while waits_recorded is set
   longint last_take_edge [LANES];
   bit [95:0] last_take_record [LANES];
   bit rejects_forbidden = 1'b0;         // the run fails on any record that the model rejects
@@ -404,8 +406,11 @@ module zuera_rg_tb;
       if (!lane_valid[l])
         lane_data[l] = {random32(), random32(), random32()};
       lane_take_next[l] = !core_in_reset && lane_valid[l] && lane_ready[l] === 1'b1;
-      if (!core_in_reset && lane_valid[l] && lane_ready[l] !== 1'b1)
+      if (!core_in_reset && lane_valid[l] && lane_ready[l] !== 1'b1) begin
         lane_waits[l]++;
+        if (waits_recorded)
+          wait_edges[l].push_back(core_edge);
+      end
     end
   endfunction
 
@@ -1308,6 +1313,11 @@ module zuera_rg_tb;
       underlying_check(u);
     for (int e = 0; e < ENTRIES; e += 7)
       word_check(1, e, WORD_WINDOW);
+    // The valid bits of a group of four entries load on an enable of their own, so every group of every
+    // bank must have retired its expired buckets.
+    for (int b = 0; b < BANKS; b++)
+      for (int g = 0; g < ENTRIES / 4; g++)
+        word_check(b, 4 * g + (g + b) % 4, WORD_WINDOW);
     for (int d = 1; d <= 4; d++)
       word_check(0, 40 + d, WORD_WINDOW);
     word_check(3, 5, WORD_OPEN);
@@ -2331,6 +2341,8 @@ module zuera_rg_tb;
   // Each late rotation expires two buckets whose deltas cancel, in entry 63 of bank 0 and of a bank that
   // register ops hold back, so that its last RETIRE comes after those of the other banks. The firm totals
   // take the pair only as a whole, and a firm limit below either delta shows any part taken alone.
+  // The ops are closed-word READs. One that would issue at a RETIRE's write edge waits and then takes the
+  // next RETIRE's cycle, so these hold the bank back about twice as often as other ops.
   task automatic test_sweep();
     logic [31:0] rdata;
     bit error;
@@ -2357,7 +2369,7 @@ module zuera_rg_tb;
         wait_lanes_idle(40);
         firm_check();
       end
-      reg_write(ADDR_BANK_ADDR, {3'd0, 2'(held_bank), 6'(random_range(0, 63))});
+      reg_write(ADDR_BANK_ADDR, {3'(4 + random_range(0, 3)), 2'(held_bank), 6'(random_range(0, 63))});
       model.rotation_active = 1'b1;
       if (k == 0) begin
         reg_write(ADDR_CONTROL, 32'h2);
@@ -2386,7 +2398,45 @@ module zuera_rg_tb;
       word_check(0, 63, WORD_WINDOW);
       word_check(held_bank, 63, WORD_WINDOW);
     end
+
+    // Lanes 0 to 3 stream alone into their own banks through one rotation. A bank holds fills back only in
+    // its 64 RETIRE cycles, at most one in four, so each lane waits exactly 64 cycles and never twice
+    // within four.
+    step = "sweep fills beside a rotation";
+    start_estimate = (rotation_low + rotation_high) / 2 + rotations_tracked * rotation_period;
+    while (core_edge + 15 < start_estimate - 100)
+      @(negedge reg_clk);
+    for (int b = 0; b < BANKS; b++) begin
+      wait_edges[b].delete();
+      stream_start(b, 4 * (40 + b) + b, 4 * (40 + b) + b, 100, 100, 100);
+    end
+    waits_recorded = 1'b1;
+    model.rotation_active = 1'b1;
+    wait_rotation_start(9000);
+    wait_rotation_end();
+    core_cycles(20);
+    waits_recorded = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      retire_waits_check(b);
+    stop_all();
+    firm_check();
     reg_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  task automatic retire_waits_check(int lane);
+    longint gap = 1000;
+    for (int i = 1; i < wait_edges[lane].size(); i++)
+      if (wait_edges[lane][i] - wait_edges[lane][i - 1] < gap)
+        gap = wait_edges[lane][i] - wait_edges[lane][i - 1];
+    $display("lane %0d waited %0d cycles, from edge %0d to %0d, at least %0d apart", lane, wait_edges[lane].size(),
+             wait_edges[lane].size() > 0 ? wait_edges[lane][0] : -1,
+             wait_edges[lane].size() > 0 ? wait_edges[lane][$] : -1, gap);
+    if (wait_edges[lane].size() != ENTRIES)
+      fail($sformatf("lane %0d, alone on bank %0d, waited %0d cycles in a rotation, expected %0d", lane, lane,
+                     wait_edges[lane].size(), ENTRIES));
+    if (gap < 4)
+      fail($sformatf("lane %0d, alone on bank %0d, waited twice within %0d cycles: RETIREs closer than every fourth",
+                     lane, lane, gap));
   endtask
 
   // TEST: RESERVED BITS
@@ -2588,6 +2638,47 @@ module zuera_rg_tb;
       underlying_check(32 * l + 9);
   endtask
 
+  // TEST: CROSSBAR
+  // From reset each arbiter starts at lane 0, so with heads for bank A on lanes 0, 1 and 2, bank A grants
+  // lane 0 and then lane 1. Lane 2 sends its fill for bank B one cycle after its head, so the fill is shown
+  // while the head loses the first round to lane 1, and no other lane asks for bank B. The fill must then go
+  // in the second round of that cycle, and it trips as early as the same fill sent alone.
+  task automatic second_round_case(int bank);
+    int other = (bank + 1) % BANKS;
+    int alone;
+    int cycles;
+    step = $sformatf("crossbar second round to bank %0d", bank);
+    @(negedge core_clk);
+    core_reset(CORE_RESET_MIN);
+    wait_init();
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(ADDR_CLASS_LIMIT + 4, 32'd0);
+    bank_command(OP_CLASS, bank, 48, 1);
+    latency_once(2, 4 * 48 + bank, 0, alone);
+    trip_clear();
+    for (int l = 0; l < 3; l++)
+      lane_push(l, 4 * (10 + l) + other, 1'b0, 5 + l, 3, 0);
+    latency_once(2, 4 * 48 + bank, 0, cycles);
+    if (cycles > alone)
+      fail($sformatf("lane 2: fill for bank %0d trips after %0d cycles behind a head that lost bank %0d, %0d alone",
+                     bank, cycles, other, alone));
+    wait_lanes_idle(10);
+    for (int l = 0; l < 3; l++)
+      underlying_check(4 * (10 + l) + other);
+    underlying_check(4 * 48 + bank);
+    reg_check(ADDR_TRIP_NUMBER);
+    firm_check();
+  endtask
+
+  task automatic test_crossbar();
+    step = "crossbar start-up";
+    rejects_forbidden = 1'b1;
+    start_up(CORE_RESET_MIN, REG_RESET_MIN);
+    for (int b = 0; b < BANKS; b++)
+      second_round_case(b);
+    booked_check();
+  endtask
+
   // RUN
   task automatic finish_run();
     if (model.messages_owed() > 0 && errors == 0)
@@ -2637,6 +2728,7 @@ module zuera_rg_tb;
       "registers": test_registers();
       "sweep": test_sweep();
       "reserved": test_reserved();
+      "crossbar": test_crossbar();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(50);
