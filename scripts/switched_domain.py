@@ -12,6 +12,7 @@ taken into use is watched too.
 import argparse
 import re
 import sys
+from collections import Counter
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
@@ -79,16 +80,16 @@ def main():
             net = cells[driver][1].get("A")
         return None
 
-    # The power controller's clamps show where the clamp enable comes from; every AND2 cell on it
-    # is a clamp.
-    roots = {enable_root(pins.get("B")) for name, (master, pins) in cells.items()
-             if CLAMP.match(name) and master.startswith("AND2")}
-    if len(roots) != 1 or None in roots:
-        print(f"POWER CYCLE FAIL: the power controller's clamps have {len(roots)} enable sources")
+    # The power controller's clamps show where the clamp enable comes from, and every other AND2
+    # cell on it is a clamp too. A controller clamp whose enable went astray stays watched.
+    controller = [name for name, (master, pins) in cells.items() if CLAMP.match(name) and master.startswith("AND2")]
+    roots = Counter(enable_root(cells[name][1].get("B")) for name in controller)
+    if not roots or None in roots:
+        print(f"POWER CYCLE FAIL: no clamp enable found among {len(controller)} power controller clamps")
         return 1
-    root = roots.pop()
-    clamps = [name for name, (master, pins) in cells.items()
-              if master.startswith("AND2") and pins.get("B") and enable_root(pins["B"]) == root]
+    root = roots.most_common(1)[0][0]
+    clamps = [name for name, (master, pins) in cells.items() if master.startswith("AND2") and
+              (CLAMP.match(name) or (pins.get("B") and enable_root(pins["B"]) == root))]
     spare_clamps = sum(not CLAMP.match(name) for name in clamps)
 
     if not flops or not clamps:

@@ -199,8 +199,8 @@ module power_cycle_tb;
     if (off_clock_edges != 0 || off_cycles == 0 || failures_on != 0 || failures_off != 0 || checked == 0) begin
       $fatal(1);
     end
-    $display("%0d of %0d flops of lanes 4 to 7 clocked after power-up", released_flops, SWITCHED_FLOPS);
-    $display("POWER CYCLE PASS: %0d cycles, %0d clamps and the control outputs known, %0d flops of lanes 4 to 7 forced unknown while off, domain clock still in %0d cycles off",
+    $display("%0d of %0d flops of the VDD_SW domain clocked after power-up", released_flops, SWITCHED_FLOPS);
+    $display("POWER CYCLE PASS: %0d cycles, %0d clamps and the control outputs known, %0d flops of the VDD_SW domain forced unknown while off, domain clock still in %0d cycles off",
              checked, CLAMPS, SWITCHED_FLOPS, off_cycles);
     $finish;
   end
