@@ -132,19 +132,37 @@ estimate_parasitics -placement
 
 # A gate that the tree builder hung on the root net is still slow after that, since the root
 # drives the longest wires of the tree. With the spare flops in, the domain clock gate landed
-# there in the first trial (104.5 ps at SS, 66.2 ps at TT behind the BUFx24), so such a gate gets
-# a buffer of its own beside it, which leaves the root's edge on one buffer input.
+# there (104.5 ps at SS, 66.2 ps at TT behind the BUFx24, run S1). A buffer beside the gate cured
+# the slew but put the whole domain 27 ps late, and the lane 4 input registers 46.2 ps from the
+# port registers' mean arrival (run F16). Such a gate therefore gets a buffer of its own beside
+# the root buffer, fed from the root buffer's input, so that its wire has one light driver and
+# the gate's arrival does not grow.
 foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
   set clock_pin [get_pins [get_full_name $inst]/CLK]
   if {[get_property $clock_pin slew_max_rise] <= 70} {
     continue
   }
-  set box [[sta::sta_to_db_inst $inst] getBBox]
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
+    -filter "direction == output"]]]
+  set source [[$driver findITerm A] getNet]
+  set root [expr {$source ne "NULL" && [llength [$source getBTerms]] > 0}]
+  set anchor [expr {$root ? $driver : [sta::sta_to_db_inst $inst]}]
+  set box [$anchor getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  puts [format "Clock: %s has %.1f ps at SS, now behind a buffer of its own" [get_full_name $clock_pin] \
-    [get_property $clock_pin slew_max_rise]]
+  puts [format "Clock: %s has %.1f ps at SS, now behind a buffer of its own beside %s" [get_full_name $clock_pin] \
+    [get_property $clock_pin slew_max_rise] [$anchor getName]]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clock_pin -buffer_name gate_clock_buffer \
     -net_name gate_clock -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  if {$root} {
+    set buffer [[[[sta::sta_to_db_inst $inst] findITerm CLK] getNet] getITerms]
+    foreach iterm $buffer {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        $input disconnect
+        $input connect $source
+      }
+    }
+  }
 }
 estimate_parasitics -placement
 
