@@ -800,13 +800,32 @@ if {$step eq "check_power_intent"} {
       }
     }
   }
+  # A spare clamp waits for a metal-only fix with its data on a tie cell, and takes no signal yet.
+  set spare_clamps 0
   dict for {name pin} $clamps {
-    if {![dict exists $clamped $name]} {
+    if {[dict exists $clamped $name]} {
+      continue
+    }
+    set tied 0
+    foreach input [signal_iterms [dict get $instances $name] INPUT] {
+      set net [$input getNet]
+      if {[$input getMTerm] ne "NULL" && [[$input getMTerm] getName] ne $pin && $net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver getIoType] eq "OUTPUT" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+    }
+    if {$tied} {
+      incr spare_clamps
+    } else {
       fault "clamp $name on $signal takes no signal of $domain_name"
     }
   }
   puts "check isolation [$isolation getName]: net $signal ($sense) reaches [dict size $clamps] clamps through\
-    $repeaters buffers and inverters; $crossings signals leave $domain_name, [dict size $clamped] clamps take them"
+    $repeaters buffers and inverters; $crossings signals leave $domain_name, [dict size $clamped] clamps take them,\
+    $spare_clamps spare clamps have their data tied low"
 
   # PORTS
   set received 0
