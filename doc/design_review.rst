@@ -9,11 +9,14 @@ settled in the specification. Rows DR-15 to DR-20 are the review of the release 
 change, which rejects records with any of bits 46:32 set and is made as an ECO on the
 routed 1.1 layout. Rows DR-21 to DR-23 are the review of the release 1.3 change, which
 gates the SRAM clocks and wide registers to cut the cancel burst's power. Rows DR-24 to
-DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Bench runs are
-named as in the testbench, and layout runs by their step. The ECO's runs are E1, E2 and
-its release run F10, the release 1.3 baseline is B1 and its release run F13, and the
-release 1.4 trial is T1, its candidates C1 to C5, its first release run F14 and its
-release run F15, as listed in Runs.
+DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Rows DR-29 to
+DR-34 are the review of release 1.5, the 1.4 block with spare cells for metal-only fixes
+and tests for the mutants that survived 1.4. Bench runs are named as in the testbench,
+and layout runs by their step. The ECO's runs are E1, E2 and its release run F10, the
+release 1.3 baseline is B1 and its release run F13, the release 1.4 trial is T1, its
+candidates C1 to C5, its first release run F14 and its release run F15, and the release
+1.5 trials are K1 to K3, the bench's front run M1, the first release run F16 and the
+release run F17, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +357,69 @@ release run F15, as listed in Runs.
        constraint files in one commit
      - the bench's burst window of 6,705 to 6,723 ns (7,146 to 7,165 ns at 1 ns) and
        ``power_mw`` of 71.97 mW in C1, the first full 909 ps sign-off
+   * - DR-29
+     - The plan fixed every spare with ``dont_touch`` before global placement. Scan
+       stitching then connects a spare flop's scan input and output, the scan enable
+       tree moves its enable pin and the tree its clock pin, and the database refuses
+       a connection to a ``dont_touch`` instance, so the stitch stage stops. A
+       readiness rule of inputs on ties and no output loaded also fails every chained
+       flop
+     - serious
+     - the flop's clock goes on its domain's clock net when it is placed, and the
+       flops stay open until the ECO round after routing. The other spares take
+       ``dont_touch`` in the supply step, once their supply pins are connected, since
+       the database refuses those connections too. The readiness check judges the
+       flop's wiring as it should be, and that no spare moved, changed master or went
+       missing
+     - K1 (the supply step stopped on ``dont_touch`` set in the tap step, so it moved
+       to the supply step), the chain file (9 VDD_SW spare flops in chain 1) and
+       ``make check-spares`` with its three bad cases in F17
+   * - DR-30
+     - The floorplan's VDD_SW group, the supply assignment, the switched chain rule,
+       the netlist power intent and the power-cycle run find the domain by the lanes'
+       instance names, so a spare inside the region would sit on VDD_SW rails with
+       VDD supply pins, its flop would join an always-on chain, and the power-cycle
+       run would never corrupt it
+     - serious
+     - the spare script adds the region's groups to the VDD_SW group, whose members
+       the supply step puts on VDD_SW. The floorplan check, its chain rule and the
+       power-cycle run take the VDD_SW spares from the spare grid, and the netlist
+       power intent lists every cell on VDD_SW
+     - the supply step, ``make check-floorplan``, ``make views`` (power intent) and
+       the power-cycle run of F17 (1,377 flops forced unknown, 9 of them spares)
+   * - DR-31
+     - All 353 clamps carry a signal and the spare mix had no AND2, so a fix that takes
+       one more bit out of the switched domain would have no clamp
+     - serious
+     - four spare AND2x2 clamps stand in the band outside the region, enable on a net
+       of the clamp enable and data tied low. The power-cycle run finds clamps by cell
+       and enable source, not by name
+     - ``make check-spares`` (each spare clamp's enable traced to the clamp enable)
+       and the power-cycle run of F17 (357 clamps, 4 of them spares)
+   * - DR-32
+     - A later metal-only fix starts from the database that ``make`` rebuilds. If a
+       tool, kit file or setting moved a cell, ``[frozen]`` would still pass against
+       that rebuild, and the new metal would not fit the base masks that were made
+     - serious
+     - the release run writes a digest of every instance's master, place and
+       orientation, fill and spares included, and ``make check-base-layers`` compares
+       a rebuild with it before the fix's own steps
+     - ``runs/zuera_rg_base_layers.txt`` from F17, and ``make check-base-layers-bad``
+       (a moved spare fails it)
+   * - DR-33
+     - The specification let a fill behind a blocked head take a cycle's delay, so the
+       bench, written from it, could not require the second-round pick, and a
+       stuck-at-0 mutant of it survived in a 1.4 candidate
+     - minor
+     - the specification's Crossbar section states the two rounds and the same-cycle
+       issue as required, and the bench's crossbar run tests it on each arbiter
+     - the crossbar run in M1 and F17, which fails on each of the four arbiters with
+       the second-round pick stuck at 0 (14 cycles from fill to cancel against 12)
+   * - DR-34
+     - A project proof of a mutant's equivalence would repeat sign-off's check and
+       still leave the mutant counted
+     - minor
+     - survivors get tests. The slot-valid reset term of bank 0, which no test can
+       tell apart because every core reset restarts the bank's initialization walk
+       that clears the valid bits before any read, stays listed with that argument
+     - sign-off's mutants in M1 and F17

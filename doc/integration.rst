@@ -488,6 +488,76 @@ its launching register shares the tree with the reference register. On R4 at SS 
 made output paths 7 to 13 ps tighter than the block's own timing, and input paths
 came out equal.
 
+Spare cells and metal-only fixes
+================================
+
+From release 1.5 the base layers carry spare cells, so that a function fix found after
+the base masks are made can be done in metal alone. ``flow/spares.tcl`` places them in
+the tap step, after the macros and before global placement, on a grid of 14 um over the
+standard-cell rows, and writes the grid to ``build/flow/spares.csv``. Each group is one
+row of cells, about 5.2 um long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Cells of a group
+     - Master
+     - Inputs
+   * - two inverters
+     - ``INVx1_ASAP7_75t_R``
+     - tie-low
+   * - two NAND2, an AOI22
+     - ``NAND2x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - tie-high
+   * - two NOR2, an OAI22, an XOR2, a buffer
+     - ``NOR2x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``XOR2x2_ASAP7_75t_R``,
+       ``BUFx2_ASAP7_75t_R``
+     - tie-low
+   * - one scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - D on the tie-low, CLK on its domain's clock, SI and SE on a scan chain
+   * - a tie-high and a tie-low
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - none
+
+Instances are named ``spare_NNN_KIND`` with the group number, such as
+``spare_042_nand1``. Logic outputs are left unconnected. Grid points on a macro are
+dropped, and a point in a macro halo, the pin band along the outline or bank 3's
+channel moves to the nearest free place in rows of its own domain. Groups inside the
+VDD_SW region belong to the VDD_SW group, sit on VDD_SW and serve only the switched
+lanes. Four more groups hold one spare ``AND2x2_ASAP7_75t_R`` clamp each with its own
+tie-low, in the band just outside the region, their enable on a net of the clamp enable
+and their data tied low.
+
+Spare logic, ties and clamps are ``dont_touch`` from the supply step on, so repair, the
+tree and hold fixing leave them alone. The spare flops are stitched into their domain's
+chain, clocked from an ungated leaf of the tree, and become ``dont_touch`` after the
+route-stage ECO round. A flop taken into use is therefore already scan-tested, and its
+clock needs no change to the tree. ``make check-spares`` checks every spare against the
+grid (present, same master, place and orientation, fixed), its wiring and domain, and
+reports the largest distance from any logic cell to the nearest spare of each kind.
+
+A metal-only fix on the release 1.5 base layers is made as follows.
+
+1. Check out the release 1.5 commit and run ``make final``. Then run
+   ``make check-base-layers``, which compares the master, place and orientation of
+   every instance, fill and spares included, with the digest that the release run
+   committed (``runs/zuera_rg_base_layers.txt``). Any difference stops the fix: the
+   rebuild no longer matches the base masks, and the cause (tool, kit or setting) must
+   be found first.
+2. Write the fix as a scripted stage on the routed database. For each spare used,
+   clear its ``dont_touch``, move its inputs from the ties to the functional nets, take
+   its output to the loads, and set ``dont_touch`` again. Call ``odb::dbWire_destroy`` on
+   each touched net, then run incremental global routing and detailed routing. No cell
+   is placed, moved, resized or removed, and no fill is taken out.
+3. Take a signal out of the switched domain only through a spare clamp, with the
+   domain signal on its data input and the load on its output. Use a spare of the
+   logic's own domain in every other case.
+4. Sign off with ``[frozen]`` keeping ``base_layers``, ``pins`` and ``outline``
+   against the rebuilt release 1.5 layout, and run the own checks and ``make views``,
+   whose netlist power intent then lists any new crossing.
+
 Hand-off views
 ==============
 

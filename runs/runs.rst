@@ -6,7 +6,8 @@ from sign-off where it ran and from the flow's own report otherwise. Overflow is
 over capacity at global routing (placement: the placer's density overflow). DRC counts the
 router's markers and sign-off's routing and deck faults. E1 was stopped once sign-off's
 equivalence check had failed, and the ECO's incremental global route prints no overflow
-figure. G1 and T1 were timed by sign-off's slack check alone, and C2 and C5 by the flow alone.
+figure. G1 and T1 were timed by sign-off's slack check alone, C2, C5 and K2 by the flow alone, and
+K3 by sign-off's slack and clocks checks. K1 ran every sign-off check but the function group.
 From B1 the overflow counts gcell edges over their adjusted capacity that still had free tracks.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
@@ -54,5 +55,11 @@ C4    threshold and crossbar, not kept        +29.3      0            +10.9    1
 C5    trunk driver rule on F14's placement    +27.1      0            +11.8    22         0 router        9,746 um2, 56.2%      12_release_1_4.rst
 F14   first release run (74a728b)             +27.5      0            +11.3    9          0 routing, 0    9,740 um2             12_release_1_4.rst
 F15   release sign-off (3154cba)              +35.7      0            +11.3    22         0 routing, 0    9,746 um2             12_release_1_4.rst
+K1    spares on the grid, trial (99769dc)     +42.9      0            +11.0    35         0 routing, 0    9,941 um2, 57.0%      13_release_1_5.rst
+K2    gate buffer beside the gate (265ab4b)   +25.5      0            +11.9    27         0 router        9,961 um2, 57.1%      13_release_1_5.rst
+M1    bench front run, new tests (f1840e4)    --         --           --       --         --              29 of 30 mutants      13_release_1_5.rst
+F16   first release run (f1840e4)             +34.6      0            +10.0    27         0 routing, 0    9,961 um2             13_release_1_5.rst
+K3    gate buffer beside the root (749a253)   +38.9      0            +10.9    31         0 router        9,903 um2, 56.8%      13_release_1_5.rst
+F17   release sign-off (749a253, 911e065)     +38.9      0            +10.9    31         0 routing, 0    9,903 um2             13_release_1_5.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 

@@ -3,16 +3,16 @@ zuera_rg,bench_burst_end_ns,6723
 zuera_rg,bench_burst_start_ns,6705
 zuera_rg,bench_fill_to_cancel_cycles,12
 zuera_rg,bench_fills_per_kcycle,3515
-zuera_rg,cell_area_um2,9745.75
+zuera_rg,cell_area_um2,9902.53
 zuera_rg,core_area_um2,36536.5
 zuera_rg,die_area_um2,36664.6
-zuera_rg,excepted_endpoints,14492
+zuera_rg,excepted_endpoints,14605
 zuera_rg,exceptions,14
-zuera_rg,hold_slack_ns,0.011253
+zuera_rg,hold_slack_ns,0.010942
 zuera_rg,max_delays_ns,10.909
 zuera_rg,period_ns,0.909
-zuera_rg,power_mw,71.1804
-zuera_rg,setup_slack_ns,0.035677
+zuera_rg,power_mw,71.7317
+zuera_rg,setup_slack_ns,0.038933
 zuera_rg,synth_cells,51262
-zuera_rg,timed_endpoints,94910
-zuera_rg,wire_length_um,492494
+zuera_rg,timed_endpoints,95353
+zuera_rg,wire_length_um,499947

@@ -8,70 +8,92 @@ venue's cancel message over eight credit links to the order-entry engine. It is 
 block of about 50,000 cells and 12 SRAM macros, closed at 1.1 GHz (909 ps) at SS (0.63 V,
 100 C), with lanes 4 to 7 on the switched supply VDD_SW.
 
-<img src="runs/zuera_rg_routed.png" alt="Routed layout of release 1.4" width="360">
+<img src="runs/zuera_rg_routed.png" alt="Routed layout of release 1.5" width="360">
+<img src="runs/zuera_rg_placed.png" alt="Placed layout of release 1.5 with the spare groups marked" width="360">
 
 The routed L: banks 0 and 1 in the north of the west arm, banks 2 and 3 in the east of the south
-arm, lanes on the west edge, credit links on the notch edges.
+arm, lanes on the west edge, credit links on the notch edges. The placed picture marks the spare
+groups (white, VDD_SW ones cyan) and the spare clamps (magenta) over the cell density.
 
-**Release 1.4**, commit 3154cba, run F15: the release 1.3 block at 1.1 GHz. `core_clk` runs at
-909 ps in func and func_sw_off and is closed at SS and FF, with the function, interface, outline,
-pins, bump map, macro placement and abstract of release 1.3. The long paths were changed at their
-cause in the lanes, banks and threshold unit, with the latency kept at 12 cycles, and every clock
-gate is LVT and sized to its load before the clock tree
-([doc/specification.rst](doc/specification.rst), sections Lane stages, Arbiter and stages,
-Threshold unit and trip, and Clock tree). The LEF that `make views` wrote is byte for byte
-release 1.3's, which `make views` now checks, and sign-off found no change in ports, pin shapes,
-die, core or macro placement against release 1.2's layout. The timing models are new. The release
-run (F15 in [runs/runs.rst](runs/runs.rst), record [runs/12_release_1_4.rst](runs/12_release_1_4.rst))
-started from a fresh clone with an empty build folder. `make signoff` gave SIGNOFF PASS with
-every one of the project's own checks passing, `signoff run signoff/zuera_rg.toml --release` then
-passed with nothing open, and `make views` wrote and read back every view. Release 1.3 (commit
-920e3a3) remains the 1.0 GHz part. The function includes release 1.2's interface change: a lane
-rejects a record with any of the reserved bits 46:32 set, so senders must drive the 120 inputs
+**Release 1.5**, commit 911e065, run F17: the release 1.4 block with spare cells in its base layers,
+ready for metal-only fixes, and a testbench that catches the mutants that survived 1.4. Function,
+interface, outline, pins, bump map, macro placement and abstract are those of release 1.4, and so
+is every target, with `core_clk` at 909 ps in func and func_sw_off. A metal-only fix starts from
+the base-layer digest that F17 committed ([runs/zuera_rg_base_layers.txt](runs/zuera_rg_base_layers.txt)),
+as [doc/integration.rst](doc/integration.rst) describes under Spare cells and metal-only fixes. The
+release run (F17 in [runs/runs.rst](runs/runs.rst), record [runs/13_release_1_5.rst](runs/13_release_1_5.rst))
+started from a fresh clone of 749a253 with an empty build folder. `make signoff SIGNOFF_ARGS=--record`
+gave SIGNOFF PASS with every one of the project's own checks passing, but its views read-back
+failed on the four spare clamps, which take no signal yet. With that check fixed in 911e065, which
+changes no layout input, `make views` wrote and read back every view of the same layout, and
+`signoff run signoff/zuera_rg.toml --release` passed with nothing open (30 checks).
+Release 1.4 (commit 3154cba) is the same part without spares, and release 1.3 (commit 920e3a3)
+the 1.0 GHz part. The function includes release 1.2's interface change: a lane rejects a record
+with any of the reserved bits 46:32 set, so senders must drive the 120 inputs
 `lane*_data[46:32]` to zero and the top level must connect them
 ([doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst)).
 
 ## Targets
 
-Every figure below comes from sign-off in run F15 on the release 1.4 sources, unless the row says
-otherwise. The requirements are those of release 1.3 with `core_clk` at 909 ps.
+Every figure below comes from sign-off in run F17 on the release 1.5 sources, unless the row says
+otherwise. The requirements are those of release 1.4.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup, func | slack >= 0 at SS and FF, `core_clk` 909 ps | +35.7 ps SS, +238.9 ps FF |
-| Setup, func_sw_off | slack >= 0 at SS and FF, `core_clk` 909 ps | +35.7 ps SS, +238.4 ps FF |
-| Setup, scan_shift | slack >= 0 at SS and FF, both clocks 10 ns | +1,328.9 ps SS, +1,614.8 ps FF |
-| Hold, every mode | slack >= 0 at SS and FF | +29.2 ps SS, +11.3 ps FF |
-| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +27.1 ps SS, hold +11.8 ps FF |
-| SLVT share of instances (own check) | at most 35% | 4.8% |
-| Lane input budget, lane inputs | 450 ps | worst setup +72.4 ps SS, +263.4 ps FF; hold +50.5 ps SS, +14.8 ps FF |
-| Lane input budget, of those the reserved inputs | 450 ps | worst setup +72.4 ps SS, +263.4 ps FF; hold +67.5 ps SS, +25.5 ps FF |
-| Lane input budget, lane ready outputs | 450 ps | worst setup +83.5 ps SS, +238.9 ps FF; hold +176.3 ps SS, +86.9 ps FF |
-| Credit link output budget, link outputs | 350 ps | worst setup +91.6 ps SS, +292.1 ps FF; hold +103.0 ps SS, +44.1 ps FF |
-| Credit link output budget, credit inputs | 350 ps | worst setup +290.9 ps SS, +417.9 ps FF; hold +67.8 ps SS, +21.3 ps FF |
-| Register port budget, inputs | 4 ns | worst setup +5,723.6 ps SS, +5,849.1 ps FF; hold +44.7 ps SS, +11.9 ps FF |
-| Register port budget, outputs | 4 ns | worst setup +5,720.7 ps SS, +5,850.7 ps FF; hold +113.7 ps SS, +53.3 ps FF |
-| Clock gate enables, against their own gate's clock (flow's route report) | slack >= 0 | 1,094 enables, none below zero, worst +41.8 ps SS |
+| Setup, func | slack >= 0 at SS and FF, `core_clk` 909 ps | +38.9 ps SS, +256.1 ps FF |
+| Setup, func_sw_off | slack >= 0 at SS and FF, `core_clk` 909 ps | +52.2 ps SS, +270.2 ps FF |
+| Setup, scan_shift | slack >= 0 at SS and FF, both clocks 10 ns | +1,296.5 ps SS, +1,596.7 ps FF |
+| Hold, every mode | slack >= 0 at SS and FF | +28.2 ps SS, +10.9 ps FF |
+| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +31.5 ps SS, hold +11.8 ps FF |
+| SLVT share of instances (own check) | at most 35% | 4.4% |
+| Lane input budget, lane inputs | 450 ps | worst setup +67.4 ps SS, +261.2 ps FF; hold +54.1 ps SS, +15.0 ps FF |
+| Lane input budget, of those the reserved inputs | 450 ps | worst setup +67.4 ps SS, +261.2 ps FF; hold +62.5 ps SS, +23.7 ps FF |
+| Lane input budget, lane ready outputs | 450 ps | worst setup +107.6 ps SS, +256.1 ps FF; hold +152.8 ps SS, +75.1 ps FF |
+| Credit link output budget, link outputs | 350 ps | worst setup +135.0 ps SS, +319.2 ps FF; hold +107.3 ps SS, +48.2 ps FF |
+| Credit link output budget, credit inputs | 350 ps | worst setup +296.3 ps SS, +420.9 ps FF; hold +63.5 ps SS, +19.1 ps FF |
+| Register port budget, inputs | 4 ns | worst setup +5,738.3 ps SS, +5,858.1 ps FF; hold +49.6 ps SS, +13.7 ps FF |
+| Register port budget, outputs | 4 ns | worst setup +5,722.1 ps SS, +5,849.4 ps FF; hold +123.9 ps SS, +57.2 ps FF |
+| Clock gate enables, against their own gate's clock (flow's route report) | slack >= 0 | 1,094 enables, none below zero, worst +54.3 ps SS |
+| Per-SRAM slack, worst of the 12 macros (flow's route report) | slack >= 0 | setup in +184.0 ps, gate enable +363.8 ps, read data +322.6 ps, input hold +97.8 ps SS and +20.8 ps FF |
 | Fill arrival to first cancel beat | at most 14 cycles | 12 cycles |
 | Sustained fills | at least 3,200 per 1,000 cycles | 3,515 |
-| Power of the cancel burst at TT (specification's bound of 70 pJ a cycle) | at most 77 mW | 71.2 mW (62.2 mW at 1.0 GHz in release 1.3) |
-| Static IR drop at 1.25 times peak (71.2 mW peak) | under 3% | VDD 1.99%, VDD_SW 0.37%, VSS 2.42% |
-| Power-down and power-up, four-state, routed netlist (own check) | no unknown passes a clamp, domain clock still while off | pass, 378 cycles, 353 clamps, 1,368 flops forced unknown, clock still in 165 cycles off |
-| SRAM clock gating in the workload, routed netlist (own check) | each macro clock pin rises only with its enable, and with every enable | pass, 20 pins, 11,411 cycles, 76,828 edges for 76,828 enabled accesses |
-| Clock-pin slew at TT, SRAM and clock gate pins (own check; sign-off judges the registers') | at most 60 ps | 53.5 ps worst, at the domain clock gate's input; the SRAM gates' own inputs read at most 52.6 ps |
-| Size | about 50,000 cells | 51,157 logic cells, 12,719 registers, 1,094 clock gates |
-| Utilization | 52% starting, outline fixed | 54.7% placed, 56.2% routed |
+| Power of the cancel burst at TT (specification's bound of 70 pJ a cycle) | at most 77 mW | 71.7 mW (71.2 mW in release 1.4) |
+| Static IR drop at 1.25 times peak (71.7 mW peak) | under 3% | VDD 1.91%, VDD_SW 0.51%, VSS 2.35% |
+| Power-down and power-up, four-state, routed netlist at 909 ps (own check) | no unknown passes a clamp, domain clock still while off | pass, 378 cycles, 357 clamps (4 spare), 1,377 flops forced unknown (9 spare), clock still in 165 cycles off |
+| SRAM clock gating in the workload, routed netlist at 909 ps (own check) | each macro clock pin rises only with its enable, and with every enable | pass, 20 pins, 12,011 cycles, 76,948 edges for 76,948 enabled accesses |
+| Clock-pin slew at TT, SRAM and clock gate pins (own check; sign-off judges the registers') | at most 60 ps | 50.7 ps worst, at a 256x64 macro's clock pin |
+| Size, without the spares | about 50,000 cells | 51,157 logic cells, 12,719 registers, 1,094 clock gates (synthesis) |
+| Utilization, outline fixed | 52% starting | 54.7% placed and 56.2% routed without the spares, 55.3% and 56.8% with them |
 | Outline | L in a 1.1:1 box, notch 30%, box at most 36,665 um2 | 200.88 x 182.52 um box (36,665 um2), notch 109.62 x 100.44 um, L 25,654 um2, no shape outside the L; ports, pins, die, core and macros as in release 1.2 |
 
-The port rows give the worst slack of each group of ports in func (`make port-slack` on F15's
+The port rows give the worst slack of each group of ports in func (`make port-slack` on F17's
 sign-off layout and parasitics, [runs/zuera_rg_ports.txt](runs/zuera_rg_ports.txt)).
-Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.59%, VDD_SW 0.29%, VSS
-1.94%); the table gives those figures times 1.25. Clock skew was 33.9 ps, port skew 13.9 ps and
-the clock-pin slew 32.2 ps at TT (limit 60 ps). Global routing left 22 gcell edges over their
-adjusted capacity, all with free tracks, and the detailed router ended with no violation. The SRAM
-views are typical only, so every figure on a path through them, and the power and IR figures, are
-estimates. Flat timing across a hierarchy does not apply, since the block is flat. The flow's own
-figures come from F15's route report ([runs/zuera_rg_route.txt](runs/zuera_rg_route.txt)).
+Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.53%, VDD_SW 0.41%, VSS
+1.88%); the table gives those figures times 1.25. Clock skew was 33.2 ps, port skew 17.0 ps and
+the registers' clock-pin slew 36.2 ps at TT (limit 60 ps). Global routing left 31 gcell edges
+over their adjusted capacity, all with free tracks, and the detailed router ended with no
+violation. The SRAM views are typical only, so every figure on a path through them, and the power
+and IR figures, are estimates. The flow's own figures come from F17's route report
+([runs/zuera_rg_route.txt](runs/zuera_rg_route.txt)).
+
+## Spare cells
+
+Figures from F17's layout (`make check-spares`, route report). The size target counts the design
+without the spares.
+
+| Item | Figure |
+|---|---|
+| Groups | 113 on a 14 um grid (104 always-on, 9 in VDD_SW), 15 moved over 2 um from their grid point, at most 19.0 um |
+| Cells of a group | two INVx1, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x2, BUFx2, SDFHx1, TIEHIx1, TIELOx1 |
+| Cells by kind | 226 inverters, 226 NAND2, 226 NOR2, 113 AOI22, 113 OAI22, 113 XOR2, 113 buffers, 113 scan flops, 113 tie-high, 117 tie-low |
+| Spare clamps | 4 AND2x2 in the band outside the VDD_SW region, each with its tie-low |
+| Cells and area | 1,477 cells, 160.3 um2, 1.65% of the 9,742 um2 of logic cells without them |
+| Design without and with spares (routed) | 62,186 and 63,663 cells, 12,719 and 12,832 registers, 9,742 and 9,903 um2 |
+| Largest distance from a logic cell to the nearest spare, always-on | inverter 21.0, NAND2 20.6, NOR2 20.2, AOI22 20.0, OAI22 19.6, XOR2 19.3, buffer 19.1, flop 18.6, tie-high 18.3, tie-low 18.2 um |
+| Largest distance in VDD_SW | 9.6 to 11.4 um |
+
+The largest distances come from cells around bank 3's channel, which the grid keeps clear, and
+from the clock and repair buffers along the macros.
 
 ## Release history
 
@@ -82,6 +104,7 @@ figures come from F15's route report ([runs/zuera_rg_route.txt](runs/zuera_rg_ro
 | 1.2 | 27e9215 | F10 | Records with any of the reserved bits 46:32 set are rejected at decode, as a functional ECO on the routed 1.1 layout. Interface change: the 120 reserved inputs are read and timed, and senders drive them to zero |
 | 1.3 | 920e3a3 | F13 | The 1.2 change folded into the sources and the outline fixed as figures. Power of the cancel burst from 81.9 to 62.2 mW by SRAM clock gates and register load enables. Abstract unchanged, timing models new |
 | 1.4 | 3154cba | F15 | 1.1 GHz speed grade: `core_clk` at 909 ps, long paths changed at their cause in the lanes, banks and threshold unit, LVT clock gates sized to their load, SRAM clocks placed from both sides. Function, interface and abstract unchanged, timing models new |
+| 1.5 | 911e065 | F17 | Spare cells for metal-only fixes: 113 groups on a 14 um grid and 4 spare clamps, with a readiness check and a committed base-layer digest. Testbench catches four of the five mutants that survived 1.4, and tests the crossbar's same-cycle second round; release 1.3 comparisons run by `make`. Function, interface and abstract unchanged, timing models new |
 
 Each release rebuilds from its commit, since every result comes from the committed files. Check
 out the release's commit from the table and run `make signoff` there. At 27e9215, `make signoff`
@@ -92,27 +115,25 @@ give 0.909 ns; every other check judges that release at its own period.
 
 ## Open items
 
-- Sign-off's mutant check passed with 27 of 30 and 18 of 20 control mutants caught on the locked
-  testbench, and five mutants survive it: the slot-valid reset term in bank 0 (equivalent, as
-  argued in [runs/07_closure.rst](runs/07_closure.rst), but not proved), `s2_rotation_last` of bank
-  3 stuck at 1, `s1_last` of bank 2 stuck at 1, bit 1 of the sweep's RETIRE spacing in bank 0 stuck
-  at 0, and a slot-valid group's load enable in bank 3 inverted. The locked testbench cannot take a
-  new test, and the other four were not analyzed further in this release
-  ([runs/12_release_1_4.rst](runs/12_release_1_4.rst)).
-- A crossbar change that sped up `queue_take` was left out, because a mutant of it (the
-  second-round pick stuck at 0) survived the testbench: a fill that waits a cycle longer still
-  gives correct results, so the testbench does not observe the second round's throughput.
-- The SRAM clock gates' own inputs, listed at 63.7 ps of slew at TT in release 1.3, read at most
-  52.6 ps in F15, so that item is closed. The tightest gate input is the domain clock gate's, at
-  53.5 ps, after its trunk's driver was raised to a BUFx24.
-- The changed lanes, banks and threshold unit were compared with their 1.3 versions by random
-  simulation and partial proofs outside the project, not by a full sequential proof; sign-off's
-  equivalence check compares the RTL with the netlists only.
-- VSS drops 1.94% at peak load against the 2.4% limit, 0.46 points of margin where release 1.3
-  kept 0.59, since the burst draws 71.2 mW against 62.2 mW.
-- The 64x64 SRAMs draw 45.0 mW in the burst at 909 ps, against 37.4 mW at 1 ns, more than the
-  clock rate's 10% accounts for, already with the 1.3 RTL (run C1). The activity in the 18 ns burst
-  window was not broken down further.
+- One mutant survives sign-off's mutant check (29 of 30 and 20 of 20 control mutants caught in
+  F17): the slot-valid reset term of bank 0 stuck at 0. Every core reset restarts the bank's
+  initialization walk, which clears the valid bits before anything can read one, so no test can
+  tell the mutant apart; it stays listed with that argument and no project proof stands in for
+  sign-off's check ([runs/13_release_1_5.rst](runs/13_release_1_5.rst)).
+- The latency run keeps its bound of one cycle over a lane to itself for a fill behind a waiting
+  head, since from the ports the bench cannot tell the case where the head's own lane was picked
+  (allowed a cycle) from the one where it lost to another lane (now required to issue at once).
+  The crossbar run tests the second case alone.
+- The bank comparison with release 1.3 is by lockstep simulation only (20 million cycles in F17's
+  `make compare-long`); the lanes and the threshold unit are also proved equal from reset. The
+  bank's SRAM pins changed on purpose, so a pin-for-pin proof does not apply.
+- The largest distance from an always-on logic cell to the nearest spare is 18.2 to 21.0 um,
+  against the 10 um the plan aimed at, at cells around bank 3's channel, which takes no groups.
+- VSS drops 1.88% at peak load against the 2.4% limit, 0.52 points of margin.
+- The SRAMs draw 45.6 mW of the burst's 71.7 mW. The activity in the 18 ns burst window was not
+  broken down further.
+- Sign-off's bench and power runs take `core_clk` at 910 ps, since the testbench halves the
+  period on a 1 ps grid; sign-off's power check accepts it against the 909 ps of func.
 
 ## Hand-off views
 
@@ -146,6 +167,9 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make signoff` | the layout, every sign-off check, then the project's own checks and the views |
 | `make port-slack` | worst slack of each port group on the last sign-off run, in `runs/zuera_rg_ports.txt` |
 | `make parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint |
+| `make check-spares` | each spare cell against the spare grid, its wiring and domain, and the distances to spares (run by `make signoff`) |
+| `make base-layers`, `make check-base-layers` | write the base-layer digest of the final layout, or compare a rebuild with the committed one |
+| `make compare`, `make compare-long` | the lanes, a bank and the threshold unit beside their release 1.3 versions, short (CI) or long |
 | `make model` | the two protocol models (not in CI) |
 | `make ci` | the test command: `bash .ci/run` |
 
