@@ -11,7 +11,9 @@ routed 1.1 layout. Rows DR-21 to DR-23 are the review of the release 1.3 change,
 gates the SRAM clocks and wide registers to cut the cancel burst's power. Rows DR-24 to
 DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Rows DR-29 to
 DR-34 are the review of release 1.5, the 1.4 block with spare cells for metal-only fixes
-and tests for the mutants that survived 1.4. Bench runs are named as in the testbench,
+and tests for the mutants that survived 1.4. Rows DR-35 to DR-39 are the review of
+release 1.6, which makes a rejected record a trip cause and is made in metal alone, with
+the spare cells, on the 1.5 base layers. Bench runs are named as in the testbench,
 and layout runs by their step. The ECO's runs are E1, E2 and its release run F10, the
 release 1.3 baseline is B1 and its release run F13, the release 1.4 trial is T1, its
 candidates C1 to C5, its first release run F14 and its release run F15, and the release
@@ -423,3 +425,53 @@ release run F17, as listed in Runs.
        tell apart because every core reset restarts the bank's initialization walk
        that clears the valid bits before any read, stays listed with that argument
      - sign-off's mutants in M1 and F17
+   * - DR-35
+     - The 1.5 spare script marks each group's tie nets ``dont_touch`` as well as its
+       cells, and the database refuses to disconnect a pin from a ``dont_touch`` net.
+       A fix that clears the flag on the cell alone stops at the first input that it
+       moves off a tie, and the integration notes' procedure left out the tie nets too
+     - serious
+     - the fix's table lists the tie nets of each group it uses, and the ECO stage
+       clears and sets their flag together with the cells'. The integration notes'
+       procedure says so
+     - the fix's first ECO stage on the rebuilt release 1.5 database
+   * - DR-36
+     - The bench already has the twelve runs that sign-off allows, within its 40 s,
+       and an added bench does not count at a release. Mutants and coverage of the new
+       logic would then rest on runs that keep ``reject_trip`` clear, and a mutant such
+       as ``reject_trip`` stuck at 0 would survive
+     - serious
+     - no thirteenth run. The new tests are steps of the ``reserved`` run (rejects of
+       every cause on every lane, mixed with gaps, trip clears, arm changes and
+       CONTROL writes) and of the ``power`` run (rejects on lanes 4 to 7 around a
+       power cycle), and the twelve runs stay within 40 s
+     - the front run's bench, mutants and coverage on the patched RTL
+   * - DR-37
+     - The reset-known check judges control outputs only, never register read data,
+       and ``trip_arm`` resets to 0 and masks the new cause. An unknown left by reset
+       in ``reject_trip``, the reject cause register or TRIP_CAUSE [4] reaches no
+       judged output, so the check passes without looking at the new registers
+     - serious
+     - after reset the check reads CONTROL and TRIP_CAUSE and fails on any unknown bit
+       of the read data. Its bad case cuts the reset term of one new register
+     - the reset-known check and its bad case on the fix's routed netlist
+   * - DR-38
+     - The 1.5 interface says that bits not listed are ignored on write. A driver
+       written for 1.5 that writes all ones to CONTROL sets ``reject_trip`` in 1.6, and
+       its next reserved-bit record starts a mass cancel where 1.5 only counted it
+     - minor
+     - from release 1.6 software writes 0 to the CONTROL bits that it does not use.
+       The interface states it, and the integration notes list it as an interface
+       change
+     - the integration notes of release 1.6
+   * - DR-39
+     - The RTL masks every cause with ``trip_arm``. If synthesis merged that mask into
+       the cause OR, the nearest net that takes a fifth input lies after the mask, so
+       an unarmed block would trip on a reject and equivalence would fail at the trip
+       registers
+     - minor
+     - the new cause joins the trip logic after its own ``trip_arm`` mask, or before
+       the point where synthesis applies the mask, never after it. The size estimate
+       counts that gate
+     - equivalence of the fix's netlist with the resynthesized patched RTL, and the
+       ``reserved`` run's step with the trip unarmed

@@ -93,6 +93,33 @@ pins, because a floating pin can reject the lane's fills.
 - Their paths end at one flop a lane, which holds the OR of the 15 bits and is in the
   lane's scan chain. The worst slacks in F15 are in the port table below.
 
+Interface changes
+=================
+
+These releases changed what the top level or its software must do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Release
+     - Change
+     - What the top level or software must do
+   * - 1.2
+     - a record with any of bits 46:32 set is rejected, and the 120 inputs
+       ``lane*_data[46:32]`` are read and timed
+     - senders drive those bits to zero, and every pin is connected (section
+       Reserved record inputs)
+   * - 1.6
+     - CONTROL [2] is ``reject_trip``, reset 0. With it set and the trip armed, a
+       rejected record on any lane is a trip cause, shown in TRIP_CAUSE [4]
+     - software writes 0 to the CONTROL bits that it does not use. Release 1.5
+       ignored bit 2, so a driver that writes ones there would now turn every
+       rejected record into a mass cancel (design review, DR-38)
+
+Release 1.6 changes no port, pin or other register, nor the latency or throughput, and
+with ``reject_trip`` clear the block behaves as release 1.5.
+
 Supplies and bumps
 ==================
 
@@ -531,12 +558,14 @@ tie-low, in the band just outside the region, their enable on a net of the clamp
 and their data tied low.
 
 Spare logic, ties and clamps are ``dont_touch`` from the supply step on, so repair, the
-tree and hold fixing leave them alone. The spare flops are stitched into their domain's
-chain, clocked from an ungated leaf of the tree, and become ``dont_touch`` after the
-route-stage ECO round. A flop taken into use is therefore already scan-tested, and its
-clock needs no change to the tree. ``make check-spares`` checks every spare against the
-grid (present, same master, place and orientation, fixed), its wiring and domain, and
-reports the largest distance from any logic cell to the nearest spare of each kind.
+tree and hold fixing leave them alone. The tie nets of every group are ``dont_touch``
+from the tap step, so that repair keeps their single driver. The spare flops are
+stitched into their domain's chain, clocked from an ungated leaf of the tree, and
+become ``dont_touch`` after the route-stage ECO round. A flop taken into use is
+therefore already scan-tested, and its clock needs no change to the tree.
+``make check-spares`` checks every spare against the grid (present, same master, place
+and orientation, fixed), its wiring and domain, and reports the largest distance from
+any logic cell to the nearest spare of each kind.
 
 A metal-only fix on the release 1.5 base layers is made as follows.
 
@@ -547,10 +576,13 @@ A metal-only fix on the release 1.5 base layers is made as follows.
    rebuild no longer matches the base masks, and the cause (tool, kit or setting) must
    be found first.
 2. Write the fix as a scripted stage on the routed database. For each spare used,
-   clear its ``dont_touch``, move its inputs from the ties to the functional nets, take
-   its output to the loads, and set ``dont_touch`` again. Call ``odb::dbWire_destroy`` on
-   each touched net, then run incremental global routing and detailed routing. No cell
-   is placed, moved, resized or removed, and no fill is taken out.
+   clear ``dont_touch`` on the cell and on its group's tie nets, move its inputs from
+   the ties to the functional nets, take its output to the loads, and set
+   ``dont_touch`` again on both. The database refuses to disconnect a pin from a
+   ``dont_touch`` net, so a stage that clears the cell alone stops at its first
+   rewire (design review, DR-35). Call ``odb::dbWire_destroy`` on each touched net,
+   then run incremental global routing and detailed routing. No cell is placed,
+   moved, resized or removed, and no fill is taken out.
 3. Take a signal out of the switched domain only through a spare clamp, with the
    domain signal on its data input and the load on its output. Use a spare of the
    logic's own domain in every other case.

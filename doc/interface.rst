@@ -2,8 +2,9 @@
 Zuera-RG interface
 =====================
 
-This is what is seen at the ports and registers of ``zuera_rg``. The design behind
-it is in the specification. Every port is a scalar or a packed vector, N runs from 0
+This is what is seen at the ports and registers of ``zuera_rg`` in release 1.6. What
+that release adds to release 1.5 is marked with its release. The design behind it is
+in the specification. Every port is a scalar or a packed vector, N runs from 0
 to 7, and every output is driven by a flop unless the table says otherwise.
 
 Ports
@@ -171,6 +172,10 @@ sequence rule is in the specification, section Fill record and bank word.
 A gap counts in the lane's gap counter, sets the lane's bit of ``GAP_STATUS`` and,
 with its bit of ``GAP_ENABLE`` set and the trip armed, is a trip cause.
 
+From release 1.6 a rejected record is also a trip cause, on any lane and whatever the
+cause of the reject, while ``reject_trip`` (CONTROL [2]) is set and the trip is armed.
+With ``reject_trip`` clear a reject trips nothing, as in release 1.5.
+
 The 120 inputs ``lane0_data[46:32]`` to ``lane7_data[46:32]`` are read and timed with
 the same input delay as the other lane inputs, so the pins must be connected, and
 the hand-off views carry their setup and hold arcs. A sender that sets any of them,
@@ -222,7 +227,10 @@ Registers
 =========
 
 ``csr_addr`` is a 12-bit word address and data are 32 bits. Bits not listed read as
-0 and are ignored on write.
+0 and are ignored on write. From release 1.6 software must write 0 to the bits of
+CONTROL that it does not use, because bit 2, which release 1.5 ignored, now sets
+``reject_trip``, and a driver that writes ones there would make every rejected record
+start a mass cancel. This is an interface change (design review, DR-38).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +254,8 @@ Registers
      - CONTROL
      - RW
      - [0] ``trip_arm``, reset 0. [1] ``sweep_enable``, reset 1, the bucket timer
-       runs
+       runs. [2] ``reject_trip``, reset 0, from release 1.6. With it set and the trip
+       armed, a rejected record on any lane, of any cause, is a trip cause
    * - 0x003
      - TRIP_CLEAR
      - WO
@@ -258,8 +267,8 @@ Registers
    * - 0x005
      - TRIP_CAUSE
      - RO
-     - [0] class limit, [1] firm limit, [2] saturation, [3] sequence gap, sticky
-       until TRIP_CLEAR, reset 0
+     - [0] class limit, [1] firm limit, [2] saturation, [3] sequence gap, [4]
+       rejected record (from release 1.6), each sticky until TRIP_CLEAR, reset 0
    * - 0x006
      - GAP_ENABLE
      - RW
@@ -398,6 +407,28 @@ outcome, or with the statement that their order is free.
    * - trip clear and a new cause in one cycle
      - a new trip, with a new number, ``trip_event`` and a full cancel round. TRIP_CAUSE
        holds the new cause bits only
+   * - reject and sequence gap on one record, with ``reject_trip`` and the lane's
+       ``GAP_ENABLE`` bit set and the trip armed
+     - one trip, with one number and one cancel round. TRIP_CAUSE [3] and [4] are both
+       set, since both causes reach the trip register at the same edge
+   * - reject that reaches the trip register in the cycle of a trip clear
+     - as for any new cause, a new trip, with a new number, ``trip_event`` and a full
+       cancel round. TRIP_CAUSE holds the new cause bits only
+   * - CONTROL write that clears ``reject_trip`` and a reject
+     - ``reject_trip`` changes at the edge that ends the write's execute cycle in the
+       register file. The reject cause register samples it in the cycle in which the
+       lane's reject register is high, and loads at the second edge after the lane
+       took the record (specification, section Pipeline and latency). A reject whose
+       reject register is high in the execute cycle is still a cause, and one whose
+       reject register is high after it is not. If the same write also clears
+       ``trip_arm``, a reject trips only if its reject register was high before the
+       execute cycle, because the arm masks the cause a stage later, at the trip
+       register. Seen from the pins, the reject of a record taken after the write's
+       ``csr_ack`` is no cause, and for records in flight during the write the order is
+       free
+   * - reject on lanes 4 to 7 while the switched domain is off or powering up
+     - none. The clamps hold the lanes' reject low until they open, and no record is
+       taken before ready rises, so no reject is counted and none trips
    * - trip clear and messages still unsent
      - nothing is dropped, and the next round follows them
    * - trip while a venue's message is pending

@@ -220,7 +220,14 @@ The two spare cycles are kept for wire stages that placement may show are needed
 and no unit adds an edge on its own. The firm totals are summed from the increments
 of FILL and RETIRE, which are known at edge 6, so they reach the trip register at
 edge 10 as the per-bank checks do. A CLEAR only lowers the firm totals, a cycle
-later from the result stage. A sequence gap reaches the trip register earlier.
+later from the result stage.
+
+A sequence gap reaches the trip register earlier, and from release 1.6 so does a
+rejected record, at the same edge as a gap on that record. The lane's gap and reject
+registers load at edge 1, the threshold unit's gap and reject cause registers at edge
+2, and the trip register at edge 3. The first cancel beat is then in the link register
+at edge 5, so without contention it follows the transfer of a tripping record by 5
+cycles, well within the 14 that the requirement allows a tripping fill.
 
 Lane stages
 -----------
@@ -455,6 +462,8 @@ result selects the limits of its class. A trip cause is any of these:
   above the firm short limit
 * a saturated window field, or saturated firm totals
 * a sequence gap on a lane whose bit in ``GAP_ENABLE`` is set
+* from release 1.6, with ``reject_trip`` (CONTROL [2]) set, a rejected record on any
+  lane, whatever the cause of the reject
 
 Causes count only while ``trip_arm`` is set. A new trip is a cause in a cycle in
 which the unit is not tripped, or in which a trip clear takes effect. It raises
@@ -483,6 +492,11 @@ register at edge 9, and the trip register ORs them at edge 10 into the class and
 bits of ``TRIP_CAUSE``. The contracts, long and short compares are made in two
 halves, and a short check is taken as the delta not above the inverted limit for a
 class and as the sign of delta plus limit for the firm totals.
+
+The gap cause register takes the OR of the lanes' gaps masked by ``GAP_ENABLE``. In
+release 1.6 a reject cause register stands beside it and takes the OR of the eight
+lanes' rejects ANDed with ``reject_trip``. Both reach the trip register through the
+same ``trip_arm`` mask as every other cause.
 
 Cancel sequencer and credit links
 =================================
