@@ -17,6 +17,8 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 DOMAIN_CLOCK_GATE = "u_power.u_domain_clock_gate.u_icg"
 CLAMP_PREFIX = "u_power.u_clamp_"
 CHAIN_ENDS = re.compile(r"^(scan_out_gate_\d+|u_power\.u_clamp_scan_out\..*)$")
+TABLE_KINDS = {"inv": "inverter", "nand": "NAND2", "nor": "NOR2", "aoi22": "AOI22", "oai22": "OAI22", "xor": "XOR2",
+               "buf": "buffer", "flop": "scan flop", "clamp": "clamp"}
 
 
 def unescape(name):
@@ -108,6 +110,27 @@ def read_spares(path):
     return spares
 
 
+def read_used(path):
+    """Pins of the spares that a fix uses, with the net each must be on."""
+    wiring = defaultdict(dict)
+    gates = {}
+    ties = {}
+    with open(path) as stream:
+        rows = csv.DictReader(line for line in stream if not line.startswith("#"))
+        for row in rows:
+            name = row["instance"]
+            if row["kind"] in ("tiehi", "tielo"):
+                ties[name] = (row["kind"], row["group"], row["pin"], row["net"])
+                continue
+            if row["pin"] in wiring[name]:
+                raise ValueError(f"{path} lists {name}/{row['pin']} twice")
+            wiring[name][row["pin"]] = row["net"]
+            gates[name] = (row["gate"], row["kind"], row["group"])
+    if not wiring:
+        raise ValueError(f"{path} lists no used spare")
+    return wiring, gates, ties
+
+
 class Netlist:
     def __init__(self, design, pins):
         self.design = design
@@ -197,6 +220,30 @@ def check(args):
     switched_group = design["groups"].get("VDD_SW", set())
     problems = []
 
+    # FIX TABLE
+    wiring, gates, used_ties = read_used(args.used) if args.used else ({}, {}, {})
+    for name, (gate, kind, group) in sorted(gates.items()):
+        if name not in spares:
+            problems.append(f"used: {name} ({gate}) is not a spare of the grid")
+            continue
+        if TABLE_KINDS.get(kind) != kind_of(spares[name]["master"]):
+            problems.append(f"used: {name} ({gate}) is a {kind_of(spares[name]['master'])}, the fix table has {kind}")
+        if group != str(spares[name]["group"]):
+            problems.append(f"used: {name} ({gate}) is in group {spares[name]['group']}, the fix table has {group}")
+
+    # The ties of each used group keep their nets, which the fix freed and kept again.
+    tie_kinds = {"tiehi": "tie-high", "tielo": "tie-low"}
+    for name, (kind, group, pin, net) in sorted(used_ties.items()):
+        if name not in spares:
+            problems.append(f"used tie: {name} is not a spare of the grid")
+            continue
+        if tie_kinds[kind] != kind_of(spares[name]["master"]) or group != str(spares[name]["group"]):
+            problems.append(f"used tie: {name} is a {kind_of(spares[name]['master'])} of group "
+                            f"{spares[name]['group']}, the fix table has {kind} of group {group}")
+        found = netlist.pin_net.get((name, pin))
+        if found != net:
+            problems.append(f"used tie: {name}/{pin} is on {found}, the fix table has {net}")
+
     # PLACE AND MASTER AGAINST THE GRID
     groups = defaultdict(list)
     for name, spare in spares.items():
@@ -247,6 +294,9 @@ def check(args):
                     if inst not in names:
                         problems.append(f"tie load: {name} drives {inst}/{pin} outside its group")
                 continue
+            if name in wiring:
+                check_used(netlist, name, wiring[name], spares[name]["domain"], tie_nets, problems)
+                continue
             inputs = netlist.input_pins(name)
             outputs = [p for p, d in pins.get(master, {}).items() if d == "OUTPUT"]
             if kind == "scan flop":
@@ -267,12 +317,35 @@ def check(args):
                 net = netlist.pin_net.get((name, pin))
                 if net and netlist.loads(net):
                     problems.append(f"loaded output: {name}/{pin} drives {netlist.loads(net)[0]}")
-    return spares, groups, design, sizes, problems
+    return spares, groups, design, sizes, problems, wiring, gates
 
 
-def check_flop(netlist, name, domain, tie_net, problems):
+def check_used(netlist, name, wiring, domain, tie_nets, problems):
+    """A used spare has every pin of the fix table on its net, and its other pins as a spare has them."""
+    master = netlist.master(name)
+    pins = netlist.pins.get(master, {})
+    for pin, net in sorted(wiring.items()):
+        if pin not in pins:
+            problems.append(f"used pin: {name} ({master}) has no pin {pin}")
+            continue
+        found = netlist.pin_net.get((name, pin))
+        if found != net:
+            problems.append(f"used pin: {name}/{pin} is on {found}, the fix table has {net}")
+    for pin, direction in sorted(pins.items()):
+        if pin in wiring:
+            continue
+        net = netlist.pin_net.get((name, pin))
+        if direction == "INPUT" and (net is None or net not in tie_nets.values()):
+            problems.append(f"untied input: {name}/{pin} is on {net}, not in the fix table nor on its group's tie")
+        elif direction == "OUTPUT" and net and netlist.loads(net):
+            problems.append(f"loaded output: {name}/{pin} is not in the fix table and drives {netlist.loads(net)[0]}")
+    if kind_of(master) == "scan flop":
+        check_flop(netlist, name, domain, None, problems, used=True)
+
+
+def check_flop(netlist, name, domain, tie_net, problems, used=False):
     pin_net = netlist.pin_net
-    if pin_net.get((name, "D")) is None or pin_net.get((name, "D")) != tie_net:
+    if not used and (pin_net.get((name, "D")) is None or pin_net.get((name, "D")) != tie_net):
         problems.append(f"flop data: {name}/D is not on its group's tie-low")
     clock = pin_net.get((name, "CLK"))
     if clock is None:
@@ -296,16 +369,21 @@ def check_flop(netlist, name, domain, tie_net, problems):
         problems.append(f"flop scan input: {name}/SI comes from {source}, not from a chain")
     output = pin_net.get((name, "QN"))
     loads = netlist.trace_down(output) if output else []
-    if len(loads) != 1 or not (loads[0][1] == "SI" or CHAIN_ENDS.match(loads[0][0])):
+    chain = [load for load in loads if load[1] == "SI" or CHAIN_ENDS.match(load[0])]
+    if used:
+        # A used flop keeps its place in the chain, so its output drives the fix's logic and one scan input.
+        if len(chain) != 1:
+            problems.append(f"flop output: {name}/QN drives {len(chain)} scan inputs, not the next one alone")
+    elif len(loads) != 1 or not chain:
         problems.append(f"flop output: {name}/QN drives {loads[:3]}, not the next scan input alone")
 
 
-def distances(spares, design, sizes):
-    """Largest distance from any logic cell to the nearest spare of each kind, in its own domain."""
+def distances(spares, design, sizes, used=()):
+    """Largest distance from any logic cell to the nearest free spare of each kind, in its own domain."""
     switched_group = design["groups"].get("VDD_SW", set())
     centers = defaultdict(list)
     for name, spare in spares.items():
-        if name in design["components"]:
+        if name in design["components"] and name not in used:
             master, x, y, *_rest = design["components"][name]
             width, height = sizes.get(master, (0.0, 0.0))
             centers[(kind_of(master), spare["domain"])].append((x + width / 2, y + height / 2))
@@ -334,11 +412,12 @@ def main():
     parser.add_argument("--spares", required=True, help="the grid that the placement script wrote")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", help="where to list the groups")
+    parser.add_argument("--used", help="the spares that a metal-only fix uses, pin by pin, as its stage wrote them")
     args = parser.parse_args()
 
     try:
-        spares, groups, design, sizes, problems = check(args)
-        largest = distances(spares, design, sizes) if not problems else {}
+        spares, groups, design, sizes, problems, wiring, gates = check(args)
+        largest = distances(spares, design, sizes, wiring) if not problems else {}
     except (OSError, ValueError, KeyError) as error:
         print(f"SPARES FAIL: {error}")
         return 1
@@ -356,23 +435,48 @@ def main():
     print(f"spares: {len(groups)} groups, {domains['VDD']} always-on, {domains['VDD_SW']} in VDD_SW, "
           f"{domains['VDD clamp']} spare clamp groups; {len(spares)} cells, {area:.1f} um2")
     print("spares: cells by kind " + ", ".join(f"{kind} {cells[kind]}" for _p, kind in KINDS + [("", "clamp")]))
+
+    # USED AND LEFT
+    if args.used:
+        taken = defaultdict(int)
+        left = defaultdict(int)
+        for name, spare in spares.items():
+            if name in wiring:
+                taken[kind_of(spare["master"])] += 1
+            else:
+                left[(kind_of(spare["master"]), spare["domain"])] += 1
+        used_groups = sorted({spares[n]["group"] for n in wiring if n in spares})
+        print(f"spares: the fix uses {len(wiring)} cells in {len(used_groups)} groups, "
+              + ", ".join(f"{kind} {taken[kind]}" for _p, kind in KINDS + [("", "clamp")] if taken[kind]))
+        flops = [f"{gates[n][0]} {n} (group {spares[n]['group']})" for n in sorted(wiring)
+                 if n in spares and kind_of(spares[n]["master"]) == "scan flop"]
+        print("spares: used flops " + (", ".join(flops) if flops else "none"))
+        for domain, label in (("VDD", "always-on"), ("VDD_SW", "in VDD_SW")):
+            print(f"spares: left {label} " + ", ".join(f"{kind} {left[(kind, domain)]}"
+                                                       for _p, kind in KINDS + [("", "clamp")]))
+    free = "free " if args.used else ""
     for _prefix, kind in KINDS:
         if (kind, "VDD") in largest:
-            print(f"spares: nearest {kind} at most {largest[(kind, 'VDD')]:.1f} um from an always-on cell, "
+            print(f"spares: nearest {free}{kind} at most {largest[(kind, 'VDD')]:.1f} um from an always-on cell, "
                   f"{largest.get((kind, 'VDD_SW'), float('nan')):.1f} um in VDD_SW")
     if args.report:
         with open(args.report, "w") as stream:
             stream.write("# Generated by scripts/check_spares.py: spare groups as found in the layout\n")
-            stream.write("group,domain,x,y,cells\n")
+            stream.write("group,domain,x,y,cells" + (",used\n" if args.used else "\n"))
             for number, names in sorted(groups.items()):
                 first = spares[names[0]]
-                stream.write(f"{number},{first['domain']},{first['x']:.3f},{first['y']:.3f},{len(names)}\n")
+                stream.write(f"{number},{first['domain']},{first['x']:.3f},{first['y']:.3f},{len(names)}")
+                stream.write(f",{sum(n in wiring for n in names)}\n" if args.used else "\n")
 
     if problems:
         for problem in problems[:30]:
             print(f"spares: {problem}")
         print(f"SPARES FAIL: {len(problems)} problems in {args.def_path}")
         return 1
+    if args.used:
+        print(f"SPARES PASS: {len(spares)} spare cells in {len(groups)} groups in place, {len(wiring)} wired as "
+              f"{args.used} gives and {len(spares) - len(wiring)} tied and wired as spares in {args.def_path}")
+        return 0
     print(f"SPARES PASS: {len(spares)} spare cells in {len(groups)} groups in place, tied and wired in {args.def_path}")
     return 0
 
