@@ -30,9 +30,21 @@ $(CHECKS)/models.f: $(CELL_MODELS) $(MACRO_MODELS)
 
 # SCAN SHIFT
 # Every chain shifts a pattern from scan_in to scan_out on the layout netlist in scan_shift conditions.
+# Given the used spares of a metal-only fix (SCAN_SPARES_USED), the report also names the chain and
+# place of each used spare flop, and a used flop in no chain fails.
+SCAN_SPARES_USED ?=
+USED_FLOP_PLACES = awk 'FNR == NR { split($$0, field, ","); if (field[2] == "flop") gate[field[4]] = field[1]; next } \
+    /^chain / { chain = $$2; size = $$5; place = 0; next } \
+    /^  / { place++; if ($$1 in gate) { seen[$$1] = 1; \
+        printf "used spare flop %s (%s): chain %d, flop %d of %d from scan_in\n", $$1, gate[$$1], chain, place, size } } \
+    END { count = 0; for (name in gate) { count++; if (!(name in seen)) { missing = 1; \
+        printf "SCAN SHIFT FAIL: used spare flop %s (%s) is in no chain\n", name, gate[name] } } \
+        if (count == 0) { missing = 1; print "SCAN SHIFT FAIL: the fix table lists no used flop" } exit missing }'
+
 scan-shift: $(CHECKS)/models.f
 	@mkdir -p $(CHECKS)/scan_shift
 	@python3 scripts/scan_chains.py $(SCAN_CHAINS) > $(CHECKS)/scan_shift/plusargs
+	@$(if $(SCAN_SPARES_USED),$(USED_FLOP_PLACES) $(SCAN_SPARES_USED) $(SCAN_CHAINS))
 	@$(CHECK_SIM) "SCAN SHIFT" $(CHECKS)/scan_shift scan_shift_tb $(LAYOUT_NETLIST) $(CHECKS)/models.f \
 	    $$(cat $(CHECKS)/scan_shift/plusargs)
 
@@ -45,7 +57,7 @@ scan-shift-bad: $(CHECKS)/models.f
 	    "SCAN SHIFT" $(CHECKS)/scan_shift_bad scan_shift_tb $(CHECKS)/scan_shift_bad/netlist.v $(CHECKS)/models.f \
 	    $$(cat $(CHECKS)/scan_shift_bad/plusargs)
 
-# CONTROL OUTPUTS AFTER RESET
+# CONTROL OUTPUTS AND REGISTERS AFTER RESET
 reset-known: $(CHECKS)/models.f
 	@status=0; \
 	$(CHECK_SIM) "RESET KNOWN" $(CHECKS)/reset_known_synth reset_known_tb $(SYNTH_NETLIST) $(CHECKS)/models.f || status=1; \
@@ -58,6 +70,17 @@ reset-known-bad: $(CHECKS)/models.f
 	    --out $(CHECKS)/reset_known_bad/netlist.v
 	@$(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/reset_lost_ack.txt)" \
 	    "RESET KNOWN" $(CHECKS)/reset_known_bad reset_known_tb $(CHECKS)/reset_known_bad/netlist.v $(CHECKS)/models.f
+
+# A metal-only fix's bad case holds the reset input of its reject_trip clear gate released, so that
+# CONTROL [2] reads unknown after reset.
+RESET_FIX_CASE := tests/cases/reset_reject_trip_held.txt
+
+reset-known-fix-bad: $(CHECKS)/models.f
+	@mkdir -p $(CHECKS)/reset_known_fix_bad
+	@python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case $(RESET_FIX_CASE) \
+	    --out $(CHECKS)/reset_known_fix_bad/netlist.v
+	@$(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' $(RESET_FIX_CASE))" \
+	    "RESET KNOWN" $(CHECKS)/reset_known_fix_bad reset_known_tb $(CHECKS)/reset_known_fix_bad/netlist.v $(CHECKS)/models.f
 
 # SWITCHED DOMAIN POWER CYCLE
 power-cycle: $(CHECKS)/models.f
@@ -149,9 +172,47 @@ check-floorplan-bad:
 	if [ $$status -ne 0 ] && grep -q '^FAIL utilization' $(CHECKS)/floorplan_bad/check.log; then \
 	    echo "FLOORPLAN: failed as expected"; else echo "FLOORPLAN: the expected failure did not show"; exit 1; fi
 
+# SPARE CELLS AFTER A METAL-ONLY FIX
+# The spares that the fix uses stay in place and sit on the nets of its table, and every other spare
+# is checked as before. The bad cases are the three of the spare check and two of a used spare
+# (its data pin left on the tie, and the cell moved). Each bad DEF is removed once judged.
+SPARES_USED ?= $(ECO_OUT)/spares_used.csv
+SPARES_USED_CASES := floating missing moved used-pin used-moved
+
+check-spares-used check-spares-used-bad: SPARES_DEF = $(ECO_OUT)/final.def
+
+check-spares-used:
+	python3 scripts/check_spares.py --def $(SPARES_DEF) $(SPARES_ARGS) --used $(SPARES_USED) \
+	    --report $(RUNS_DIR)/zuera_rg_eco_spares.csv
+
+check-spares-used-bad:
+	@mkdir -p $(CHECKS)/spares_used_bad
+	@status=0; for case in $(SPARES_USED_CASES); do \
+	    run=$(CHECKS)/spares_used_bad/$$case; \
+	    expect=$$(python3 scripts/spare_faults.py --def $(SPARES_DEF) --used $(SPARES_USED) --case $$case --out $$run.def \
+	        | sed -n 's/^expect //p'); \
+	    if [ -z "$$expect" ]; then echo "SPARES: the $$case case could not be written"; status=1; continue; fi; \
+	    python3 scripts/check_spares.py --def $$run.def $(SPARES_ARGS) --used $(SPARES_USED) > $$run.log 2>&1; \
+	    if [ $$? -ne 0 ] && grep -qF "$$expect" $$run.log; then \
+	        echo "SPARES: the $$case case failed as expected ($$expect)"; \
+	    else echo "SPARES: the $$case case did not fail with $$expect"; status=1; fi; \
+	    rm -f $$run.def; \
+	done; exit $$status
+
+# LAYERS CHANGED BY A METAL-ONLY FIX
+# A report for the mask order, not a check: the routed wires of the released layout against those
+# of the fix, net by net on every metal and via layer.
+ROUTE_LAYERS_BEFORE ?= $(FLOW_OUT)/final.def
+ROUTE_LAYERS_AFTER ?= $(ECO_OUT)/final.def
+
+route-layers:
+	python3 scripts/route_layers.py --lef $(firstword $(PNR_LEFS)) --before $(ROUTE_LAYERS_BEFORE) \
+	    --after $(ROUTE_LAYERS_AFTER) --out $(RUNS_DIR)/zuera_rg_eco_layers.txt
+
 # ALL OWN CHECKS
-# Every check runs, and the summary names those that failed.
+# Every check runs, and the summary names those that failed. A metal-only fix gives its own lists.
 OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan check-spares
+OWN_BAD_CHECKS = $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -159,10 +220,11 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS: $(OWN_CHECKS)"
 
 own-checks-bad:
-	@failed=""; for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	@failed=""; for check in $(OWN_BAD_CHECKS); do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS BAD CASES PASS: each check failed on its bad case"
 
 .PHONY: scan-shift scan-shift-bad reset-known reset-known-bad power-cycle power-cycle-bad sram-gating sram-gating-bad \
-    clock-slew clock-slew-bad slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad
+    clock-slew clock-slew-bad slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad \
+    reset-known-fix-bad check-spares-used check-spares-used-bad route-layers
