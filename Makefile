@@ -16,9 +16,14 @@ $(STAMPS)/%.sum: FORCE
 
 FORCE:
 
+# The release's base-layer digest, which a metal-only fix holds the rebuilt database to
+BASE_LAYERS := runs/zuera_rg_base_layers.txt
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/eco.mk
+include tools/eco_bench.mk
 include tools/views.mk
 include tools/compare.mk
 -include model/model.mk
@@ -60,8 +65,6 @@ check-spares-bad:
 # BASE LAYERS
 # The release run writes the digest of every instance's master, place and orientation. A metal-only
 # fix rebuilds the released database and compares it with the digest before any step of its own.
-BASE_LAYERS := runs/zuera_rg_base_layers.txt
-
 base-layers:
 	python3 scripts/base_layers.py --def $(FLOW_OUT)/final.def --write $(BASE_LAYERS)
 
@@ -77,8 +80,9 @@ check-base-layers-bad:
 	@grep -q '^BASE LAYERS FAIL' build/checks/base_layers_bad/check.log && echo "BASE LAYERS: a moved spare failed as expected"
 
 # SIGN-OFF
-# The layout is built and signed off, and the own checks and the views' read-back then run on its
-# netlist. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# Release 1.5 is built and signed off first, then the release 1.6 fix on its layout. Each gets the
+# own checks on its layout netlist, and the hand-off views come from the fix. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: synth
@@ -86,12 +90,32 @@ signoff: synth
 	$(MAKE) --no-print-directory check-power-sources
 	signoff run signoff/zuera_rg.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+
+# The fix's own checks run on its final layout and netlist, with the patched synthesis, and its spare
+# check takes the spares that it uses. Its placement is that of 1.5, which its sign-off holds to the
+# rebuilt 1.5 database, so the floorplan check reads the placed 1.5 database.
+ECO_OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan check-spares-used
+ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.def SCAN_CHAINS=$(ECO_OUT)/scan_chains.txt \
+    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(ECO)/checks FLOW_RESULTS=$(ECO_RESULTS) \
+    SCAN_SPARES_USED=$(ECO_OUT)/spares_used.csv OWN_CHECKS='$(ECO_OWN_CHECKS)' \
+    OWN_BAD_CHECKS='$(addsuffix -bad,$(ECO_OWN_CHECKS)) reset-known-fix-bad'
+
+eco-signoff: eco-synth eco-layout
+	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
+
+eco-own-checks: eco-synth eco-layout
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
+
+eco-own-checks-bad: eco-synth eco-layout
+	$(MAKE) --no-print-directory own-checks-bad $(ECO_CHECK_ARGS)
 
 # PORT SLACK
 # The worst setup and hold slack of each group of ports in func at SS and FF, timed on the layout
-# and parasitics of the last sign-off run. It reports figures for the documents and judges nothing.
-PORT_SLACK_RUN := build/signoff/$(DESIGN)
+# and parasitics of the fix's last sign-off run. It reports figures for the documents and judges nothing.
+PORT_SLACK_RUN := build/signoff/$(DESIGN)_eco
 PORT_SLACK_GROUPS := 7
 
 port-slack:
@@ -113,5 +137,5 @@ port-slack:
 ci:
 	bash .ci/run
 
-.PHONY: all FORCE signoff port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
+.PHONY: all FORCE signoff eco-signoff eco-own-checks eco-own-checks-bad port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
     check-spares-bad base-layers check-base-layers check-base-layers-bad
