@@ -18,7 +18,8 @@ and layout runs by their step. The ECO's runs are E1, E2 and its release run F10
 release 1.3 baseline is B1 and its release run F13, the release 1.4 trial is T1, its
 candidates C1 to C5, its first release run F14 and its release run F15, and the release
 1.5 trials are K1 to K3, the bench's front run M1, the first release run F16 and the
-release run F17, as listed in Runs.
+release run F17, and the release 1.6 fix's trials are L1 and L2, its bench's front run M2
+and its release run F18, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -431,10 +432,12 @@ release run F17, as listed in Runs.
        A fix that clears the flag on the cell alone stops at the first input that it
        moves off a tie, and the integration notes' procedure left out the tie nets too
      - serious
-     - the fix's table lists the tie nets of each group it uses, and the ECO stage
-       clears and sets their flag together with the cells'. The integration notes'
-       procedure says so
-     - the fix's first ECO stage on the rebuilt release 1.5 database
+     - the ECO stage clears the flag on the tie nets of each group that it uses
+       together with the cells', and sets it again on both after the rewiring. Its
+       list of used spares names those tie nets, and the integration notes' procedure
+       says so
+     - the fix's first ECO stage on the rebuilt release 1.5 database (L1), and each
+       one since (L2, F18)
    * - DR-36
      - The bench already has the twelve runs that sign-off allows, within its 40 s,
        and an added bench does not count at a release. Mutants and coverage of the new
@@ -445,7 +448,7 @@ release run F17, as listed in Runs.
        every cause on every lane, mixed with gaps, trip clears, arm changes and
        CONTROL writes) and of the ``power`` run (rejects on lanes 4 to 7 around a
        power cycle), and the twelve runs stay within 40 s
-     - the front run's bench, mutants and coverage on the patched RTL
+     - the front run's bench, mutants and coverage on the patched RTL (M2, F18)
    * - DR-37
      - The reset-known check judges control outputs only, never register read data,
        and ``trip_arm`` resets to 0 and masks the new cause. An unknown left by reset
@@ -454,7 +457,7 @@ release run F17, as listed in Runs.
      - serious
      - after reset the check reads CONTROL and TRIP_CAUSE and fails on any unknown bit
        of the read data. Its bad case cuts the reset term of one new register
-     - the reset-known check and its bad case on the fix's routed netlist
+     - the reset-known check and its bad case on the fix's routed netlist (F18)
    * - DR-38
      - The 1.5 interface says that bits not listed are ignored on write. A driver
        written for 1.5 that writes all ones to CONTROL sets ``reject_trip`` in 1.6, and
@@ -463,7 +466,7 @@ release run F17, as listed in Runs.
      - from release 1.6 software writes 0 to the CONTROL bits that it does not use.
        The interface states it, and the integration notes list it as an interface
        change
-     - the integration notes of release 1.6
+     - the integration notes of release 1.6 (section Interface changes)
    * - DR-39
      - The RTL masks every cause with ``trip_arm``. If synthesis merged that mask into
        the cause OR, the nearest net that takes a fifth input lies after the mask, so
@@ -473,5 +476,5 @@ release run F17, as listed in Runs.
      - the new cause joins the trip logic after its own ``trip_arm`` mask, or before
        the point where synthesis applies the mask, never after it. The size estimate
        counts that gate
-     - equivalence of the fix's netlist with the resynthesized patched RTL, and the
-       ``reserved`` run's step with the trip unarmed
+     - equivalence of the fix's netlist with the resynthesized patched RTL (L1, L2,
+       F18), and the ``reserved`` run's step with the trip unarmed (M2, F18)

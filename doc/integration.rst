@@ -590,12 +590,22 @@ A metal-only fix on the release 1.5 base layers is made as follows.
    against the rebuilt release 1.5 layout, and run the own checks and ``make views``,
    whose netlist power intent then lists any new crossing.
 
+Release 1.6 is the first fix made this way (``eco/reject_trip.tcl`` with its table
+``eco/reject_trip.csv``). It uses 27 spares from 11 always-on groups (6 inverters,
+4 NAND2, 11 NOR2, an AOI22, 2 OAI22 and 3 scan flops) and makes no new crossing, since
+it reads the rejects of lanes 4 to 7 at their clamps' outputs. Its list of used spares,
+pin by pin with each group's tie nets, is ``build/eco/flow/spares_used.csv``, and
+``make check-spares-used`` checks the used spares as wired by it and every other spare
+as before. The fix changed M1 to M7 and V1 to V6, M1 only in the landings of V1 vias,
+and nothing on V0, V7 to V9, M8, M9 or the pad layer (``runs/zuera_rg_eco_layers.txt``),
+so the mask order names those 13 layers. The base layers are those of release 1.5.
+
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views`` from the final layout in
-``build/flow``, which it rebuilds first where one of its inputs has changed, and reads
-each one back. From a finished layout it takes about four minutes on four threads.
+``make views`` writes every view into ``build/views`` from the final layout of the
+release 1.6 fix in ``build/eco/flow``, which it rebuilds first where one of its inputs
+has changed, and reads each one back. The abstract equals that of release 1.5. From a finished layout it takes about four minutes on four threads.
 The timing views and constraints are written in one session for each corner and mode,
 because a session holding several corners gives every view the slow clock-to-output.
 

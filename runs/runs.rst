@@ -9,6 +9,9 @@ equivalence check had failed, and the ECO's incremental global route prints no o
 figure. G1 and T1 were timed by sign-off's slack check alone, C2, C5 and K2 by the flow alone, and
 K3 by sign-off's slack and clocks checks. K1 ran every sign-off check but the function group.
 From B1 the overflow counts gcell edges over their adjusted capacity that still had free tracks.
+L1 was timed by the flow alone on the fix's paths (its WNS is that of the paths through the used
+spares) and checked by sign-off's equiv and frozen checks only; the fix's incremental global route
+prints no overflow figure.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -61,5 +64,9 @@ M1    bench front run, new tests (f1840e4)    --         --           --       -
 F16   first release run (f1840e4)             +34.6      0            +10.0    27         0 routing, 0    9,961 um2             13_release_1_5.rst
 K3    gate buffer beside the root (749a253)   +38.9      0            +10.9    31         0 router        9,903 um2, 56.8%      13_release_1_5.rst
 F17   release sign-off (749a253, 911e065)     +38.9      0            +10.9    31         0 routing, 0    9,903 um2             13_release_1_5.rst
+L1    fix, read behind the local OR           -1.1       -1.1         +33.9    --         0 router        9,903 um2             14_release_1_6.rst
+L2    fix, read at the select (0c4f123)       +39.0      0            +10.9    --         0 routing, 0    9,903 um2             14_release_1_6.rst
+M2    bench front run, 1.6 steps (d6e1837)    --         --           --       --         --              29 of 30 mutants      14_release_1_6.rst
+F18   release sign-off (69781c3)              +39.0      0            +10.9    --         0 routing, 0    9,903 um2             14_release_1_6.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 

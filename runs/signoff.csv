@@ -16,3 +16,20 @@ zuera_rg,setup_slack_ns,0.038933
 zuera_rg,synth_cells,51262
 zuera_rg,timed_endpoints,95353
 zuera_rg,wire_length_um,499947
+zuera_rg_eco,bench_burst_end_ns,6723
+zuera_rg_eco,bench_burst_start_ns,6705
+zuera_rg_eco,bench_fill_to_cancel_cycles,12
+zuera_rg_eco,bench_fills_per_kcycle,3515
+zuera_rg_eco,cell_area_um2,9902.53
+zuera_rg_eco,core_area_um2,36536.5
+zuera_rg_eco,die_area_um2,36664.6
+zuera_rg_eco,excepted_endpoints,14605
+zuera_rg_eco,exceptions,14
+zuera_rg_eco,hold_slack_ns,0.010942
+zuera_rg_eco,max_delays_ns,10.909
+zuera_rg_eco,period_ns,0.909
+zuera_rg_eco,power_mw,71.7327
+zuera_rg_eco,setup_slack_ns,0.038977
+zuera_rg_eco,synth_cells,50978
+zuera_rg_eco,timed_endpoints,95362
+zuera_rg_eco,wire_length_um,500475

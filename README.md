@@ -8,92 +8,120 @@ venue's cancel message over eight credit links to the order-entry engine. It is 
 block of about 50,000 cells and 12 SRAM macros, closed at 1.1 GHz (909 ps) at SS (0.63 V,
 100 C), with lanes 4 to 7 on the switched supply VDD_SW.
 
-<img src="runs/zuera_rg_routed.png" alt="Routed layout of release 1.5" width="360">
+<img src="runs/zuera_rg_eco_routed.png" alt="Routed layout of release 1.6 with the used spare groups marked" width="360">
 <img src="runs/zuera_rg_placed.png" alt="Placed layout of release 1.5 with the spare groups marked" width="360">
 
 The routed L: banks 0 and 1 in the north of the west arm, banks 2 and 3 in the east of the south
-arm, lanes on the west edge, credit links on the notch edges. The placed picture marks the spare
-groups (white, VDD_SW ones cyan) and the spare clamps (magenta) over the cell density.
+arm, lanes on the west edge, credit links on the notch edges. The routed picture of release 1.6
+marks the spare groups that its fix uses in yellow. The placed picture, whose placement 1.6 keeps,
+marks the spare groups (white, VDD_SW ones cyan) and the spare clamps (magenta) over the cell
+density.
 
-**Release 1.5**, commit 911e065, run F17: the release 1.4 block with spare cells in its base layers,
-ready for metal-only fixes, and a testbench that catches the mutants that survived 1.4. Function,
-interface, outline, pins, bump map, macro placement and abstract are those of release 1.4, and so
-is every target, with `core_clk` at 909 ps in func and func_sw_off. A metal-only fix starts from
-the base-layer digest that F17 committed ([runs/zuera_rg_base_layers.txt](runs/zuera_rg_base_layers.txt)),
-as [doc/integration.rst](doc/integration.rst) describes under Spare cells and metal-only fixes. The
-release run (F17 in [runs/runs.rst](runs/runs.rst), record [runs/13_release_1_5.rst](runs/13_release_1_5.rst))
-started from a fresh clone of 749a253 with an empty build folder. `make signoff SIGNOFF_ARGS=--record`
-gave SIGNOFF PASS with every one of the project's own checks passing, but its views read-back
-failed on the four spare clamps, which take no signal yet. With that check fixed in 911e065, which
-changes no layout input, `make views` wrote and read back every view of the same layout, and
-`signoff run signoff/zuera_rg.toml --release` passed with nothing open (30 checks).
-Release 1.4 (commit 3154cba) is the same part without spares, and release 1.3 (commit 920e3a3)
-the 1.0 GHz part. The function includes release 1.2's interface change: a lane rejects a record
-with any of the reserved bits 46:32 set, so senders must drive the 120 inputs
-`lane*_data[46:32]` to zero and the top level must connect them
-([doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst)).
+**Release 1.6**, commit 69781c3, run F18: a rejected record trips the gate. With the new enable
+`CONTROL[2]` `reject_trip` set and the trip armed, a rejected record on any lane, of any cause, is
+a trip cause, shown in the new sticky bit `TRIP_CAUSE[4]`, and it reaches the trip register at the
+same edge as a sequence gap on that record. With `reject_trip` clear the block behaves exactly as
+release 1.5. The change is made in metal alone on the release 1.5 base layers, with 27 of its spare
+cells: the 1.5 sources stay as released, the RTL, reference model and bench changes are the patches
+in [eco/patches](eco/patches), and the fix is the scripted stage [eco/reject_trip.tcl](eco/reject_trip.tcl)
+with its table [eco/reject_trip.csv](eco/reject_trip.csv) on the rebuilt, routed 1.5 database.
+Ports, pins, outline, bump map, macro placement, base layers and abstract are those of 1.5, and so
+is every target, with `core_clk` at 909 ps in func and func_sw_off. Interface change: software must
+write 0 to the CONTROL bits that it does not use ([doc/interface.rst](doc/interface.rst),
+[doc/integration.rst](doc/integration.rst)). The release run (F18 in [runs/runs.rst](runs/runs.rst),
+record [runs/14_release_1_6.rst](runs/14_release_1_6.rst)) started from a fresh clone of 69781c3 with
+an empty build folder. `make signoff SIGNOFF_ARGS=--record` rebuilt release 1.5, whose base layers
+matched the committed digest, signed it off, made the fix and signed it off with
+`signoff/zuera_rg_eco.toml`: SIGNOFF PASS on both, with every own check passing on both layouts and
+every view written and read back from the fix. `signoff run --release` then passed with nothing open
+on both configurations. Release 1.5 (commit 911e065) is the same part without the fix. The function
+includes release 1.2's interface change: a lane rejects a record with any of the reserved bits
+46:32 set, so senders must drive the 120 inputs `lane*_data[46:32]` to zero and the top level must
+connect them.
 
 ## Targets
 
-Every figure below comes from sign-off in run F17 on the release 1.5 sources, unless the row says
-otherwise. The requirements are those of release 1.4.
+Every figure below comes from sign-off of the release 1.6 fix (`signoff/zuera_rg_eco.toml`) in run
+F18, unless the row says otherwise. The requirements are those of release 1.4, and the fix's own
+goals are in the next section.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup, func | slack >= 0 at SS and FF, `core_clk` 909 ps | +38.9 ps SS, +256.1 ps FF |
-| Setup, func_sw_off | slack >= 0 at SS and FF, `core_clk` 909 ps | +52.2 ps SS, +270.2 ps FF |
-| Setup, scan_shift | slack >= 0 at SS and FF, both clocks 10 ns | +1,296.5 ps SS, +1,596.7 ps FF |
+| Setup, func | slack >= 0 at SS and FF, `core_clk` 909 ps | +39.0 ps SS, +255.7 ps FF |
+| Setup, func_sw_off | slack >= 0 at SS and FF, `core_clk` 909 ps | +52.1 ps SS, +270.0 ps FF |
+| Setup, scan_shift | slack >= 0 at SS and FF, both clocks 10 ns | +1,296.4 ps SS, +1,597.0 ps FF |
 | Hold, every mode | slack >= 0 at SS and FF | +28.2 ps SS, +10.9 ps FF |
-| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +31.5 ps SS, hold +11.8 ps FF |
+| Flow's own timing, func | met with its 5 ps setup and 10 ps hold margins | setup +31.9 ps SS, hold +11.8 ps FF |
 | SLVT share of instances (own check) | at most 35% | 4.4% |
-| Lane input budget, lane inputs | 450 ps | worst setup +67.4 ps SS, +261.2 ps FF; hold +54.1 ps SS, +15.0 ps FF |
-| Lane input budget, of those the reserved inputs | 450 ps | worst setup +67.4 ps SS, +261.2 ps FF; hold +62.5 ps SS, +23.7 ps FF |
-| Lane input budget, lane ready outputs | 450 ps | worst setup +107.6 ps SS, +256.1 ps FF; hold +152.8 ps SS, +75.1 ps FF |
-| Credit link output budget, link outputs | 350 ps | worst setup +135.0 ps SS, +319.2 ps FF; hold +107.3 ps SS, +48.2 ps FF |
-| Credit link output budget, credit inputs | 350 ps | worst setup +296.3 ps SS, +420.9 ps FF; hold +63.5 ps SS, +19.1 ps FF |
+| Lane input budget, lane inputs | 450 ps | worst setup +67.4 ps SS, +261.5 ps FF; hold +54.0 ps SS, +15.3 ps FF |
+| Lane input budget, of those the reserved inputs | 450 ps | worst setup +67.4 ps SS, +261.5 ps FF; hold +62.5 ps SS, +24.0 ps FF |
+| Lane input budget, lane ready outputs | 450 ps | worst setup +107.5 ps SS, +255.7 ps FF; hold +152.8 ps SS, +74.8 ps FF |
+| Credit link output budget, link outputs | 350 ps | worst setup +135.0 ps SS, +318.9 ps FF; hold +107.3 ps SS, +47.9 ps FF |
+| Credit link output budget, credit inputs | 350 ps | worst setup +296.3 ps SS, +421.2 ps FF; hold +63.4 ps SS, +19.4 ps FF |
 | Register port budget, inputs | 4 ns | worst setup +5,738.3 ps SS, +5,858.1 ps FF; hold +49.6 ps SS, +13.7 ps FF |
 | Register port budget, outputs | 4 ns | worst setup +5,722.1 ps SS, +5,849.4 ps FF; hold +123.9 ps SS, +57.2 ps FF |
 | Clock gate enables, against their own gate's clock (flow's route report) | slack >= 0 | 1,094 enables, none below zero, worst +54.3 ps SS |
 | Per-SRAM slack, worst of the 12 macros (flow's route report) | slack >= 0 | setup in +184.0 ps, gate enable +363.8 ps, read data +322.6 ps, input hold +97.8 ps SS and +20.8 ps FF |
 | Fill arrival to first cancel beat | at most 14 cycles | 12 cycles |
+| Rejected record to first cancel beat, `reject_trip` set (bench, RTL and final netlist) | at most 14 cycles | 5 cycles, the edge of a gap on the same record |
 | Sustained fills | at least 3,200 per 1,000 cycles | 3,515 |
-| Power of the cancel burst at TT (specification's bound of 70 pJ a cycle) | at most 77 mW | 71.7 mW (71.2 mW in release 1.4) |
+| Power of the cancel burst at TT (specification's bound of 70 pJ a cycle) | at most 77 mW | 71.7 mW (71.7 mW in release 1.5) |
 | Static IR drop at 1.25 times peak (71.7 mW peak) | under 3% | VDD 1.91%, VDD_SW 0.51%, VSS 2.35% |
 | Power-down and power-up, four-state, routed netlist at 909 ps (own check) | no unknown passes a clamp, domain clock still while off | pass, 378 cycles, 357 clamps (4 spare), 1,377 flops forced unknown (9 spare), clock still in 165 cycles off |
 | SRAM clock gating in the workload, routed netlist at 909 ps (own check) | each macro clock pin rises only with its enable, and with every enable | pass, 20 pins, 12,011 cycles, 76,948 edges for 76,948 enabled accesses |
 | Clock-pin slew at TT, SRAM and clock gate pins (own check; sign-off judges the registers') | at most 60 ps | 50.7 ps worst, at a 256x64 macro's clock pin |
-| Size, without the spares | about 50,000 cells | 51,157 logic cells, 12,719 registers, 1,094 clock gates (synthesis) |
+| Known after reset, routed and synthesized netlists (own check) | every control output, and the read data of CONTROL and TRIP_CAUSE | pass, 27 outputs in 754 cycles, 7 register reads |
+| Size, without the spares | about 50,000 cells | 51,157 logic cells, 12,719 registers, 1,094 clock gates in the 1.5 synthesis that the layout holds, and 24 gates and 3 flops taken from the spares |
 | Utilization, outline fixed | 52% starting | 54.7% placed and 56.2% routed without the spares, 55.3% and 56.8% with them |
 | Outline | L in a 1.1:1 box, notch 30%, box at most 36,665 um2 | 200.88 x 182.52 um box (36,665 um2), notch 109.62 x 100.44 um, L 25,654 um2, no shape outside the L; ports, pins, die, core and macros as in release 1.2 |
 
-The port rows give the worst slack of each group of ports in func (`make port-slack` on F17's
-sign-off layout and parasitics, [runs/zuera_rg_ports.txt](runs/zuera_rg_ports.txt)).
+The port rows give the worst slack of each group of ports in func (`make port-slack` on F18's
+sign-off layout and parasitics of the fix, [runs/zuera_rg_ports.txt](runs/zuera_rg_ports.txt)).
 Sign-off judges IR at the peak load against 3% / 1.25 = 2.4% (VDD 1.53%, VDD_SW 0.41%, VSS
 1.88%); the table gives those figures times 1.25. Clock skew was 33.2 ps, port skew 17.0 ps and
-the registers' clock-pin slew 36.2 ps at TT (limit 60 ps). Global routing left 31 gcell edges
-over their adjusted capacity, all with free tracks, and the detailed router ended with no
-violation. The SRAM views are typical only, so every figure on a path through them, and the power
-and IR figures, are estimates. The flow's own figures come from F17's route report
-([runs/zuera_rg_route.txt](runs/zuera_rg_route.txt)).
+the registers' clock-pin slew 36.2 ps at TT (limit 60 ps). The release 1.5 layout, rebuilt in F18,
+gave the same figures within 0.5 ps and SIGNOFF PASS with its own configuration. The SRAM views are
+typical only, so every figure on a path through them, and the power and IR figures, are estimates.
+The flow's own figures come from the fix's route report ([runs/zuera_rg_eco_route.txt](runs/zuera_rg_eco_route.txt)).
+
+## Release 1.6 fix
+
+Figures from F18 (`make eco-reports`, `make check-spares-used`, sign-off of the fix). The fix's
+own goals are in `signoff/zuera_rg_eco.toml`.
+
+| Item | Figure |
+|---|---|
+| Spares used | 27 in 11 always-on groups: 6 inverters, 4 NAND2, 11 NOR2, 1 AOI22, 2 OAI22, 3 scan flops |
+| Cells added, removed, resized, moved (goal 0 each) | 0, 0, 0, 0; `[frozen]` base layers, pins and outline equal to the rebuilt 1.5 layout |
+| Nets rerouted (goal at most 74) | 62: the 61 that the stage rewired, 24 of them new, and one that the router moved beside them |
+| Layers changed | M1 to M7 and V1 to V6 (M1 only in V1 landings); V0, V7 to V9, M8, M9 and Pad unchanged ([runs/zuera_rg_eco_layers.txt](runs/zuera_rg_eco_layers.txt)) |
+| New crossings | none: lanes 4 to 7 are read at their reject clamps' outputs |
+| New paths, worst slack on the flow's extraction in func | setup +93.6 ps SS (the trip), hold +34.3 ps FF (the `reject_trip` write mux) |
+| Trip cycle of a reject | the trip register at edge 3 after the take, as for a gap; first cancel beat at edge 5 |
+| Used flops in the scan chains | chain 5, flops 270, 385 and 1,641 of 1,894; scan shift passes |
+| Equivalence | sign-off's equiv proves the fix's netlist equal to the patched RTL synthesized with the 1.5 script; rtl passes |
 
 ## Spare cells
 
-Figures from F17's layout (`make check-spares`, route report). The size target counts the design
-without the spares.
+Figures from F18's layout of the fix (`make check-spares-used`, route report). The size target
+counts the design without the spares.
 
 | Item | Figure |
 |---|---|
 | Groups | 113 on a 14 um grid (104 always-on, 9 in VDD_SW), 15 moved over 2 um from their grid point, at most 19.0 um |
 | Cells of a group | two INVx1, two NAND2x1, two NOR2x1, AOI22x1, OAI22x1, XOR2x2, BUFx2, SDFHx1, TIEHIx1, TIELOx1 |
-| Cells by kind | 226 inverters, 226 NAND2, 226 NOR2, 113 AOI22, 113 OAI22, 113 XOR2, 113 buffers, 113 scan flops, 113 tie-high, 117 tie-low |
-| Spare clamps | 4 AND2x2 in the band outside the VDD_SW region, each with its tie-low |
+| Cells by kind, as placed | 226 inverters, 226 NAND2, 226 NOR2, 113 AOI22, 113 OAI22, 113 XOR2, 113 buffers, 113 scan flops, 113 tie-high, 117 tie-low |
+| Left after release 1.6, always-on | 202 inverters, 204 NAND2, 197 NOR2, 103 AOI22, 102 OAI22, 104 XOR2, 104 buffers, 101 scan flops, 4 clamps |
+| Left after release 1.6, VDD_SW | 18 inverters, 18 NAND2, 18 NOR2, 9 each of AOI22, OAI22, XOR2, buffer and scan flop |
+| Spare clamps | 4 AND2x2 in the band outside the VDD_SW region, each with its tie-low, all free |
 | Cells and area | 1,477 cells, 160.3 um2, 1.65% of the 9,742 um2 of logic cells without them |
 | Design without and with spares (routed) | 62,186 and 63,663 cells, 12,719 and 12,832 registers, 9,742 and 9,903 um2 |
-| Largest distance from a logic cell to the nearest spare, always-on | inverter 21.0, NAND2 20.6, NOR2 20.2, AOI22 20.0, OAI22 19.6, XOR2 19.3, buffer 19.1, flop 18.6, tie-high 18.3, tie-low 18.2 um |
+| Largest distance from a logic cell to the nearest free spare, always-on | inverter 21.0, NAND2 20.6, NOR2 20.2, AOI22 20.0, OAI22 19.6, XOR2 19.3, buffer 19.1, flop 18.6, tie-high 18.3, tie-low 18.2 um |
 | Largest distance in VDD_SW | 9.6 to 11.4 um |
 
 The largest distances come from cells around bank 3's channel, which the grid keeps clear, and
-from the clock and repair buffers along the macros.
+from the clock and repair buffers along the macros. The fix took its spares from the groups
+around the threshold unit and the register file, so the largest distances did not change.
 
 ## Release history
 
@@ -105,10 +133,12 @@ from the clock and repair buffers along the macros.
 | 1.3 | 920e3a3 | F13 | The 1.2 change folded into the sources and the outline fixed as figures. Power of the cancel burst from 81.9 to 62.2 mW by SRAM clock gates and register load enables. Abstract unchanged, timing models new |
 | 1.4 | 3154cba | F15 | 1.1 GHz speed grade: `core_clk` at 909 ps, long paths changed at their cause in the lanes, banks and threshold unit, LVT clock gates sized to their load, SRAM clocks placed from both sides. Function, interface and abstract unchanged, timing models new |
 | 1.5 | 911e065 | F17 | Spare cells for metal-only fixes: 113 groups on a 14 um grid and 4 spare clamps, with a readiness check and a committed base-layer digest. Testbench catches four of the five mutants that survived 1.4, and tests the crossbar's same-cycle second round; release 1.3 comparisons run by `make`. Function, interface and abstract unchanged, timing models new |
+| 1.6 | 69781c3 | F18 | A rejected record trips the gate with `CONTROL[2]` `reject_trip` set, shown in `TRIP_CAUSE[4]`, made in metal alone with 27 spare cells on the 1.5 base layers (M1 to M7, V1 to V6 changed). Interface change: software writes 0 to unused CONTROL bits. Abstract unchanged, timing models new |
 
 Each release rebuilds from its commit, since every result comes from the committed files. Check
 out the release's commit from the table and run `make signoff` there. At 27e9215, `make signoff`
-builds and signs off release 1.1 and then the 1.2 ECO on its layout. Sign-off compares each
+builds and signs off release 1.1 and then the 1.2 ECO on its layout, and from 69781c3 it builds and
+signs off release 1.5 and then the 1.6 fix on its layout. Sign-off compares each
 project with the limits that are locked now, so on a commit of release 1.3 or earlier its lock
 item reports that the project's limits give `core_clk` a period of 1.0 ns where the locked ones
 give 0.909 ns; every other check judges that release at its own period.
@@ -116,7 +146,7 @@ give 0.909 ns; every other check judges that release at its own period.
 ## Open items
 
 - One mutant survives sign-off's mutant check (29 of 30 and 20 of 20 control mutants caught in
-  F17): the slot-valid reset term of bank 0 stuck at 0. Every core reset restarts the bank's
+  F17, and in F18 on the patched RTL): the slot-valid reset term of bank 0 stuck at 0. Every core reset restarts the bank's
   initialization walk, which clears the valid bits before anything can read one, so no test can
   tell the mutant apart; it stays listed with that argument and no project proof stands in for
   sign-off's check ([runs/13_release_1_5.rst](runs/13_release_1_5.rst)).
@@ -129,6 +159,15 @@ give 0.909 ns; every other check judges that release at its own period.
   bank's SRAM pins changed on purpose, so a pin-for-pin proof does not apply.
 - The largest distance from an always-on logic cell to the nearest spare is 18.2 to 21.0 um,
   against the 10 um the plan aimed at, at cells around bank 3's channel, which takes no groups.
+- Sign-off's mutant draw on the patched RTL in F18 held no mutant of the new logic. The bench's new
+  steps were seen to fail on eleven hand-made mutants of it (reject_trip stuck at 0, the cause a
+  cycle late or early, the cause bit not sticky or not cleared, the arm mask missing, CONTROL bit 2
+  not read, lanes 4 to 7 left out, the enable at the wrong stage, reset to 1, a cause without a
+  trip), in copies outside the repository ([runs/14_release_1_6.rst](runs/14_release_1_6.rst)).
+- The reset-known run reads the reject cause register only through its effect, since it is not
+  readable and `trip_arm` masks it after reset; its bad case cuts the reset term of `reject_trip`.
+  The lane reject registers also reset, so a cut reset term of the cause register alone would not
+  show there.
 - VSS drops 1.88% at peak load against the 2.4% limit, 0.52 points of margin.
 - The SRAMs draw 45.6 mW of the burst's 71.7 mW. The activity in the 18 ns burst window was not
   broken down further.
@@ -137,8 +176,9 @@ give 0.909 ns; every other check judges that release at its own period.
 
 ## Hand-off views
 
-`make views` writes these into `build/views/` from the final layout and reads each one back
-with the tool that would use it. [doc/integration.rst](doc/integration.rst) describes them.
+`make views` writes these into `build/views/` from the final layout of the release 1.6 fix and
+reads each one back with the tool that would use it. The abstract equals that of release 1.5 (and
+1.3), and the netlist power intent finds no new crossing. [doc/integration.rst](doc/integration.rst) describes them.
 
 | View | File |
 |---|---|
@@ -164,11 +204,15 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make place` | the floorplan and global placement with scan stitched, `build/flow/placed.def` |
 | `make final` | clock tree, routing, timing ECO and GDS: `build/flow/final.{def,v,gds}` |
 | `make views` | the hand-off views in `build/views/`, each read back |
-| `make signoff` | the layout, every sign-off check, then the project's own checks and the views |
-| `make port-slack` | worst slack of each port group on the last sign-off run, in `runs/zuera_rg_ports.txt` |
-| `make parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint |
+| `make signoff` | release 1.5 and then the 1.6 fix, each with every sign-off check and the project's own checks, then the views from the fix |
+| `make port-slack` | worst slack of each port group on the fix's last sign-off run, in `runs/zuera_rg_ports.txt` |
+| `make parasitics-gap`, `make eco-parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint, for 1.5 or the fix |
 | `make check-spares` | each spare cell against the spare grid, its wiring and domain, and the distances to spares (run by `make signoff`) |
 | `make base-layers`, `make check-base-layers` | write the base-layer digest of the final layout, or compare a rebuild with the committed one |
+| `make eco-layout` | the release 1.6 fix on the rebuilt 1.5 database, after its base-layer check: `build/eco/flow/final.{def,v,gds}` |
+| `make eco-reports` | the fix's timing in every mode, its new paths, its picture and the layers it changed, in `runs/zuera_rg_eco_*` |
+| `make check-spares-used` | the spares that the fix uses as wired by it, every other spare as before, and the spares left (run by `make signoff`) |
+| `make eco-bench-bad` | the 1.6 bench on the 1.5 RTL, which must fail at its first reject-trip step |
 | `make compare`, `make compare-long` | the lanes, a bank and the threshold unit beside their release 1.3 versions, short (CI) or long |
 | `make model` | the two protocol models (not in CI) |
 | `make ci` | the test command: `bash .ci/run` |
