@@ -18,6 +18,9 @@ FORCE:
 
 # The release's base-layer digest, which a metal-only fix holds the rebuilt database to
 BASE_LAYERS := runs/zuera_rg_base_layers.txt
+# The metal of the released 1.5 and 1.6 final layouts, which every rebuild is held to
+WIRE_LAYERS := runs/zuera_rg_wire_layers.txt
+ECO_WIRE_LAYERS := runs/zuera_rg_eco_wire_layers.txt
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -79,6 +82,29 @@ check-base-layers-bad:
 	    > build/checks/base_layers_bad/check.log; then echo "BASE LAYERS: a moved spare was not found"; exit 1; fi
 	@grep -q '^BASE LAYERS FAIL' build/checks/base_layers_bad/check.log && echo "BASE LAYERS: a moved spare failed as expected"
 
+# WIRE LAYERS
+# The digest by layer of the routed and special wires and vias of the released 1.5 and 1.6 final
+# layouts. A change to a shared script that moves a strap or a wire of either fails the check, even
+# where no instance moves. The bad case moves one routed wire by a track.
+wire-layers:
+	python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --write $(WIRE_LAYERS)
+	python3 scripts/wire_layers.py --def $(ECO_OUT)/final.def --write $(ECO_WIRE_LAYERS)
+
+check-wire-layers:
+	python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --check $(WIRE_LAYERS)
+
+eco-check-wire-layers:
+	python3 scripts/wire_layers.py --def $(ECO_OUT)/final.def --check $(ECO_WIRE_LAYERS)
+
+check-wire-layers-bad:
+	@mkdir -p build/checks/wire_layers_bad
+	@expect=$$(python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --move-wire build/checks/wire_layers_bad/moved.def \
+	    | sed -n 's/^expect //p'); test -n "$$expect" || { echo "WIRE LAYERS: the moved case could not be written"; exit 1; }; \
+	if python3 scripts/wire_layers.py --def build/checks/wire_layers_bad/moved.def --check $(WIRE_LAYERS) \
+	    > build/checks/wire_layers_bad/check.log; then echo "WIRE LAYERS: a moved wire was not found"; exit 1; fi; \
+	grep -q "^WIRE LAYERS FAIL" build/checks/wire_layers_bad/check.log && grep -q "rebuilt only: $$expect " build/checks/wire_layers_bad/check.log \
+	    && echo "WIRE LAYERS: a wire moved on M2 failed as expected"
+
 # SIGN-OFF
 # Release 1.5 is built and signed off first, then the release 1.6 fix on its layout. Each gets the
 # own checks on its layout netlist, and the hand-off views come from the fix. SIGNOFF_ARGS=--record
@@ -87,6 +113,7 @@ SIGNOFF_ARGS ?=
 
 signoff: synth
 	$(MAKE) final
+	$(MAKE) --no-print-directory check-wire-layers
 	$(MAKE) --no-print-directory check-power-sources
 	signoff run signoff/zuera_rg.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
@@ -102,6 +129,7 @@ ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.de
     OWN_BAD_CHECKS='$(addsuffix -bad,$(ECO_OWN_CHECKS)) reset-known-fix-bad'
 
 eco-signoff: eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-check-wire-layers
 	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
@@ -138,4 +166,5 @@ ci:
 	bash .ci/run
 
 .PHONY: all FORCE signoff eco-signoff eco-own-checks eco-own-checks-bad port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
-    check-spares-bad base-layers check-base-layers check-base-layers-bad
+    check-spares-bad base-layers check-base-layers check-base-layers-bad wire-layers check-wire-layers eco-check-wire-layers \
+    check-wire-layers-bad
