@@ -48,6 +48,10 @@ export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# SPARES
+# Bank 3's channel holds more logic than it has room for, so the spare grid keeps out of it.
+export SPARE_CLOSED_CHANNEL = u_bank3.u_window_ram.u_macro u_bank3.u_closed_ram.u_macro
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

@@ -18,9 +18,44 @@ foreach {layer ohms} {
 # switching, leakage, total in W, as sign-off's power check writes it), in which each macro has
 # the power of its own Liberty view. The analysis then runs at that load against the 2.4 % limit. Without it the peak load is estimated: each 256x64 takes 3 mW and each 64x64 2 mW,
 # the logic 20 mW spread over the standard cells by area, at 1.25 times that load against 3 %.
+# With IR_MEASURED_POWER, a power table of another layout of the same netlist, each macro draws
+# its power in that table and the logic the table's remainder, spread over the standard cells by
+# area, all scaled to a peak of IR_PEAK_MW, against the 2.4 % limit. This judges a new outline
+# before its own sign-off power run exists.
 set macro_power [dict create fakeram_256x64 0.003 fakeregfile_64x64 0.002]
 set loaded [expr {[info exists ::env(IR_INSTANCE_POWER)] && $::env(IR_INSTANCE_POWER) ne ""}]
-if {$loaded} {
+set measured [expr {[info exists ::env(IR_MEASURED_POWER)] && $::env(IR_MEASURED_POWER) ne ""}]
+if {$measured} {
+  set limit 2.4
+  set table [open $::env(IR_MEASURED_POWER) r]
+  gets $table
+  set table_total 0.0
+  set table_macros 0.0
+  set macro_power [dict create]
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] name cell - - - total
+    set table_total [expr {$table_total + $total}]
+    if {[string match fake* $cell]} {
+      set table_macros [expr {$table_macros + $total}]
+      dict set macro_power [string map {\\ {}} $name] $total
+    }
+  }
+  close $table
+  if {$table_total <= 0.0 || [dict size $macro_power] == 0} {
+    utl::error FLW 913 "$::env(IR_MEASURED_POWER) holds no power or no macro."
+  }
+  set scale [expr {$::env(IR_PEAK_MW) / 1000.0 / $table_total}]
+  set logic_power [expr {$table_total - $table_macros}]
+  set logic_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+      set logic_area [expr {$logic_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  puts [format "ir_measured table %.2f mW, macros %.2f mW, logic %.2f mW, scaled by %.3f to %.1f mW" \
+    [expr {1000 * $table_total}] [expr {1000 * $table_macros}] [expr {1000 * $logic_power}] $scale $::env(IR_PEAK_MW)]
+} elseif {$loaded} {
   set scale 1.0
   set limit 2.4
   set table [open $::env(IR_INSTANCE_POWER) r]
@@ -52,7 +87,17 @@ foreach inst [$block getInsts] {
   if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
-  if {$loaded} {
+  if {$measured} {
+    if {[$master isBlock]} {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $macro_power $name]} {
+        utl::error FLW 914 "Macro $name is not in $::env(IR_MEASURED_POWER)."
+      }
+      set power [dict get $macro_power $name]
+    } else {
+      set power [expr {$logic_power * [$master getWidth] * double([$master getHeight]) / $logic_area}]
+    }
+  } elseif {$loaded} {
     set name [string map {\\ {}} [$inst getName]]
     if {![dict exists $instance_power $name]} {
       incr missing
@@ -78,7 +123,7 @@ if {$loaded && $missing > 0} {
 }
 puts [format "ir_load %.1f mW (VDD %.1f, VDD_SW %.1f) %s" [expr {1000 * $total}] \
   [expr {1000 * [dict get $per_net VDD]}] [expr {1000 * [dict get $per_net VDD_SW]}] \
-  [expr {$loaded ? "from $::env(IR_INSTANCE_POWER)" : "estimated"}]]
+  [expr {$measured ? "measured on another layout, scaled" : ($loaded ? "from $::env(IR_INSTANCE_POWER)" : "estimated")}]]
 
 # SOURCES
 # The bump list gives feed points on the M9 straps under each pad. Each becomes a square as wide as

@@ -19,7 +19,7 @@ set tie_of_kind {inv0 tielo inv1 tielo nand0 tiehi nand1 tiehi nor0 tielo nor1 t
   xor tielo buf tielo}
 set clamp_cells {clamp AND2x2_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
 
-set pitch 14.0
+set pitch [expr {[info exists ::env(SPARE_PITCH)] ? double($::env(SPARE_PITCH)) : 14.0}]
 set edge_band 3.0
 set spare_clamps 4
 
@@ -40,9 +40,9 @@ proc cells_width {cells} {
 }
 
 # KEEP-OUTS
-# Macro halos, the notch and a band along the outline where the pins are reached. Bank 3's channel
-# holds more logic than it has room for, so its grid points move out of it; the other channels
-# take their groups.
+# Macro halos, blockages and a band along the outline where the pins are reached. A channel that
+# holds more logic than it has room for is named in the outline's settings by the macros on its
+# two sides, and its grid points move out of it.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 proc grown {box margin} {
   set grow [dbu $margin]
@@ -58,9 +58,12 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   lappend keepouts [grown [$blockage getBBox] $edge_band]
 }
-set channel_west [[[$block findInst u_bank3.u_window_ram.u_macro] getBBox] xMax]
-set channel_box [[$block findInst u_bank3.u_closed_ram.u_macro] getBBox]
-lappend keepouts [list $channel_west 0 [$channel_box xMin] [$channel_box yMax]]
+if {[info exists ::env(SPARE_CLOSED_CHANNEL)] && $::env(SPARE_CLOSED_CHANNEL) ne ""} {
+  lassign $::env(SPARE_CLOSED_CHANNEL) west_macro east_macro
+  set channel_west [[[$block findInst $west_macro] getBBox] xMax]
+  set channel_box [[$block findInst $east_macro] getBBox]
+  lappend keepouts [list $channel_west 0 [$channel_box xMin] [$channel_box yMax]]
+}
 set die [$block getDieArea]
 set band [dbu $edge_band]
 lappend keepouts [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]]
@@ -243,8 +246,9 @@ proc record {stream number placed switched} {
 }
 
 # GRID
-# Points of the grid that fall on a macro are dropped; the others take the nearest free place in
-# rows of their own domain, so that a point on a channel or halo moves rather than being lost.
+# Points of the grid that fall on a macro are dropped, or with SPARE_MACRO_POINTS set to move, take
+# the nearest free place beside it. The others take the nearest free place in rows of their own
+# domain, so that a point on a channel or halo moves rather than being lost.
 set solid {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -263,6 +267,85 @@ set dropped 0
 set max_shift 0.0
 set area 0.0
 set counts [dict create VDD 0 VDD_SW 0]
+set macro_points [expr {[info exists ::env(SPARE_MACRO_POINTS)] ? $::env(SPARE_MACRO_POINTS) : "drop"}]
+
+proc place_spare_group {gx gy} {
+  global rows region_box width number moved max_shift area counts stream group_cells tie_of_kind \
+    switched_clock core_clock scan_enable
+  set switched [expr {[dbu $gx] < [$region_box xMax] && [dbu $gy] < [$region_box yMax]}]
+  set place [nearest_place [dbu $gx] [dbu $gy] $width $switched]
+  if {$place eq ""} {
+    utl::error FLW 911 "Spares: no free place for the group at ($gx, $gy) um."
+  }
+  lassign $place index left
+  take_place $index $left $width
+  incr number
+  set prefix [format "spare_%03d" $number]
+  set placed [place_cells $prefix $group_cells $index $left $switched]
+  set row_box [[lindex $rows $index 0] getBBox]
+  set shift [expr {hypot([um $left] + [um $width] / 2 - $gx, [um [$row_box yMin]] + 0.135 - $gy)}]
+  set max_shift [expr {max($max_shift, $shift)}]
+  if {$shift > 2.0} {
+    incr moved
+    puts [format "Spares: group %d moved %.1f um from the grid point (%.1f, %.1f)" $number $shift $gx $gy]
+  }
+
+  dict for {kind tie} $tie_of_kind {
+    tie_inputs [dict get $placed $kind] [dict get $placed $tie]
+  }
+  set flop [dict get $placed flop]
+  [$flop findITerm D] connect [tie_net [dict get $placed tielo]]
+  [$flop findITerm CLK] connect [expr {$switched ? $switched_clock : $core_clock}]
+  [$flop findITerm SE] connect $scan_enable
+  dict for {kind inst} $placed {
+    set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+  dict incr counts [expr {$switched ? "VDD_SW" : "VDD"}]
+  record $stream $number $placed $switched
+}
+
+# CHANNEL POINTS
+# With SPARE_CHANNEL_POINTS set, each gap of 3 to 20 um between two macros that face each other
+# takes points along its middle line at the grid pitch, ahead of the grid, so that the logic of
+# the channels and corridors between macro columns has its own groups.
+set channel_points 0
+if {[info exists ::env(SPARE_CHANNEL_POINTS)] && $::env(SPARE_CHANNEL_POINTS)} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set gaps {}
+  foreach a $macros {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $macros {
+      lassign $b bx0 by0 bx1 by1
+      set low [expr {max($ay0, $by0)}]
+      set high [expr {min($ay1, $by1)}]
+      if {$bx0 - $ax1 >= 3.0 && $bx0 - $ax1 <= 20.0 && $high - $low >= 3.0} {
+        lappend gaps [list [expr {($ax1 + $bx0) / 2}] $low [expr {($ax1 + $bx0) / 2}] $high]
+      }
+      set low [expr {max($ax0, $bx0)}]
+      set high [expr {min($ax1, $bx1)}]
+      if {$by0 - $ay1 >= 3.0 && $by0 - $ay1 <= 20.0 && $high - $low >= 3.0} {
+        lappend gaps [list $low [expr {($ay1 + $by0) / 2}] $high [expr {($ay1 + $by0) / 2}]]
+      }
+    }
+  }
+  foreach gap [lsort -unique $gaps] {
+    lassign $gap x0 y0 x1 y1
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $pitch)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set t [expr {($k + 0.5) / $count}]
+      place_spare_group [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]
+      incr channel_points
+    }
+  }
+}
+
 for {set gy [expr {$pitch / 2}]} {$gy < [um [$die yMax]]} {set gy [expr {$gy + $pitch}]} {
   for {set gx [expr {$pitch / 2}]} {$gx < [um [$die xMax]]} {set gx [expr {$gx + $pitch}]} {
     set on_macro 0
@@ -274,38 +357,11 @@ for {set gy [expr {$pitch / 2}]} {$gy < [um [$die yMax]]} {set gy [expr {$gy + $
     }
     if {$on_macro} {
       incr dropped
-      continue
+      if {$macro_points ne "move"} {
+        continue
+      }
     }
-    set switched [expr {[dbu $gx] < [$region_box xMax] && [dbu $gy] < [$region_box yMax]}]
-    set place [nearest_place [dbu $gx] [dbu $gy] $width $switched]
-    if {$place eq ""} {
-      utl::error FLW 911 "Spares: no free place for the group at ($gx, $gy) um."
-    }
-    lassign $place index left
-    take_place $index $left $width
-    incr number
-    set prefix [format "spare_%03d" $number]
-    set placed [place_cells $prefix $group_cells $index $left $switched]
-    set row_box [[lindex $rows $index 0] getBBox]
-    set shift [expr {hypot([um $left] + [um $width] / 2 - $gx, [um [$row_box yMin]] + 0.135 - $gy)}]
-    set max_shift [expr {max($max_shift, $shift)}]
-    if {$shift > 2.0} {
-      incr moved
-      puts [format "Spares: group %d moved %.1f um from the grid point (%.1f, %.1f)" $number $shift $gx $gy]
-    }
-
-    dict for {kind tie} $tie_of_kind {
-      tie_inputs [dict get $placed $kind] [dict get $placed $tie]
-    }
-    set flop [dict get $placed flop]
-    [$flop findITerm D] connect [tie_net [dict get $placed tielo]]
-    [$flop findITerm CLK] connect [expr {$switched ? $switched_clock : $core_clock}]
-    [$flop findITerm SE] connect $scan_enable
-    dict for {kind inst} $placed {
-      set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-    }
-    dict incr counts [expr {$switched ? "VDD_SW" : "VDD"}]
-    record $stream $number $placed $switched
+    place_spare_group $gx $gy
   }
 }
 
@@ -381,4 +437,7 @@ foreach inst [$block getInsts] {
 puts [format "Spares: %d groups (%d in VDD_SW, %d moved over 2 um, at most %.1f um), %d grid points on macros, %d spare clamps on %s/%s from %s" \
   [expr {[dict get $counts VDD] + [dict get $counts VDD_SW]}] [dict get $counts VDD_SW] $moved $max_shift $dropped \
   $spare_clamps AND2x2 $enable_pin $enable_net]
+if {$channel_points} {
+  puts "Spares: $channel_points groups on channel points"
+}
 puts [format "Spares: %.1f um2 of cells" $area]

@@ -413,6 +413,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", help="where to list the groups")
     parser.add_argument("--used", help="the spares that a metal-only fix uses, pin by pin, as its stage wrote them")
+    parser.add_argument("--max-distance", type=float, help="fail where a logic cell lies farther than this, in um, "
+                        "from the nearest spare of a kind in its domain")
     args = parser.parse_args()
 
     try:
@@ -468,6 +470,13 @@ def main():
                 stream.write(f"{number},{first['domain']},{first['x']:.3f},{first['y']:.3f},{len(names)}")
                 stream.write(f",{sum(n in wiring for n in names)}\n" if args.used else "\n")
 
+    if args.max_distance is not None:
+        if not largest and not problems:
+            problems.append("no distance could be measured")
+        for (kind, domain), distance in sorted(largest.items()):
+            if distance > args.max_distance:
+                problems.append(f"distance: a {domain} cell lies {distance:.1f} um from the nearest {kind}, "
+                                f"over {args.max_distance:.1f} um")
     if problems:
         for problem in problems[:30]:
             print(f"spares: {problem}")

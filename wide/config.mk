@@ -1,0 +1,90 @@
+DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(DESIGN_DIR)/..)
+STAGE_DIR := $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = zuera_rg
+export DESIGN_NICKNAME = zuera_rg
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/eco/synth/zuera_rg.v
+export SDC_FILE ?= $(PROJECT_DIR)/build/eco/synth/zuera_rg.sdc
+
+# LIBRARIES
+# Flops and the clock tree are LVT, bulk logic RVT, and repair may take SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# A rectangle for the south edge of the second chip. Its sides come from the bump sites: five columns
+# and three rows at 50 um pitch from (13.75, 12.5) um, each 16 um pad inside the outline and centred
+# on the M9 strap phase. The width is a whole number of sites.
+export DIE_WIDTH = 221.832
+export DIE_HEIGHT = 121.5
+export SWITCHED_WIDTH = 37.26
+export SWITCHED_HEIGHT = 37.80
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0.054 0.27 221.778 121.23
+export BUMP_ORIGIN = 13.75 12.5
+export BUMP_PITCH = 50
+export BUMP_COLUMNS = 5
+export BUMP_ROWS = 3
+export BUMP_PAD = 16
+export BANK_CHANNEL = 10
+# West edge of each two-bank group. Both stand on the south edge, 81 um (15 strap pitches) apart,
+# so that each column keeps the place on the 5.4 um strap pitch that it has on the L.
+export WEST_GROUP_X = 84.226
+export EAST_GROUP_X = 165.226
+export PRE_FLOORPLAN_TCL = $(STAGE_DIR)/keep.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(STAGE_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(STAGE_DIR)/taps.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SPARES
+# Groups on a 12 um grid. A grid point on a macro moves to the nearest free place rather than
+# being dropped, and each channel between macro columns gets points along its middle, so that no
+# logic cell lies more than 12 um from a group of its domain.
+export SPARE_PITCH = 12
+export SPARE_MACRO_POINTS = move
+export SPARE_CHANNEL_POINTS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(STAGE_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(STAGE_DIR)/region_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(STAGE_DIR)/region_buffers.tcl
+export TNS_END_PERCENT = 100
+# Sign-off's extraction read at most 1.5 ps less setup slack and 2.8 ps less hold slack than the
+# flow's on the worst thousand endpoints of the R4 layout (make parasitics-gap), so both margins
+# cover that.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# CLOCK TREE
+export LAYER_PARASITICS_FILE = $(STAGE_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(STAGE_DIR)/cts.tcl
+export POST_CTS_TCL = $(STAGE_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# ROUTING
+# Setup and hold are repaired again on the global routes, with the margins above.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(STAGE_DIR)/route.tcl
