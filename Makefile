@@ -27,6 +27,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/eco_bench.mk
+include tools/wide.mk
 include tools/views.mk
 include tools/compare.mk
 -include model/model.mk
