@@ -247,7 +247,7 @@ proc record {stream number placed switched} {
 
 # GRID
 # Points of the grid that fall on a macro are dropped, or with SPARE_MACRO_POINTS set to move, take
-# the nearest free place beside it. The others take the nearest free place in rows of their own
+# the nearest free place beside it where that lies within the pitch. The others take the nearest free place in rows of their own
 # domain, so that a point on a channel or halo moves rather than being lost.
 set solid {}
 foreach inst [$block getInsts] {
@@ -269,7 +269,7 @@ set area 0.0
 set counts [dict create VDD 0 VDD_SW 0]
 set macro_points [expr {[info exists ::env(SPARE_MACRO_POINTS)] ? $::env(SPARE_MACRO_POINTS) : "drop"}]
 
-proc place_spare_group {gx gy} {
+proc place_spare_group {gx gy {reach ""}} {
   global rows region_box width number moved max_shift area counts stream group_cells tie_of_kind \
     switched_clock core_clock scan_enable
   set switched [expr {[dbu $gx] < [$region_box xMax] && [dbu $gy] < [$region_box yMax]}]
@@ -278,6 +278,12 @@ proc place_spare_group {gx gy} {
     utl::error FLW 911 "Spares: no free place for the group at ($gx, $gy) um."
   }
   lassign $place index left
+  if {$reach ne ""} {
+    set row_box [[lindex $rows $index 0] getBBox]
+    if {hypot([um $left] + [um $width] / 2 - $gx, [um [$row_box yMin]] + 0.135 - $gy) > $reach} {
+      return 0
+    }
+  }
   take_place $index $left $width
   incr number
   set prefix [format "spare_%03d" $number]
@@ -302,6 +308,7 @@ proc place_spare_group {gx gy} {
   }
   dict incr counts [expr {$switched ? "VDD_SW" : "VDD"}]
   record $stream $number $placed $switched
+  return 1
 }
 
 # CHANNEL POINTS
@@ -346,8 +353,31 @@ if {[info exists ::env(SPARE_CHANNEL_POINTS)] && $::env(SPARE_CHANNEL_POINTS)} {
   }
 }
 
+# REGION GRID
+# With SPARE_REGION_GRID set, the VDD_SW region takes a grid of its own, centred in its box at no
+# more than the pitch, and the main grid leaves it, so that its corners are as well served as the
+# middle of the block.
+set region_grid [expr {[info exists ::env(SPARE_REGION_GRID)] && $::env(SPARE_REGION_GRID)}]
+if {$region_grid} {
+  set region_x0 [um [$region_box xMin]]
+  set region_y0 [um [$region_box yMin]]
+  set region_width [expr {[um [$region_box xMax]] - $region_x0}]
+  set region_height [expr {[um [$region_box yMax]] - $region_y0}]
+  set columns [expr {int(ceil($region_width / $pitch))}]
+  set rows_in_region [expr {int(ceil($region_height / $pitch))}]
+  for {set j 0} {$j < $rows_in_region} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      place_spare_group [expr {$region_x0 + ($i + 0.5) * $region_width / $columns}] \
+        [expr {$region_y0 + ($j + 0.5) * $region_height / $rows_in_region}]
+    }
+  }
+}
+
 for {set gy [expr {$pitch / 2}]} {$gy < [um [$die yMax]]} {set gy [expr {$gy + $pitch}]} {
   for {set gx [expr {$pitch / 2}]} {$gx < [um [$die xMax]]} {set gx [expr {$gx + $pitch}]} {
+    if {$region_grid && [dbu $gx] < [$region_box xMax] && [dbu $gy] < [$region_box yMax]} {
+      continue
+    }
     set on_macro 0
     foreach box $solid {
       lassign $box x0 y0 x1 y1
@@ -356,10 +386,10 @@ for {set gy [expr {$pitch / 2}]} {$gy < [um [$die yMax]]} {set gy [expr {$gy + $
       }
     }
     if {$on_macro} {
-      incr dropped
-      if {$macro_points ne "move"} {
-        continue
+      if {$macro_points ne "move" || ![place_spare_group $gx $gy $pitch]} {
+        incr dropped
       }
+      continue
     }
     place_spare_group $gx $gy
   }

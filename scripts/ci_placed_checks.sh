@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PLACED_DEF=${PLACED_DEF:-build/flow/placed.def}
 export KIT=${KIT:-build/kit}
-log=build/ci/placed_checks.log
+log=${PLACED_LOG:-build/ci/placed_checks.log}
 mkdir -p build/ci
 test -s "$PLACED_DEF" || { echo "no placed design at $PLACED_DEF"; exit 1; }
 

@@ -56,12 +56,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SPARES
-# Groups on a 12 um grid. A grid point on a macro moves to the nearest free place rather than
-# being dropped, and each channel between macro columns gets points along its middle, so that no
-# logic cell lies more than 12 um from a group of its domain.
+# Groups on a 12 um grid. A grid point on a macro moves to the nearest free place within the pitch
+# rather than being dropped, each channel between macro columns gets points along its middle, and
+# the VDD_SW region has a grid of its own, so that no logic cell lies more than 12 um from a group
+# of its domain.
 export SPARE_PITCH = 12
 export SPARE_MACRO_POINTS = move
 export SPARE_CHANNEL_POINTS = 1
+export SPARE_REGION_GRID = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

@@ -96,32 +96,21 @@ foreach {grid domain} {core CORE switched SWITCHED} {
 # MACRO GRIDS
 # The SRAMs draw most of the current through thin M4 pins, so each macro gets its own dense grid:
 # M5 straps every 0.576 um across the pins and M6 straps above them, tied to the M7 straps of the
-# core grid. Over a macro only M6 runs across the columns. The column at each group's east end
-# faces its channel and turns its back to the edge or to the register port, so no wire needs to
-# cross it, and its macros take M6 every 1.08 um. The other columns keep the core grid's 5.4 um
-# pitch on M6 and leave the tracks to the wires that cross them.
-set group_east [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_bank([0-3])[./]} [$inst getName] -> bank]} {
-    set group [expr {$bank / 2}]
-    set east [[$inst getBBox] xMax]
-    if {![dict exists $group_east $group] || $east > [dict get $group_east $group]} {
-      dict set group_east $group $east
-    }
-  }
-}
-if {[dict size $group_east] != 2} {
-  utl::error FLW 929 "Power: found [dict size $group_east] macro groups, not two."
-}
+# core grid. Over a macro only M6 runs across the columns. A column within 10 um of the east edge
+# has nothing beyond it that a wire must reach, so its macros take M6 every 1.08 um. The other
+# columns keep the core grid's 5.4 um pitch on M6 and leave the tracks to the wires that cross
+# them: with the west group's outer column at 1.08 um, global routing overflowed over it.
+set die [$block getDieArea]
 set outer_macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_bank([0-3])[./]} [$inst getName] -> bank]} {
-    if {[[$inst getBBox] xMax] == [dict get $group_east [expr {$bank / 2}]]} {
-      lappend outer_macros [$inst getName]
-    }
+  if {[[$inst getMaster] isBlock] && [$die xMax] - [[$inst getBBox] xMax] < 10 * $dbu} {
+    lappend outer_macros [$inst getName]
   }
 }
-puts "Power: [llength $outer_macros] macros at the groups' east ends: $outer_macros"
+if {[llength $outer_macros] == 0} {
+  utl::error FLW 929 "Power: no macro column stands by the east edge."
+}
+puts "Power: [llength $outer_macros] macros by the east edge: $outer_macros"
 define_pdn_grid -name outer_macros -voltage_domains CORE -macro -instances $outer_macros
 add_pdn_stripe -grid outer_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 0.576 -offset 0.3
 add_pdn_stripe -grid outer_macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
