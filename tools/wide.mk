@@ -46,3 +46,19 @@ wide-ir-trial:
 	! grep '^ir_drop' $(WIDE_OUT)/ir_trial/ir_trial.log | awk '{ if ($$5 + 0 > 2.4) bad = 1 } END { exit !bad }'
 
 .PHONY: wide-ir-trial
+
+# LONG REACHES
+# The worst setup paths from the crossbar to each bank's fill queue and from the threshold unit to
+# the output registers of links 0 and 7, in func at SS, on the placed database or with
+# REACH_STAGE=final on the final one with its extraction. The report judges nothing.
+REACH_STAGE ?= place
+wide-reaches:
+	if [ $(REACH_STAGE) = final ]; then odb=$(WIDE_RESULTS)/6_final.odb; spef=$(WIDE_RESULTS)/6_final.spef; sdc=constraints/func.sdc; \
+	    else odb=$(WIDE_RESULTS)/3_place.odb; spef=; sdc=$(SYNTH)/$(DESIGN).sdc; fi; \
+	    LIBS="$(PNR_LIBS)" ODB=$$odb SPEF=$$spef MODE_SDC=$$sdc PLATFORM_DIR=$(KIT_DIR) \
+	    $(PNR_EXE) -threads $(PNR_CORES) -exit scripts/long_reaches.tcl > $(WIDE_OUT)/reaches_$(REACH_STAGE).log 2>&1 \
+	    || { tail -20 $(WIDE_OUT)/reaches_$(REACH_STAGE).log; exit 1; }
+	test $$(grep -c '^reach ' $(WIDE_OUT)/reaches_$(REACH_STAGE).log) -eq 9 || { echo "wide-reaches: not every reach was timed"; exit 1; }
+	grep '^reach ' $(WIDE_OUT)/reaches_$(REACH_STAGE).log
+
+.PHONY: wide-reaches
