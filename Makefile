@@ -185,3 +185,101 @@ ci:
 .PHONY: all FORCE signoff eco-signoff wide-signoff wide-port-slack eco-own-checks eco-own-checks-bad port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
     check-spares-bad base-layers check-base-layers check-base-layers-bad wire-layers check-wire-layers eco-check-wire-layers \
     check-wire-layers-bad
+
+# WIDE DERIVATIVE CHECKS
+# The derivative's floorplan check holds its placed layout, outline settings, bump map, chains and
+# spare grid to the rectangle's rules. Each bad case changes one thing in a copy of the layout or
+# the bump list and must fail on its own item.
+WIDE_CHECKS := $(WIDE)/checks
+WIDE_LEF_ARGS = $(foreach lef,$(PNR_LEFS),--lef $(lef))
+WIDE_FLOOR_DEF ?= $(WIDE_OUT)/placed.def
+WIDE_FLOOR_INPUTS = $(WIDE_LEF_ARGS) --config wide/config.mk --spares $(WIDE_OUT)/spares.csv \
+    --limits signoff/zuera_rg_wide.limits.toml
+WIDE_FLOOR_CASES := macro-lifted macro-flipped link-edge link-order lane-outside bump-net bump-dropped
+
+wide-check-floorplan:
+	python3 scripts/check_floorplan_wide.py --def $(WIDE_FLOOR_DEF) --bumps $(WIDE_OUT)/bumps.csv \
+	    --chains $(WIDE_OUT)/scan_chains.txt $(WIDE_FLOOR_INPUTS)
+
+# Two more cases take their inputs as they are: the feed points of tests/cases/wide_bumps_moved.csv,
+# and a scan chain list that is not there.
+wide-check-floorplan-bad:
+	@mkdir -p $(WIDE_CHECKS)/floorplan_bad
+	@status=0; for case in $(WIDE_FLOOR_CASES) feed-moved unreadable; do \
+	    run=$(WIDE_CHECKS)/floorplan_bad/$$case; rm -rf $$run; mkdir -p $$run; \
+	    layout=$$run/placed.def; bumps=$$run/bumps.csv; chains=$(WIDE_OUT)/scan_chains.txt; \
+	    case $$case in \
+	    feed-moved) expect="FAIL feed points"; layout=$(WIDE_FLOOR_DEF); bumps=tests/cases/wide_bumps_moved.csv;; \
+	    unreadable) expect="FAIL input"; layout=$(WIDE_FLOOR_DEF); bumps=$(WIDE_OUT)/bumps.csv; chains=$$run/missing.txt;; \
+	    *) expect=$$(python3 scripts/floorplan_wide_faults.py --case $$case --def $(WIDE_FLOOR_DEF) \
+	        --bumps $(WIDE_OUT)/bumps.csv --out $$run | sed -n 's/^expect //p');; \
+	    esac; \
+	    if [ -z "$$expect" ]; then echo "FLOORPLAN: the $$case case could not be written"; status=1; continue; fi; \
+	    python3 scripts/check_floorplan_wide.py --def $$layout --bumps $$bumps --chains $$chains $(WIDE_FLOOR_INPUTS) \
+	        > $$run/check.log 2>&1; \
+	    if [ $$? -ne 0 ] && grep -qF "$$expect" $$run/check.log; then \
+	        echo "FLOORPLAN: the $$case case failed as expected ($$(grep -m1 -F "$$expect" $$run/check.log))"; \
+	    else echo "FLOORPLAN: the $$case case did not fail with $$expect"; status=1; fi; \
+	    rm -f $$run/placed.def; \
+	done; exit $$status
+
+# The derivative's spare rule puts a group within 12 um of every logic cell of its domain. The bad
+# cases are those of the L, and the groups nearest one cell dropped from the layout and the grid.
+WIDE_SPARES_DEF ?= $(WIDE_OUT)/final.def
+WIDE_SPARE_DISTANCE := 12
+WIDE_SPARE_CASES := floating missing moved distance
+
+wide-check-spares:
+	python3 scripts/check_spares.py --def $(WIDE_SPARES_DEF) --spares $(WIDE_OUT)/spares.csv $(WIDE_LEF_ARGS) \
+	    --max-distance $(WIDE_SPARE_DISTANCE) --report $(WIDE_RUNS)/zuera_rg_wide_spares.csv
+
+wide-check-spares-bad:
+	@mkdir -p $(WIDE_CHECKS)/spares_bad
+	@status=0; for case in $(WIDE_SPARE_CASES); do \
+	    run=$(WIDE_CHECKS)/spares_bad/$$case; \
+	    expect=$$(python3 scripts/spare_faults.py --def $(WIDE_SPARES_DEF) --case $$case --out $$run.def \
+	        --spares $(WIDE_OUT)/spares.csv --spares-out $$run.csv --max-distance $(WIDE_SPARE_DISTANCE) \
+	        | sed -n 's/^expect //p'); \
+	    if [ -z "$$expect" ]; then echo "SPARES: the $$case case could not be written"; status=1; continue; fi; \
+	    python3 scripts/check_spares.py --def $$run.def --spares $$run.csv $(WIDE_LEF_ARGS) \
+	        --max-distance $(WIDE_SPARE_DISTANCE) > $$run.log 2>&1; \
+	    if [ $$? -ne 0 ] && grep -qF "$$expect" $$run.log; then \
+	        echo "SPARES: the $$case case failed as expected ($$(grep -m1 -F "$$expect" $$run.log))"; \
+	    else echo "SPARES: the $$case case did not fail with $$expect"; status=1; fi; \
+	    rm -f $$run.def; \
+	done; exit $$status
+
+# The derivative's supply feed points, from its own bump map
+WIDE_BUMPS_TOML := signoff/zuera_rg_wide.bumps.toml
+
+wide-power-sources: $(WIDE_OUT)/bumps.csv
+	python3 scripts/power_sources.py $< $(WIDE_BUMPS_TOML)
+
+wide-check-power-sources: $(WIDE_OUT)/bumps.csv
+	python3 scripts/power_sources.py --check $< $(WIDE_BUMPS_TOML)
+
+wide-check-power-sources-bad:
+	@mkdir -p $(WIDE_CHECKS)
+	@python3 scripts/power_sources.py --check tests/cases/wide_bumps_moved.csv $(WIDE_BUMPS_TOML) \
+	    > $(WIDE_CHECKS)/power_sources_bad.log 2>&1; status=$$?; cat $(WIDE_CHECKS)/power_sources_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^POWER SOURCES FAIL: .* differs from' $(WIDE_CHECKS)/power_sources_bad.log; then \
+	    echo "POWER SOURCES: the moved feed points failed as expected"; \
+	else echo "POWER SOURCES: the moved feed points did not fail"; exit 1; fi
+
+# The own checks on the derivative's final layout and netlist, with the patched synthesis for the
+# reset check and the release 1.6 bench for the SRAM gating run. The spare check of a metal-only fix
+# and the L's floorplan check give way to the derivative's own.
+WIDE_OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share wide-check-floorplan wide-check-spares
+WIDE_CHECK_ARGS = FLOW_OUT=$(WIDE_OUT) LAYOUT_NETLIST=$(WIDE_OUT)/final.v FINAL_DEF=$(WIDE_OUT)/final.def \
+    SCAN_CHAINS=$(WIDE_OUT)/scan_chains.txt SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(WIDE_CHECKS) \
+    FLOW_RESULTS=$(WIDE_RESULTS) SRAM_GATING_BENCH='$(addprefix $(ECO_SRC)/,rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv)' \
+    OWN_CHECKS='$(WIDE_OWN_CHECKS)' OWN_BAD_CHECKS='$(addsuffix -bad,$(WIDE_OWN_CHECKS))'
+
+wide-own-checks:
+	$(MAKE) --no-print-directory own-checks $(WIDE_CHECK_ARGS)
+
+wide-own-checks-bad:
+	$(MAKE) --no-print-directory own-checks-bad $(WIDE_CHECK_ARGS)
+
+.PHONY: wide-check-floorplan wide-check-floorplan-bad wide-check-spares wide-check-spares-bad wide-power-sources \
+    wide-check-power-sources wide-check-power-sources-bad wide-own-checks wide-own-checks-bad

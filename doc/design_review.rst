@@ -13,13 +13,16 @@ DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Rows DR
 DR-34 are the review of release 1.5, the 1.4 block with spare cells for metal-only fixes
 and tests for the mutants that survived 1.4. Rows DR-35 to DR-39 are the review of
 release 1.6, which makes a rejected record a trip cause and is made in metal alone, with
-the spare cells, on the 1.5 base layers. Bench runs are named as in the testbench,
+the spare cells, on the 1.5 base layers. Rows DR-40 to DR-45 are the review of release
+1.7, which adds ``zuera_rg_wide``, the release 1.6 function in a rectangle for the
+gateway's second chip. Bench runs are named as in the testbench,
 and layout runs by their step. The ECO's runs are E1, E2 and its release run F10, the
 release 1.3 baseline is B1 and its release run F13, the release 1.4 trial is T1, its
 candidates C1 to C5, its first release run F14 and its release run F15, and the release
 1.5 trials are K1 to K3, the bench's front run M1, the first release run F16 and the
 release run F17, and the release 1.6 fix's trials are L1 and L2, its bench's front run M2
-and its release run F18, as listed in Runs.
+and its release run F18, and the derivative's trials are W1 and W2 and its release run
+F19, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +481,78 @@ and its release run F18, as listed in Runs.
        counts that gate
      - equivalence of the fix's netlist with the resynthesized patched RTL (L1, L2,
        F18), and the ``reserved`` run's step with the trip unarmed (M2, F18)
+   * - DR-40
+     - At 231 by 117 um (27,027 um2, above the 27,000 um2 limit) the VDD_SW pad must sit
+       4 um inside its region, so the first row of sites is centred at 12.14 um or more
+       and a third row's pad ends past 117 um. Two rows give ten sites, VDD 5 and VSS 4,
+       and the L's VSS drop scaled to them is about 1.88 x 5/4 x 77/71.7 = 2.5% against
+       2.4%. The 221 by 122 um fallback holds only four columns, because the pads centre
+       on the M9 strap phase (first usable centre 13.75 um) and a fifth pad ends at
+       221.75 um
+     - serious
+     - the sides are derived from the site grid, which gives 221.832 by 121.5 um
+       (26,953 um2, about 1.8:1) with the site origin at (13.75, 12.5) um, and the 2:1 box
+       is dropped. The
+       floorplan stops unless the bump map has 15 sites, VSS on at least as many as VDD,
+       and both nets over each macro group
+     - the derivative's floorplan stage (``wide/bumps.tcl``) in W1, W2 and F19, and its
+       bump feed file ``signoff/zuera_rg_wide.bumps.toml``
+   * - DR-41
+     - The early analysis at 1.25 times the estimate (28 mW of macros and 20 mW of logic,
+       60 mW, against 3%) passes any map that reads up to 3.6% at sign-off's 71.7 mW
+       against 2.4%, and a frozen outline cannot grow to add bumps. The L's figures do
+       not carry over either, since its dense macro M6 went only to the columns against
+       its west or east edge
+     - serious
+     - before the outline was frozen, a trial placement with the candidate box and bump
+       map ran the early analysis with each macro at its power in the release 1.6
+       sign-off power run (F18) and the logic at that run's remainder, spread by area,
+       scaled to 77 mW and judged at 2.4% on every net. The derivative chooses its own
+       macro strapping
+     - ``make wide-ir-trial`` in W1 and W2 (VDD 1.83%, VDD_SW 0.40%, VSS 1.36% in W2),
+       then sign-off's IR check on the derivative in F19
+   * - DR-42
+     - The base-layer digest holds only instances. A change to the grid script that
+       shifts the L's M8 straps, or to the routing script, moves no instance, so the
+       base-layer check, the power-source check, the fix's ``[frozen]`` check and its
+       rerouted-nets goal all pass while the rebuilt 1.6 no longer matches the masks it
+       was released with
+     - serious
+     - a digest by layer of the routed and special wires and vias of the rebuilt 1.5 and
+       1.6 final layouts, written from the F18 build, is kept beside the base-layer
+       digest and checked in ``make signoff``. Changes specific to the derivative stay in
+       its own files
+     - ``make check-wire-layers`` and ``make eco-check-wire-layers`` against
+       ``runs/zuera_rg_wire_layers.txt`` and ``runs/zuera_rg_eco_wire_layers.txt`` in F19,
+       and ``make check-wire-layers-bad`` (one M2 wire moved by a track fails it)
+   * - DR-43
+     - The 1.5 spare script keeps bank 3's channel free and drops grid points that fall on
+       macros, which left cells of the L 18 to 21 um from the nearest group. The
+       derivative keeps the column arrangement, so the same script could not bring every
+       cell within 12 um of a group
+     - minor
+     - the derivative's rule takes a 12 um grid, points along the middle of every
+       channel between macro columns, a grid of its own in the VDD_SW region, and moves a
+       point that falls on a macro to the nearest free place within the pitch. Its
+       readiness check fails above 12 um. The L keeps its rule
+     - ``make wide-check-spares`` (``--max-distance 12``). W2's placement reads 10.4 um
+       always-on and 9.2 um in VDD_SW
+   * - DR-44
+     - The L's feed file is checked in CI because an early run fed a point that lay on no
+       strap. A change to the derivative's site origin would leave a stale feed file that
+       only ``make signoff`` would find
+     - minor
+     - CI checks the derivative's feed file against the feed points of its placed
+       floorplan
+     - ``make wide-check-power-sources`` in CI
+   * - DR-45
+     - The power intent sets ``zuera_rg`` as its design top and names its power-state
+       table after it, and the SDC and SPEF carry the design name, so a library holding
+       both products would take the L's power intent for the derivative
+     - minor
+     - every view of the derivative names ``zuera_rg_wide`` (GDS top cell, LEF macro,
+       Liberty cell, netlist module, the power intent's design top and power-state table,
+       the SDC's and SPEF's design name). Inside the flow and sign-off the top module
+       stays ``zuera_rg``
+     - the read-back of ``make views`` on the derivative, which fails on any view that
+       names ``zuera_rg``

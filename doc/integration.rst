@@ -770,3 +770,172 @@ are typical only, so every figure on a path through them is an estimate, and the
 block's timing derates them by 10% instead of 5%. The kit has no layout of them
 either: in the GDS each macro cell holds its LEF abstract (outline, pins and labels)
 and must be treated as a black box by layout checks at the top level.
+
+Wide derivative
+===============
+
+Release 1.7 adds ``zuera_rg_wide``, the release 1.6 function in a rectangle, for the
+gateway's second chip, which places the block along its south edge under that chip's
+order-entry engine. Its ports, registers, latency, throughput, clocks, resets, modes,
+port budgets, scan chains and switched-domain sequence are those of release 1.6, so the
+rules of the sections above and of Zuera-RG interface hold for it, and software sees no
+difference. Only the outline, the pin sides and positions, the bump map and the cell's
+name change. Release 1.6 stays available beside it. The layout is described in Zuera-RG
+specification, section Wide derivative.
+
+The figures that the sections above take from the L's layout (clock arrivals, port
+slacks, chain lengths, IR drop and the counts of the netlist power intent) do not carry
+over. The derivative's own figures come from its release run, as listed in Runs.
+
+Outline and abstract
+--------------------
+
+The die is a rectangle of 221.832 by 121.5 um (26,953 um2), with its origin at the
+lower-left corner. The outline was frozen before the derivative's first full
+placement.
+
+The abstract is the LEF macro ``zuera_rg_wide`` of class BLOCK, with SIZE 221.832 BY
+121.5 and its origin at (0, 0). For a rectangle the SIZE is the outline itself, so a
+macro placer and the top level's utilization see the block as it is, which the L's
+notch did not allow. The abstract blocks M1 to M9 over the whole rectangle and leaves the
+pad layer open, so the top level routes nothing over the block and reaches its supply
+only through the bumps. The signal pins are on M4 and M6 at the west edge and on M5 and
+M7 at the north and south edges. The east edge has none.
+
+The rows stand a site (0.054 um) in from the west and east edges and a row (0.27 um) in
+from the north and south edges, and the core, where the power straps end, is the rows'
+box from (0.054, 0.27) to (221.778, 121.23) um. The macros stand a row in from the south
+edge and 4.8 um in from the east edge. Only the pins and the wires that join them may
+reach the outline, which the GDS read-back checks, so a neighbour that abuts the block
+needs only its own half of the spacing at every edge.
+
+Pins
+----
+
+Positions are the pin centres, fixed by the floorplan script (``wide/pins.tcl``). The
+lane pins stand at the same heights as on the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 12 44
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span (um)
+   * - ``lane0_*`` to ``lane7_*``, 98 pins each
+     - west (x = 0)
+     - M4, M6
+     - y 16.33 to 59.28, lane 0 at the top and lane 7 at the bottom. Lanes 4 to 7
+       (y 16.33 to 37.78) enter the VDD_SW region
+   * - ``link0_*`` to ``link7_*``, 67 pins each
+     - north (y = 121.5)
+     - M5, M7
+     - x 111.50 to 220.24, link 0 at the west end and link 7 at the east end, each
+       within its own 13.74 um of edge from x 110.92
+   * - ``reg_clk``, ``reg_rst_n``, ``csr_*``
+     - south (y = 0)
+     - M5, M7
+     - x 138.13 to 157.74
+   * - ``core_clk``, ``core_rst_n``, ``sw_off_req``, ``sw_off_ack``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - south (y = 0)
+     - M5, M7
+     - x 157.97 to 163.21
+
+Within each lane the pins run from south to north as ``ready``, ``valid`` and ``data[0]``
+to ``data[95]``. Within each link they run from west to east as ``credit``, ``last``,
+``valid`` and ``data[0]`` to ``data[63]``. The south pins run from west to east as
+``reg_clk``, ``reg_rst_n``, ``csr_req``, ``csr_write``, ``csr_ack``, ``csr_error``,
+``csr_addr``, ``csr_wdata`` and ``csr_rdata``, then ``core_clk``, ``core_rst_n``,
+``sw_off_req``, ``sw_off_ack``, ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``, each bus from bit 0.
+
+Supplies and bumps
+------------------
+
+The supplies are those of release 1.6: VDD (always on), VDD_SW (lanes 4 to 7 and their
+queues, switched by the board regulator) and VSS. The VDD_SW region is the L's rectangle,
+from (0.054, 0.135) to (37.26, 37.935) um. Bumps stand at a 50 um pitch from
+(13.75, 12.5) um, and each 16 um pad lands on the block's own M9 straps (2 um wide at a
+6.25 um pitch), with a VSS strap under every site's centre. The pads belong to the top
+level. The site list is fixed by the floorplan script (``wide/bumps.tcl``), which stops
+the floorplan if a rule of the map fails and writes the feed points
+(``build/wide/flow/bumps.csv``). Sign-off's feed file,
+``signoff/zuera_rg_wide.bumps.toml``, is generated from them, and CI checks it against
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Site x (um)
+     - y = 12.5 um
+     - y = 62.5 um
+     - y = 112.5 um
+   * - 13.75
+     - VDD_SW
+     - VDD
+     - VSS
+   * - 63.75
+     - VDD
+     - VSS
+     - VDD
+   * - 113.75
+     - VSS
+     - VDD
+     - VSS
+   * - 163.75
+     - VDD
+     - VSS
+     - VDD
+   * - 213.75
+     - VSS
+     - VDD
+     - VSS
+
+That is 7 sites for VSS, 7 for VDD and 1 for VDD_SW. The sites at x 113.75 um lie over
+the west macro group and those at x 213.75 um over the east group.
+
+Sign-off judges the derivative's static drop at peak load against 2.4% on every net, as
+for release 1.6, and the drop at 1.25 times peak load is that figure times 1.25. As in
+section Static IR drop, the top level's grid down to these bumps has only what the block
+leaves of the 3%. The derivative's drop on each net, and what it leaves to the top level,
+are given by its release run. The trial that froze the outline is described in Zuera-RG
+specification, section Wide derivative.
+
+Power intent
+------------
+
+The domains and supplies are those of release 1.6. VDD is always on. VDD_SW feeds the
+switched domain ``PD_SW`` of lanes 4 to 7 and their queues, with the buffers that the
+layout adds in the region and the spare groups inside it. The clamps in ``u_power``
+isolate every signal that leaves the domain, at 0. The power-down and power-up sequence
+and the regulator's rules of section Switched domain hold unchanged.
+
+The derivative's power intent names ``zuera_rg_wide`` as its design top and names its
+power-state table after it. The netlist power intent is written from the derivative's own
+final database and read back with the rules of section Power intent and the flat netlist.
+Its counts (instances in ``PD_SW``, clamps reached and signals leaving the domain) are
+those of the derivative's layout and come from its release run.
+
+Views
+-----
+
+The derivative's views are the set of release 1.6 (section Hand-off views), written from
+its own final layout and read back in the same way. Each names the cell
+``zuera_rg_wide``: the GDS top cell, the LEF macro, the Liberty cell, the module of both
+netlists, the power intent's design top and power-state table, and the design name in the
+SDC and SPEF. Inside the flow and sign-off the top module stays ``zuera_rg``, and the
+read-back fails on any view that still names ``zuera_rg`` (design review, DR-45). The L
+keeps the name ``zuera_rg``, so one library can hold both products, and each instance
+binds to its own views.
+
+The abstract is new, with the pins and outline given above. The timing models, the
+netlists, the parasitics and the arrivals written into the constraints come from the
+derivative's layout. The latency (12 cycles from a fill to the first cancel beat, against
+at most 14), the throughput (at least 3,200 fills per 1,000 cycles), ``core_clk`` at
+909 ps and the port budgets of section Timing budgets at the ports are those of release
+1.6, and so is the interface, including the change of CONTROL [2] that release 1.6 made
+(section Interface changes). The eight scan chains follow section Test, and the layout
+flow writes their order to ``build/wide/flow/scan_chains.txt``.

@@ -17,6 +17,9 @@ on the switched supply VDD_SW, and everything else is on VDD. The ports and
 registers are given in full in the interface specification, and the findings of the
 design review are kept in the design review table.
 
+Release 1.7 adds a second layout of the same function in a rectangle, the cell
+``zuera_rg_wide``, described in section Wide derivative.
+
 Units
 =====
 
@@ -1115,6 +1118,303 @@ Spare cells for metal-only fixes are added by the layout and are not part of the
 About 100 groups on a 14 um grid, with a few spare clamps, take about 1.5% of the logic
 cell area. The size target counts the design without them, and the layout reports
 cells, registers, area and utilization with and without them.
+
+Wide derivative
+===============
+
+Release 1.7 adds a second layout of the release 1.6 function, the cell
+``zuera_rg_wide``. The gateway's second chip places the risk gate along its south edge,
+under that chip's order-entry engine, so the derivative is a rectangle rather than the
+L. Its function, ports, registers, latency, throughput and every target are those of
+release 1.6, and the other chapters of this specification hold for it, except the L's
+floorplan and bump map, which this chapter replaces. Only the outline, the pin sides, the
+places of the macros and of the VDD_SW region, the bump map and the grid are its own.
+Release 1.6 stays buildable and unchanged beside it.
+
+The derivative is built from the patched RTL of the release 1.6 fix, synthesized by the
+release 1.5 synthesis script, so its netlist is the fix's equivalence reference, and it
+is tested by the release 1.6 bench. Inside the flow and sign-off the top module stays
+``zuera_rg``. Only the hand-off views name the cell ``zuera_rg_wide``, so that both
+products can stand in one library. The integration notes give its pin positions, bump
+sites and views (section Wide derivative).
+
+The floorplan scripts of the derivative are its own and find objects by query. The
+later stages (placement, scan, clock tree, repair, routing, extraction and GDS) are
+those of release 1.5, and they take the outline, the region, the pin sides and the bump
+map from the database or from the outline's settings. A change to a shared stage must
+leave releases 1.5 and 1.6 exactly as released. The base-layer digest holds only
+instances, so ``make signoff`` also checks both rebuilds against a digest by layer of
+their routed and special wires and vias.
+
+Outline
+-------
+
+The rectangle is sized by the rule that set the L. The netlist after scan replacement
+and the macros fill 52% of it at the start, and the spares are counted apart.
+
+* On the L, release 1.6's placed design without spares fills 54.7% of 25,654 um2 (run
+  F17, whose placement the fix keeps), about 14,030 um2.
+* 14,030 / 0.52 gives about 27,000 um2, the specification's limit on the derivative's
+  die area. For a rectangle that is its whole area.
+
+The sides come from the bump sites. Fifteen sites, in three rows and five columns at a
+50 um pitch, must fit with every 16 um pad inside the outline and centred on the M9
+strap phase of the grid (1.25 um plus a multiple of 6.25 um from the die origin). The
+VDD_SW pad must also lie 4 um inside its region, which starts at (0.054, 0.135) um.
+
+* The first site's centre must lie at least 0.054 + 4 + 8 = 12.05 um from the west edge
+  and 12.14 um from the south edge. The first centre on the strap phase is 13.75 um, and
+  the first row is at 12.5 um.
+* The fifth column is then centred at 213.75 um and its pad ends at 221.75 um. The width
+  is 4,108 sites, 221.832 um.
+* The third row is centred at 112.5 um and its pad ends at 120.5 um. The height is 450
+  rows, 121.5 um, the most whole rows that keep the area under 27,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - rectangle
+     - 221.832 by 121.5 um (26,953 um2), about 1.8:1, origin at the lower-left corner
+   * - core (the rows' box)
+     - (0.054, 0.27) to (221.778, 121.23) um
+   * - bump site origin
+     - (13.75, 12.5) um
+
+A 2:1 box of this area is about 232 by 116 um and holds only two rows of sites. Its ten
+sites would give VSS four, and the L's VSS drop scaled to them comes to about 2.5%
+against the 2.4% limit (design review, DR-40).
+
+The rows stand a row clear of the north and south edges and a site clear of the west and
+east edges, as on the L. The outline is fixed in the derivative's settings and was frozen
+once the IR trial below had passed. The floorplan counts the synthesized cells with their
+scan growth and the macros, which fill 50.2% of the rectangle at the start. Placement adds
+its buffers, and the floorplan check holds the placed design, spares included, to 49% to
+56% of the rectangle, the band that the L's check keeps around its 52% target.
+
+Pins, region and units
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Edge
+     - Ports, in order
+     - Pins
+   * - west, south part
+     - ``lane0`` to ``lane7``, lane 7 at the south end, lanes 4 to 7 within the VDD_SW
+       region
+     - 784 on every second track of M4 and M6, about 43 um
+   * - north, east half
+     - ``link0`` to ``link7`` from west to east, each on its own 13.7 um of edge
+     - 536 on M5 and M7
+   * - south, between the two macro groups
+     - register port, clocks, resets, ``sw_off_req``, ``sw_off_ack``, ``test_mode``,
+       ``scan_en`` and scan, from west to east
+     - 104 on M5 and M7
+   * - east
+     - none
+     -
+
+Lanes 4 to 7 take the slots just below the top of the VDD_SW region and lanes 0 to 3 the
+slots above it, so that no lane's wires pass over the other domain's rows. The links lie
+under the second chip's order-entry engine. The south pins stand between the macro
+groups, which also puts the clock roots under the middle of the block. Pins on M5 and M7
+keep 0.12 um clear of the straps of those layers, which reach the edge. As on the L,
+signals route up to M7, and M8 and M9 carry power only.
+
+The VDD_SW region is the L's rectangle of 37.26 by 37.80 um at the south-west corner,
+from (0.054, 0.135) to (37.26, 37.935) um. It is an exclusive region, and its group holds
+lanes 4 to 7 and the spare groups inside it. It holds the first bump site with its pad,
+which lies 4.37 um inside the region at the nearest edge. Its rows end 10 sites (0.54 um)
+short of the other rows, so the VDD_SW and VDD rails stay apart. The clamps sit in a band
+just outside it.
+
+No other unit is fenced. Placement draws each one to its pins and macros:
+
+* the crossbar between the lanes and the west macro group,
+* the threshold unit in the band north of the groups, between the two,
+* the cancel sequencer and the link output registers along the east part of the north
+  edge, under the link pins.
+
+The lanes' input registers stand at the west edge and the link output registers at the
+north edge, so the pipeline keeps its 12 edges (section Pipeline and latency). The
+longest reaches run from the crossbar to the east group's fill queues, about 150 to
+180 um, and from the threshold unit to links 0 and 7. Where such a path misses, the
+floorplan moves first (the groups, the crossbar's and the threshold unit's places), then
+buffering and upper layers. An RTL pipeline stage is the last resort. It needs a review
+of its own and would make the derivative's latency differ from release 1.6's.
+
+Macro groups
+------------
+
+Both two-bank groups stand on the south edge, banks 0 and 1 in the west group and banks 2
+and 3 in the east group. Each takes the column arrangement of the L's south arm (section
+Macro columns) and is 51.8 um wide. Every macro takes R0 or MY and is FIRM. The macros of
+each column are 2.2 um apart, and the lowest stands a row in from the south edge,
+rounded up to the 0.048 um track pitch, at y 0.288 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 17 17
+
+   * - Column
+     - Macros, from south to north
+     - Orient
+     - West group, x (um)
+     - East group, x (um)
+   * - west
+     - the first bank's open-bucket 64x64 and its 256x64, pins west toward the crossbar
+       and the open logic
+     - R0
+     - 84.226 to 100.946
+     - 165.226 to 181.946
+   * - middle
+     - the window 64x64 of the second bank, then of the first, 10 um apart, pins east
+       into the channel
+     - MY
+     - 100.946 to 109.306
+     - 181.946 to 190.306
+   * - channel
+     - macro-side logic and the hold buffers of the macro inputs, 10 um
+     -
+     - 109.306 to 119.306
+     - 190.306 to 200.306
+   * - east
+     - the second bank's open-bucket 64x64 and its 256x64, pins west into the channel
+     - R0
+     - 119.306 to 136.026
+     - 200.306 to 217.026
+
+The columns reach y 72.528 um. The gap of 10 um in the middle column opens a corridor of
+rows from the channel to the west, as on the L.
+
+The groups stand 81 um apart, 15 pitches of the core grid's 5.4 um straps, so every
+column of the east group takes the same place on that pitch as its twin in the west
+group. A column's place on the pitch matters. On the L, moving the columns by a site put
+the M6 to M7 vias of a macro's own grid within 6 nm of those of the core grid, and the
+router left spacing faults (run R9 in Runs). The east columns take the place of the L's
+outer column of banks 2 and 3, and the group ends 4.8 um short of the east edge. The west
+and middle columns stand a site west of their L places, because the L's channel is a site
+narrower than 10 um. Sign-off's DRC of the routed derivative found no fault at the
+macros' edges (run W2).
+
+Bumps
+-----
+
+Bumps stand at a 50 um pitch from the site origin, in columns at x 13.75, 63.75, 113.75,
+163.75 and 213.75 um and rows at y 12.5, 62.5 and 112.5 um. The site in the VDD_SW region
+feeds VDD_SW. VDD and VSS share the others in a checkerboard that gives VSS the squares of
+the origin, that is every site whose column and row numbers, counted from 0, add up to an
+even number. That gives VSS 7 sites, VDD 7 and VDD_SW 1. VSS must have at least as many as
+VDD, because it returns the current of both supplies and had the least margin on the L
+(1.88% against 2.4% in F17). Each group lies under a VSS site at y 12.5 um and a VDD
+site at y 62.5 um, at x 113.75 um for the west group and 213.75 um for the east group.
+
+The bump map is fixed by the floorplan, which stops unless
+
+* every pad lies inside the outline and every site on the M9 strap phase,
+* the VDD_SW pad lies 4 um or more inside its region and no other pad reaches into it,
+* there are exactly 15 sites, one of them on VDD_SW,
+* VSS has at least as many sites as VDD,
+* both VDD and VSS lie over each macro group, and
+* an M9 strap of its own net runs under every pad.
+
+The floorplan writes the feed points of every pad, on its own M9 straps at its centre
+line and 6 um above and below it. Sign-off's feed file of the derivative is generated from
+them, and CI checks that file against the floorplan's points.
+
+Power grid
+----------
+
+The grid is the L's (section Power grid and IR). M1 and M2 carry the rails, M5, M6 and M7
+carry straps every 5.4 um, and M8 and M9 carry a dense mesh of 2 um straps at a 6.25 um
+pitch that alternate between VSS and the supply. A VSS strap lies under the centre of
+every bump site and a supply strap 3.125 um to either side. Every offset is given from the die
+origin. VDD_SW has its own mesh over its region, and VSS is joined in metal across the
+region's edge on M1, M2, M7, M8 and M9.
+
+Each macro has its own grid of M5 straps every 0.576 um across its M4 supply pins and M6
+straps above them, tied to the core grid's M7. Over the macros only M6 crosses the
+columns, so its pitch there is a trade between supply and routing. The east group's east
+column (bank 3's 256x64 and open-bucket 64x64) stands by the east edge, beyond which no
+wire must go, and takes M6 every 1.08 um. Every other column keeps M6 at the core grid's
+5.4 um and leaves the tracks to the wires that cross it. In the first trial (run W1) the
+west group's east column also took M6 every 1.08 um, and global routing overflowed over
+it.
+
+IR trial
+--------
+
+The outline cannot grow to add bumps once it is frozen, so IR was judged on a trial
+placement with the candidate box and bump map first (design review, DR-41). The estimate
+that came with the L's first floorplan, 1.25 times about 48 mW judged against 3%, would
+pass a map that reads up to 3.6% at sign-off's load. ``make wide-ir-trial`` runs the early
+static analysis at the measured load of release 1.6 instead:
+
+* each macro at its own power in the release 1.6 sign-off power run (F18), 45.55 mW for
+  the twelve,
+* the logic at that run's remainder, 26.18 mW, spread over the cells by area,
+* the total of 71.73 mW scaled by 1.073 to 77 mW, the bound on the burst (section Power at
+  peak load).
+
+Every net is judged against 2.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Net
+     - W1 (M6 at 1.08 um over both east columns)
+     - W2 (M6 at 1.08 um by the east edge only)
+     - Limit
+   * - VDD
+     - 1.82%
+     - 1.83%
+     - 2.4%
+   * - VDD_SW
+     - 0.39%
+     - 0.40%
+     - 2.4%
+   * - VSS
+     - 1.36%
+     - 1.36%
+     - 2.4%
+
+Both trials passed, and the outline was frozen. A third trial on the W2 placement with
+the checkerboard's parity reversed, VSS on the odd sites (W2b), read 1.88% on VDD and
+1.65% on VSS, so VSS keeps the even sites. Sign-off's IR check on the routed
+derivative judges the same limit at the workload's own load.
+
+Clock tree
+----------
+
+The tree is the L's (section Clock tree), built to a slew of 60 ps at the slow corner
+rather than 70 ps. The rectangle's tree spreads wider, and built to 70 ps its leaf clock
+gates read up to 58.1 ps at TT (run W2), against the 60 ps limit on clock pins.
+
+Spare cells
+-----------
+
+The derivative carries spare groups of the release 1.5 mix, with their domains and the
+spare clamps in the band outside the VDD_SW region, but on a rule of its own:
+
+* a grid of 12 um,
+* points along the middle of every channel between two macro columns, at the grid pitch,
+  placed ahead of the grid,
+* a grid of its own in the VDD_SW region, centred in the region at no more than the
+  pitch, which the main grid leaves out,
+* a grid point that falls on a macro, or in a channel that the channel points already
+  fill, takes the nearest free place within the pitch, and is dropped only where none
+  lies that near.
+
+No logic cell may lie more than 12 um from a group of its own domain, and the readiness
+check fails above that on the derivative (design review, DR-43). The L keeps its rule of a
+14 um grid with bank 3's channel kept free. The derivative's release writes its own
+base-layer digest.
 
 Protocol checks
 ===============

@@ -314,9 +314,13 @@ proc place_spare_group {gx gy {reach ""}} {
 # CHANNEL POINTS
 # With SPARE_CHANNEL_POINTS set, each gap of 3 to 20 um between two macros that face each other
 # takes points along its middle line at the grid pitch, ahead of the grid, so that the logic of
-# the channels and corridors between macro columns has its own groups.
+# the channels and corridors between macro columns has its own groups. A grid point that then
+# finds no free place within the pitch, in a channel that these groups already fill, is dropped.
 set channel_points 0
+set grid_reach ""
+set crowded_out 0
 if {[info exists ::env(SPARE_CHANNEL_POINTS)] && $::env(SPARE_CHANNEL_POINTS)} {
+  set grid_reach $pitch
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -391,7 +395,9 @@ for {set gy [expr {$pitch / 2}]} {$gy < [um [$die yMax]]} {set gy [expr {$gy + $
       }
       continue
     }
-    place_spare_group $gx $gy
+    if {![place_spare_group $gx $gy $grid_reach]} {
+      incr crowded_out
+    }
   }
 }
 
@@ -468,6 +474,6 @@ puts [format "Spares: %d groups (%d in VDD_SW, %d moved over 2 um, at most %.1f 
   [expr {[dict get $counts VDD] + [dict get $counts VDD_SW]}] [dict get $counts VDD_SW] $moved $max_shift $dropped \
   $spare_clamps AND2x2 $enable_pin $enable_net]
 if {$channel_points} {
-  puts "Spares: $channel_points groups on channel points"
+  puts "Spares: $channel_points groups on channel points, $crowded_out grid points with no free place within the pitch"
 }
 puts [format "Spares: %.1f um2 of cells" $area]

@@ -103,6 +103,19 @@ def read_chains(path):
     return chains
 
 
+def read_spares(path):
+    """Names of the spare cells, and of those in the VDD_SW region, which are members of that domain."""
+    spare_names = set()
+    switched_spares = set()
+    for line in open(path):
+        parts = line.strip().split(",")
+        if len(parts) == 7 and parts[1].startswith("spare_"):
+            spare_names.add(parts[1])
+            if parts[6] == "VDD_SW":
+                switched_spares.add(parts[1])
+    return spare_names, switched_spares
+
+
 class Check:
     def __init__(self):
         self.failures = 0
@@ -111,6 +124,73 @@ class Check:
         print(f"{'PASS' if condition else 'FAIL'} {label}: {detail}")
         if not condition:
             self.failures += 1
+
+
+def check_scan_chains(check, design, chains, switched, switched_spares):
+    check.expect(sorted(chains) == list(range(8)), "chain count", f"{len(chains)}")
+    scan_flops = {n for n, c in design["components"].items() if c[0].startswith("SDF")}
+    chained = [f for flops in chains.values() for f in flops]
+    check.expect(len(chained) == len(set(chained)) and set(chained) == scan_flops, "chain cover",
+                 f"{len(set(chained))} of {len(scan_flops)} scan flops, each once")
+    check.expect(all(switched(f) for f in chains.get(1, [])), "switched chain",
+                 f"chain 1 holds only flops of lanes 4 to 7 and {sum(f in switched_spares for f in chains.get(1, []))} VDD_SW spares")
+    check.expect(not any(switched(f) for c in chains if c != 1 for f in chains[c]), "always-on chains",
+                 "no flop of the VDD_SW domain outside chain 1")
+    lengths = [len(chains[c]) for c in range(2, 8)]
+    check.expect(max(lengths) - min(lengths) <= 1, "chain balance", f"chains 2 to 7: {lengths}")
+    ends = [c for c in chains if chains[c] and "first_stage" in chains[c][-1]]
+    check.expect(not ends, "chain ends", f"{len(ends)} chains end on a synchronizer's first stage")
+    # A link may pass through repair buffers, or pairs of inverters, between QN and SI.
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+    components = design["components"]
+
+    def reached(inst):
+        found = set()
+        queue = [(net_of.get((inst, "QN")), 0)]
+        seen = set()
+        while queue:
+            net, inversions = queue.pop()
+            if net is None or (net, inversions) in seen:
+                continue
+            seen.add((net, inversions))
+            for load, pin in design["nets"][net]:
+                master = components[load][0] if load in components else ""
+                if pin == "SI" and inversions % 2 == 0:
+                    found.add(load)
+                elif pin == "A" and master.startswith(("BUF", "HB")):
+                    queue.append((net_of.get((load, "Y")), inversions))
+                elif pin == "A" and master.startswith(("INV", "CKINV")):
+                    queue.append((net_of.get((load, "Y")), inversions + 1))
+        return found
+
+    broken = 0
+    for c, flops in chains.items():
+        for previous, flop in zip(flops, flops[1:]):
+            if flop not in reached(previous):
+                broken += 1
+    check.expect(broken == 0, "chain links", f"{broken} links missing in the netlist")
+
+    enabled = set()
+    queue = [net_of.get(("PIN", "scan_en"))]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, pin in design["nets"][net]:
+            master = components[load][0] if load in components else ""
+            if pin == "SE":
+                enabled.add(load)
+            elif pin == "A" and master.startswith("BUF"):
+                queue.append(net_of.get((load, "Y")))
+    # The inferred clock gates take scan_en as their test enable too.
+    gates = {c for c in enabled if components[c][0].startswith("ICG")}
+    check.expect(enabled - gates == scan_flops, "scan enable",
+                 f"{len(enabled & scan_flops)} of {len(scan_flops)} SE pins reached from scan_en, and {len(gates)} clock gates")
 
 
 def main():
@@ -128,16 +208,7 @@ def main():
     design = read_def(args.def_file)
     settings = read_config(args.config)
 
-    # Spares in the VDD_SW region are members of the domain, as the spare grid gives them.
-    switched_spares = set()
-    spare_names = set()
-    if args.spares:
-        for line in open(args.spares):
-            parts = line.strip().split(",")
-            if len(parts) == 7 and parts[1].startswith("spare_"):
-                spare_names.add(parts[1])
-                if parts[6] == "VDD_SW":
-                    switched_spares.add(parts[1])
+    spare_names, switched_spares = read_spares(args.spares) if args.spares else (set(), set())
     unlisted = [n for n in design["components"] if n.startswith("spare_") and n not in spare_names]
     check.expect(not unlisted, "spare grid", f"{len(spare_names)} spares listed, {len(unlisted)} in the layout without a grid entry")
 
@@ -278,71 +349,7 @@ def main():
                  " ".join(f"{k} {settings.get(k)}" for k in FROZEN_OUTLINE))
 
     # SCAN CHAINS
-    chains = read_chains(args.chains)
-    check.expect(sorted(chains) == list(range(8)), "chain count", f"{len(chains)}")
-    scan_flops = {n for n, c in design["components"].items() if c[0].startswith("SDF")}
-    chained = [f for flops in chains.values() for f in flops]
-    check.expect(len(chained) == len(set(chained)) and set(chained) == scan_flops, "chain cover",
-                 f"{len(set(chained))} of {len(scan_flops)} scan flops, each once")
-    check.expect(all(switched(f) for f in chains.get(1, [])), "switched chain",
-                 f"chain 1 holds only flops of lanes 4 to 7 and {sum(f in switched_spares for f in chains.get(1, []))} VDD_SW spares")
-    check.expect(not any(switched(f) for c in chains if c != 1 for f in chains[c]), "always-on chains",
-                 "no flop of the VDD_SW domain outside chain 1")
-    lengths = [len(chains[c]) for c in range(2, 8)]
-    check.expect(max(lengths) - min(lengths) <= 1, "chain balance", f"chains 2 to 7: {lengths}")
-    ends = [c for c in chains if chains[c] and "first_stage" in chains[c][-1]]
-    check.expect(not ends, "chain ends", f"{len(ends)} chains end on a synchronizer's first stage")
-    # A link may pass through repair buffers, or pairs of inverters, between QN and SI.
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
-    components = design["components"]
-
-    def reached(inst):
-        found = set()
-        queue = [(net_of.get((inst, "QN")), 0)]
-        seen = set()
-        while queue:
-            net, inversions = queue.pop()
-            if net is None or (net, inversions) in seen:
-                continue
-            seen.add((net, inversions))
-            for load, pin in design["nets"][net]:
-                master = components[load][0] if load in components else ""
-                if pin == "SI" and inversions % 2 == 0:
-                    found.add(load)
-                elif pin == "A" and master.startswith(("BUF", "HB")):
-                    queue.append((net_of.get((load, "Y")), inversions))
-                elif pin == "A" and master.startswith(("INV", "CKINV")):
-                    queue.append((net_of.get((load, "Y")), inversions + 1))
-        return found
-
-    broken = 0
-    for c, flops in chains.items():
-        for previous, flop in zip(flops, flops[1:]):
-            if flop not in reached(previous):
-                broken += 1
-    check.expect(broken == 0, "chain links", f"{broken} links missing in the netlist")
-
-    enabled = set()
-    queue = [net_of.get(("PIN", "scan_en"))]
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net is None or net in seen:
-            continue
-        seen.add(net)
-        for load, pin in design["nets"][net]:
-            master = components[load][0] if load in components else ""
-            if pin == "SE":
-                enabled.add(load)
-            elif pin == "A" and master.startswith("BUF"):
-                queue.append(net_of.get((load, "Y")))
-    # The inferred clock gates take scan_en as their test enable too.
-    gates = {c for c in enabled if components[c][0].startswith("ICG")}
-    check.expect(enabled - gates == scan_flops, "scan enable",
-                 f"{len(enabled & scan_flops)} of {len(scan_flops)} SE pins reached from scan_en, and {len(gates)} clock gates")
+    check_scan_chains(check, design, read_chains(args.chains), switched, switched_spares)
 
     print(f"{'FAILED' if check.failures else 'PASSED'}: {check.failures} checks failed")
     return 1 if check.failures else 0

@@ -144,6 +144,9 @@ class Netlist:
         if inst == "PIN":
             # An input port drives its net, and an output port loads it.
             return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.design["ports"].get(pin))
+        # A net may still name a cell that a faulty layout lost, which the grid check reports.
+        if inst not in self.design["components"]:
+            return None
         master = self.design["components"][inst][0]
         return self.pins.get(master, {}).get(pin)
 

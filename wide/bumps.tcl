@@ -45,8 +45,9 @@ puts "Power: $bridges VSS bridges across the VDD_SW region edge"
 # BUMP MAP
 # Sites on the 50 um grid from the outline's site origin, each 16 um pad inside the rectangle and
 # centred on an M9 strap. The site whose pad lies 4 um or more inside the VDD_SW region feeds
-# VDD_SW. VDD and VSS share the others in a checkerboard that starts with VSS at the origin, which
-# gives VSS at least as many sites as VDD, since VSS returns the current of both supplies.
+# VDD_SW. VDD and VSS share the others in a checkerboard whose VSS parity the outline's settings
+# give; the map must leave VSS at least as many sites as VDD, since VSS returns the current of both
+# supplies.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -78,7 +79,7 @@ for {set i 0} {$i < $::env(BUMP_COLUMNS)} {incr i} {
       set net VDD_SW
     } elseif {$x - $half < $region_x1 && $y - $half < $region_y1} {
       utl::error FLW 933 "The pad at ($x, $y) straddles the VDD_SW region's edge."
-    } elseif {($i + $j) % 2 == 0} {
+    } elseif {($i + $j) % 2 == $::env(BUMP_VSS_PARITY)} {
       set net VSS
     } else {
       set net VDD
@@ -153,7 +154,7 @@ foreach site $sites {
       foreach dy {-6.0 0.0 6.0} {
         set feed [expr {$y + $dy}]
         if {$feed * $dbu >= [$box yMin] && $feed * $dbu <= [$box yMax]} {
-          puts $stream [format "%s,%.1f,%.1f,M9,%.3f,%.3f" $net $x $y $strap $feed]
+          puts $stream [format "%s,%.3f,%.3f,M9,%.3f,%.3f" $net $x $y $strap $feed]
           incr points
         }
       }

@@ -37,9 +37,14 @@ export BUMP_PITCH = 50
 export BUMP_COLUMNS = 5
 export BUMP_ROWS = 3
 export BUMP_PAD = 16
+# VSS takes the sites whose column and row numbers add up to an even number, VDD_SW's origin site
+# among them. With VSS on the odd ones (trial W2b), the early IR analysis read 1.88 % on VDD and
+# 1.65 % on VSS, against 1.83 % and 1.36 %.
+export BUMP_VSS_PARITY = 0
 export BANK_CHANNEL = 10
 # West edge of each two-bank group. Both stand on the south edge, 81 um (15 strap pitches) apart,
-# so that each column keeps the place on the 5.4 um strap pitch that it has on the L.
+# so that the columns of both groups take the same places on the 5.4 um strap pitch, and the east
+# columns those of the L's banks 2 and 3.
 export WEST_GROUP_X = 84.226
 export EAST_GROUP_X = 165.226
 export PRE_FLOORPLAN_TCL = $(STAGE_DIR)/keep.tcl
@@ -80,6 +85,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # CLOCK TREE
+# The rectangle's tree spreads wider than the L's. Built to 70 ps at the slow corner, its leaf clock
+# gates read up to 58.1 ps at TT in W2 against the 60 ps limit, so it is built to 60 ps.
+export CTS_MAX_SLEW = 60
 export LAYER_PARASITICS_FILE = $(STAGE_DIR)/parasitics.tcl
 export PRE_CTS_TCL = $(STAGE_DIR)/cts.tcl
 export POST_CTS_TCL = $(STAGE_DIR)/post_cts.tcl
