@@ -104,8 +104,8 @@ power-cycle-bad: $(CHECKS)/models.f
 # SRAM CLOCK GATING
 # The locked testbench runs its workload on the layout netlist, and a monitor beside it judges each
 # macro clock pin against the macro's own enable pin in every core_clk cycle.
-SRAM_GATING_RUN := --top zuera_rg_tb rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv +test=workload +seed=1 \
-    +period_ns=0.909
+SRAM_GATING_BENCH ?= rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv
+SRAM_GATING_RUN = --top zuera_rg_tb $(SRAM_GATING_BENCH) +test=workload +seed=1 +period_ns=0.909
 
 sram-gating: $(CHECKS)/models.f
 	@$(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating sram_gating_monitor $(LAYOUT_NETLIST) $(CHECKS)/models.f \

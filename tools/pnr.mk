@@ -79,8 +79,10 @@ check-floorplan:
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database that the stage before it saved. The tree is bounded in skew
 # and in slew at the register pins, and is built of LVT buffers without inverters.
-PNR_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -no_inverters -max_skew 40 -max_slew 70
+# An outline's settings may bound the slew more tightly than 70 ps with CTS_MAX_SLEW.
+CTS_MAX_SLEW = $(or $(shell sed -n 's/^export CTS_MAX_SLEW = //p' $(FLOW_CONFIG)),70)
+PNR_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -no_inverters -max_skew 40 -max_slew $(CTS_MAX_SLEW)
 ORFS_LAYOUT = $(ORFS) $(ORFS_KEEP_SYNTH) CTS_ARGS='$(PNR_CTS_ARGS)'
 FINAL_FILES = $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v
 
