@@ -109,8 +109,8 @@ check-wire-layers-bad:
 # SIGN-OFF
 # Release 1.5 is built and signed off first, then the release 1.6 fix on its layout, then the wide
 # derivative of release 1.7. Each gets the own checks on its layout netlist, and the hand-off views
-# come from the fix and the derivative. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv after a change that moves the main figures.
+# of both come last. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
 SIGNOFF_ARGS ?=
 
 signoff: synth
@@ -120,7 +120,8 @@ signoff: synth
 	signoff run signoff/zuera_rg.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory wide-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory wide-signoff || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # The fix's own checks run on its final layout and netlist, with the patched synthesis, and its spare
 # check takes the spares that it uses. Its placement is that of 1.5, which its sign-off holds to the
@@ -134,8 +135,7 @@ ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.de
 eco-signoff: eco-synth eco-layout
 	$(MAKE) --no-print-directory eco-check-wire-layers
 	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; exit $$status
 
 eco-own-checks: eco-synth eco-layout
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
