@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks a block's LEF abstract against the outline and pins of its DEF."""
+"""Checks a block's LEF abstract against the outline and pins of its DEF, for an L outline or a rectangle."""
 
 import argparse
 import re
@@ -22,6 +22,67 @@ def read_def(path):
     if section:
         pins = set(re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET", section.group(1), re.M))
     return int(units.group(1)), points, pins
+
+
+# Orientations of a DEF pin's shapes about its placement point
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def def_pin_shapes(path):
+    """Each pin's shapes in the DEF, by layer, placed on the die."""
+    text = open(path).read()
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no PINS section")
+    pins = {}
+    for block in re.split(r"^\s*-\s+", section.group(1), flags=re.M)[1:]:
+        words = block.replace("(", " ( ").replace(")", " ) ").split()
+        name = words[0]
+        ports = []
+        port = None
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word == "PORT" or (word in ("LAYER", "POLYGON", "FIXED", "PLACED", "COVER") and port is None):
+                port = {"shapes": [], "place": None}
+                ports.append(port)
+                if word == "PORT":
+                    index += 1
+                    continue
+            if word in ("LAYER", "POLYGON"):
+                layer = words[index + 1]
+                index += 2
+                while words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    index += 2
+                values = []
+                while index < len(words) and words[index] == "(":
+                    values.append((int(words[index + 1]), int(words[index + 2])))
+                    index += 4
+                port["shapes"].append((layer, values))
+                continue
+            if word in ("FIXED", "PLACED", "COVER"):
+                port["place"] = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+                index += 6
+                continue
+            if word == "VIA":
+                raise ValueError(f"{path}: VIA in pin {name} is not read by this check")
+            index += 1
+        shapes = []
+        for port in ports:
+            if port["place"] is None:
+                raise ValueError(f"{path}: pin {name} has a port without a placement")
+            x0, y0, orientation = port["place"]
+            turn = ORIENTATIONS[orientation]
+            for layer, values in port["shapes"]:
+                moved = [turn(x, y) for x, y in values]
+                xs = [x0 + x for x, _ in moved]
+                ys = [y0 + y for _, y in moved]
+                shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+        pins[name] = shapes
+    return pins
 
 
 def slabs(points):
@@ -115,12 +176,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--outline", choices=("L", "rectangle"), default="L", help="the die's outline that the DEF must have")
     args = parser.parse_args()
 
     try:
         units, outline, def_pins = read_def(args.def_file)
         macro, size, lef_pins, shapes = read_lef(args.lef, units)
-    except (OSError, ValueError, IndexError) as error:
+        def_shapes = def_pin_shapes(args.def_file)
+    except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"ABSTRACT FAIL: {error}")
         return 1
 
@@ -128,8 +191,12 @@ def main():
     faults = []
     if (box[0], box[1]) != (0, 0) or size != (box[2], box[3]):
         faults.append(f"SIZE {size[0] / units:g} x {size[1] / units:g} um is not the die's box {box}")
-    if not holes:
+    if args.outline == "L" and not holes:
         faults.append("the die area has no notch")
+    if args.outline == "rectangle":
+        if holes or len(outline) != 4:
+            faults.append(f"the die area is no rectangle: {len(outline)} corners, {len(holes)} parts of its box left out")
+        print(f"outline rectangle {box[2] / units:g} x {box[3] / units:g} um, SIZE {size[0] / units:g} x {size[1] / units:g} um")
     for hole in holes:
         print(f"notch {hole[0] / units:g} {hole[1] / units:g} {hole[2] / units:g} {hole[3] / units:g} um")
     for owner, layer, rectangle in shapes:
@@ -144,6 +211,22 @@ def main():
         extra = sorted(lef_pins - def_pins)
         faults.append(f"pins differ from the DEF: {len(missing)} missing {missing[:3]}, {len(extra)} extra {extra[:3]}")
 
+    # PIN SHAPES
+    # Each pin shape of the abstract lies on a shape of the same pin and layer in the DEF, and each
+    # DEF shape is covered in part, as the rails reaching below the die are clipped to the box.
+    misplaced = []
+    for pin in sorted(lef_pins & def_pins):
+        ours = [(layer, rectangle) for owner, layer, rectangle in shapes if owner == f"pin {pin}"]
+        theirs = def_shapes.get(pin, [])
+        for layer, rectangle in ours:
+            if not any(layer == other and overlap(rectangle, placed) for other, placed in theirs):
+                misplaced.append(f"pin {pin} on {layer} at " + " ".join(f"{value / units:g}" for value in rectangle) + " is no shape of the DEF")
+        for layer, placed in theirs:
+            if not any(layer == other and overlap(rectangle, placed) for other, rectangle in ours):
+                misplaced.append(f"DEF shape of pin {pin} on {layer} at " + " ".join(f"{value / units:g}" for value in placed) + " is not in the abstract")
+    faults += misplaced
+    print(f"pin shapes: {sum(len(def_shapes.get(pin, [])) for pin in def_pins)} in the DEF, {len(misplaced)} not matched")
+
     obstructions = sum(1 for owner, _, _ in shapes if owner == "obstruction")
     print(f"{macro}: {len(lef_pins)} pins, {len(shapes) - obstructions} pin shapes, {obstructions} obstruction shapes")
     for fault in faults[:20]:
@@ -152,7 +235,10 @@ def main():
         print(f"ABSTRACT FAIL: {len(faults) - 20} more")
     if faults:
         return 1
-    print("ABSTRACT PASS: no pin or obstruction in the notch")
+    if args.outline == "rectangle":
+        print("ABSTRACT PASS: the die's rectangle, every pin and its shapes as in the DEF")
+    else:
+        print("ABSTRACT PASS: no pin or obstruction in the notch")
     return 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes the hand-off GDS: each empty macro cell gets the macro's LEF abstract, and layers that the kit does not define are removed."""
+"""Makes the hand-off GDS: each empty macro cell gets the macro's LEF abstract, layers that the kit does not define are removed, and the top cell takes the hand-off name."""
 
 import argparse
 import re
@@ -16,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top", help="name of the top cell in the hand-off GDS")
     parser.add_argument("--tech", required=True, help="KLayout technology whose LEF layer map is used")
     parser.add_argument("--layers", required=True, help="KLayout layer properties that list the kit's layers")
     parser.add_argument("--lef", action="append", required=True)
@@ -59,6 +60,16 @@ def main():
             shapes = sum(cell.shapes(index).size() for cell in layout.each_cell())
             layout.delete_layer(index)
             print(f"layer {info.layer}/{info.datatype}: {shapes} shapes removed, not a layer of the kit")
+
+    # TOP CELL
+    # The flow streams its top module's name, which a derivative's GDS replaces with its own.
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        print(f"{args.gds}: {len(tops)} top cells")
+        return 1
+    if args.top and tops[0].name != args.top:
+        print(f"top cell {tops[0].name}: renamed {args.top}")
+        tops[0].name = args.top
 
     layout.write(args.out)
     return 0 if filled else 1
