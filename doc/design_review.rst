@@ -510,7 +510,8 @@ F19, as listed in Runs.
        scaled to 77 mW and judged at 2.4% on every net. The derivative chooses its own
        macro strapping
      - ``make wide-ir-trial`` in W1 and W2 (VDD 1.83%, VDD_SW 0.40%, VSS 1.36% in W2),
-       then sign-off's IR check on the derivative in F19
+       then sign-off's IR check on the derivative in F19 (VDD 1.92%, VDD_SW 0.37%, VSS
+       1.66% at 71.6 mW)
    * - DR-42
      - The base-layer digest holds only instances. A change to the grid script that
        shifts the L's M8 straps, or to the routing script, moves no instance, so the
@@ -523,8 +524,9 @@ F19, as listed in Runs.
        digest and checked in ``make signoff``. Changes specific to the derivative stay in
        its own files
      - ``make check-wire-layers`` and ``make eco-check-wire-layers`` against
-       ``runs/zuera_rg_wire_layers.txt`` and ``runs/zuera_rg_eco_wire_layers.txt`` in F19,
-       and ``make check-wire-layers-bad`` (one M2 wire moved by a track fails it)
+       ``runs/zuera_rg_wire_layers.txt`` and ``runs/zuera_rg_eco_wire_layers.txt`` in F19
+       (both pass), and ``make check-wire-layers-bad`` (one M2 wire moved by a track fails
+       it)
    * - DR-43
      - The 1.5 spare script keeps bank 3's channel free and drops grid points that fall on
        macros, which left cells of the L 18 to 21 um from the nearest group. The
@@ -535,8 +537,8 @@ F19, as listed in Runs.
        channel between macro columns, a grid of its own in the VDD_SW region, and moves a
        point that falls on a macro to the nearest free place within the pitch. Its
        readiness check fails above 12 um. The L keeps its rule
-     - ``make wide-check-spares`` (``--max-distance 12``). W2's placement reads 10.4 um
-       always-on and 9.2 um in VDD_SW
+     - ``make wide-check-spares`` (``--max-distance 12``) and its bad cases. F19's final
+       layout reads 10.0 um always-on and 9.2 um in VDD_SW
    * - DR-44
      - The L's feed file is checked in CI because an early run fed a point that lay on no
        strap. A change to the derivative's site origin would leave a stale feed file that
@@ -544,7 +546,8 @@ F19, as listed in Runs.
      - minor
      - CI checks the derivative's feed file against the feed points of its placed
        floorplan
-     - ``make wide-check-power-sources`` in CI
+     - ``make wide-check-power-sources`` in CI, with its bad case
+       ``make wide-check-power-sources-bad``
    * - DR-45
      - The power intent sets ``zuera_rg`` as its design top and names its power-state
        table after it, and the SDC and SPEF carry the design name, so a library holding
@@ -555,4 +558,5 @@ F19, as listed in Runs.
        the SDC's and SPEF's design name). Inside the flow and sign-off the top module
        stays ``zuera_rg``
      - the read-back of ``make views`` on the derivative, which fails on any view that
-       names ``zuera_rg``
+       names ``zuera_rg`` (F19: 24 views name ``zuera_rg_wide`` and none ``zuera_rg``),
+       and its bad case ``make check-view-names-bad``

@@ -785,7 +785,13 @@ specification, section Wide derivative.
 
 The figures that the sections above take from the L's layout (clock arrivals, port
 slacks, chain lengths, IR drop and the counts of the netlist power intent) do not carry
-over. The derivative's own figures come from its release run, as listed in Runs.
+over. In the derivative's release run (F19), ``core_clk`` reached the registers at
+a mean of 258.1 ps at SS, with 33.2 ps of skew and 12.4 ps of port skew, and ``reg_clk``
+at 120.3 ps. The worst slack of each port group in func is in ``runs/zuera_rg_wide_ports.txt``:
+lane inputs +71.4 ps setup at SS and +17.2 ps hold at FF, link outputs +123.7 and
++49.2 ps, credit inputs +251.9 and +24.3 ps, register inputs +5,702.6 and +11.4 ps.
+The scan chains hold 83 flops (chain 0, on reg_clk, the register side of the bridge), 1,384 (chain 1, the
+VDD_SW domain with its 16 spare flops) and 1,906 or 1,907 (chains 2 to 7).
 
 Outline and abstract
 --------------------
@@ -900,9 +906,32 @@ the west macro group and those at x 213.75 um over the east group.
 Sign-off judges the derivative's static drop at peak load against 2.4% on every net, as
 for release 1.6, and the drop at 1.25 times peak load is that figure times 1.25. As in
 section Static IR drop, the top level's grid down to these bumps has only what the block
-leaves of the 3%. The derivative's drop on each net, and what it leaves to the top level,
-are given by its release run. The trial that froze the outline is described in Zuera-RG
-specification, section Wide derivative.
+leaves of the 3%. The trial that froze the outline is described in Zuera-RG specification,
+section Wide derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Net
+     - Peak (71.6 mW), F19
+     - 1.25 times peak
+     - Worst node
+   * - VDD
+     - 1.92%
+     - 2.39%
+     - ``macro_clock_buffer_9`` (110.9, 27.3 um), in the west group's channel
+   * - VDD_SW
+     - 0.37%
+     - 0.47%
+     - a leaf clock buffer of the region (7.3, 33.8 um)
+   * - VSS
+     - 1.66%
+     - 2.07%
+     - ``macro_clock_buffer_2`` (91.2, 27.0 um), beside the west group's inner column
+
+The top level's grid down to the derivative's bumps therefore has 0.61 points of the 3% on
+VDD, 2.53 on VDD_SW and 0.93 on VSS.
 
 Power intent
 ------------
@@ -914,10 +943,14 @@ isolate every signal that leaves the domain, at 0. The power-down and power-up s
 and the regulator's rules of section Switched domain hold unchanged.
 
 The derivative's power intent names ``zuera_rg_wide`` as its design top and names its
-power-state table after it. The netlist power intent is written from the derivative's own
-final database and read back with the rules of section Power intent and the flat netlist.
-Its counts (instances in ``PD_SW``, clamps reached and signals leaving the domain) are
-those of the derivative's layout and come from its release run.
+power-state table ``zuera_rg_wide_states``. The netlist power intent is written from the
+derivative's own final database and read back with the rules of section Power intent and
+the flat netlist. In F19, ``PD_SW`` held 5,538 cells of the netlist, with 5,449 physical
+cells on VDD_SW left to the physical netlist. The isolation signal (active low) reaches
+357 clamps through 11 buffers and inverters: 353 signals leave ``PD_SW`` through 353
+clamps, and the 4 spare clamps have their data tied low. Of the 120 reserved lane inputs,
+the 60 of lanes 4 to 7 are received on VDD_SW inside ``PD_SW`` and the 60 of lanes 0 to 3
+on VDD outside it.
 
 Views
 -----

@@ -11,7 +11,10 @@ K3 by sign-off's slack and clocks checks. K1 ran every sign-off check but the fu
 From B1 the overflow counts gcell edges over their adjusted capacity that still had free tracks.
 L1 was timed by the flow alone on the fix's paths (its WNS is that of the paths through the used
 spares) and checked by sign-off's equiv and frozen checks only; the fix's incremental global route
-prints no overflow figure.
+prints no overflow figure. W1 and W3 were timed by the flow alone (W1 on its global routes, its
+detailed routing stopped at the sixth pass), W2b ran the early IR trial alone, and W3 also ran
+sign-off's IR check. F19's figures of 1.5 and 1.6 equal those of F17 and F18 and take no row of
+their own.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -68,5 +71,10 @@ L1    fix, read behind the local OR           -1.1       -1.1         +33.9    -
 L2    fix, read at the select (0c4f123)       +39.0      0            +10.9    --         0 routing, 0    9,903 um2             14_release_1_6.rst
 M2    bench front run, 1.6 steps (d6e1837)    --         --           --       --         --              29 of 30 mutants      14_release_1_6.rst
 F18   release sign-off (69781c3)              +39.0      0            +10.9    --         0 routing, 0    9,903 um2             14_release_1_6.rst
+W1    wide, routing stopped (d2da78f)         +18.8      0            +10.0    124        709 router      9,639 um2, 53.1%      15_release_1_7.rst
+W2    wide, sign-off unrecorded (8b133a7)     +37.3      0            +10.4    41         0 routing, 0    10,026 um2, 53.1%     15_release_1_7.rst
+W2b   wide, IR trial, VSS parity reversed     --         --           --       --         --              53.1%                 15_release_1_7.rst
+W3    wide, 60 ps tree (bd5ab66)              +30.0      0            +11.5    19         0 router        10,026 um2, 53.1%     15_release_1_7.rst
+F19   release sign-off (239a29d)              +37.9      0            +11.2    19         0 routing, 0    10,026 um2            15_release_1_7.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 

@@ -33,3 +33,20 @@ zuera_rg_eco,setup_slack_ns,0.038977
 zuera_rg_eco,synth_cells,50978
 zuera_rg_eco,timed_endpoints,95362
 zuera_rg_eco,wire_length_um,500475
+zuera_rg_wide,bench_burst_end_ns,6723
+zuera_rg_wide,bench_burst_start_ns,6705
+zuera_rg_wide,bench_fill_to_cancel_cycles,12
+zuera_rg_wide,bench_fills_per_kcycle,3515
+zuera_rg_wide,cell_area_um2,10026.3
+zuera_rg_wide,core_area_um2,26819.7
+zuera_rg_wide,die_area_um2,26952.6
+zuera_rg_wide,excepted_endpoints,14686
+zuera_rg_wide,exceptions,14
+zuera_rg_wide,hold_slack_ns,0.011236
+zuera_rg_wide,max_delays_ns,10.909
+zuera_rg_wide,period_ns,0.909
+zuera_rg_wide,power_mw,71.59
+zuera_rg_wide,setup_slack_ns,0.037915
+zuera_rg_wide,synth_cells,50978
+zuera_rg_wide,timed_endpoints,95679
+zuera_rg_wide,wire_length_um,498370

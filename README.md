@@ -17,6 +17,11 @@ marks the spare groups that its fix uses in yellow. The placed picture, whose pl
 marks the spare groups (white, VDD_SW ones cyan) and the spare clamps (magenta) over the cell
 density.
 
+**Release 1.7**, commit 239a29d, run F19: the wide derivative `zuera_rg_wide`, the release 1.6
+function in a rectangle of 221.832 x 121.5 um for the south edge of the gateway's second chip
+(section [Release 1.7 wide derivative](#release-17-wide-derivative)). Release 1.6 stays as released
+beside it, and its figures and digests did not change in F19.
+
 **Release 1.6**, commit 69781c3, run F18: a rejected record trips the gate. With the new enable
 `CONTROL[2]` `reject_trip` set and the trip armed, a rejected record on any lane, of any cause, is
 a trip cause, shown in the new sticky bit `TRIP_CAUSE[4]`, and it reaches the trip register at the
@@ -101,6 +106,68 @@ own goals are in `signoff/zuera_rg_eco.toml`.
 | Used flops in the scan chains | chain 5, flops 270, 385 and 1,641 of 1,894; scan shift passes |
 | Equivalence | sign-off's equiv proves the fix's netlist equal to the patched RTL synthesized with the 1.5 script; rtl passes |
 
+## Release 1.7 wide derivative
+
+<img src="runs/zuera_rg_wide_routed.png" alt="Routed layout of the wide derivative" width="380">
+<img src="runs/zuera_rg_wide_placed.png" alt="Placed layout of the wide derivative with the spare groups marked" width="380">
+
+The same netlist as the fix's equivalence reference (the 1.5 RTL with the 1.6 patch, synthesized
+by the 1.5 script), laid out in a rectangle with its own floorplan scripts in [wide/](wide/) and
+the 1.5 stages after them: lanes on the west edge's south part, links 0 to 7 on the north edge's
+east half, the register port, clocks, resets, scan and power handshake on the south edge between
+the two macro groups, both groups on the south edge (banks 0 and 1 west, 2 and 3 east), the
+VDD_SW region at the south-west corner, and 15 bump sites (7 VSS, 7 VDD, 1 VDD_SW). The function,
+ports, registers, latency and throughput are those of release 1.6. Inside the flow and sign-off
+the top module is `zuera_rg`; the hand-off views name the cell `zuera_rg_wide`. The layout is
+described in [doc/specification.rst](doc/specification.rst) (section Wide derivative) and for chip
+integration in [doc/integration.rst](doc/integration.rst) (section Wide derivative); the record is
+[runs/15_release_1_7.rst](runs/15_release_1_7.rst).
+
+Figures from sign-off of `signoff/zuera_rg_wide.toml` in F19 unless the row says otherwise, beside
+those of the 1.6 fix in F18 (and again in F19, unchanged). The port rows give the worst setup slack
+at SS and hold slack at FF of each group in func (`make wide-port-slack` on F19's sign-off layout
+and parasitics, [runs/zuera_rg_wide_ports.txt](runs/zuera_rg_wide_ports.txt)).
+
+| Target | Required | Release 1.7 derivative (F19) | Release 1.6 (F18) |
+|---|---|---|---|
+| Setup, func | slack >= 0 at SS and FF, `core_clk` 909 ps | +37.9 ps SS, +238.3 ps FF | +39.0, +255.7 |
+| Setup, func_sw_off | same | +42.9 ps SS, +245.3 ps FF | +52.1, +270.0 |
+| Setup, scan_shift | slack >= 0, both clocks 10 ns | +1,292.9 ps SS, +1,600.1 ps FF | +1,296.4, +1,597.0 |
+| Hold, every mode | slack >= 0 at SS and FF | +32.2 ps SS, +11.2 ps FF | +28.2, +10.9 |
+| Flow's own timing, func (route report) | met with 5 ps setup and 10 ps hold margins | setup +30.0 ps SS, hold +11.5 ps FF | +31.9, +11.8 |
+| Lane inputs, of them the reserved inputs (450 ps budget) | slack >= 0 | setup +71.4 ps SS, hold +17.2 ps FF; reserved +71.4, +20.0 | +67.4, +15.3; +67.4, +24.0 |
+| Lane ready outputs (450 ps) | slack >= 0 | +110.4 ps SS, +89.3 ps FF | +107.5, +74.8 |
+| Link outputs, credit inputs (350 ps) | slack >= 0 | +123.7 / +49.2 ps; +251.9 / +24.3 ps | +135.0 / +47.9; +296.3 / +19.4 |
+| Register inputs, outputs (4 ns) | slack >= 0 | +5,702.6 / +11.4 ps; +5,671.3 / +61.0 ps | +5,738.3 / +13.7; +5,722.1 / +57.2 |
+| Port skew | sign-off's limit | 12.4 ps | 17.0 ps |
+| Clock skew, `core_clk` latency | | 33.2 ps, 258.7 ps | 33.2 ps, 240.1 ps |
+| Clock-pin slew at TT, registers (sign-off) and leaf gates and SRAM pins (own check) | at most 60 ps | 41.4 ps, 44.0 ps | 36.2 ps, 50.7 ps |
+| Clock gate enables and per-SRAM slack (route report) | slack >= 0 | 1,095 enables, worst +37.7 ps SS; SRAM setup in +248.7 ps, gate enable +408.9 ps, read data +282.1 ps SS, input hold +88.1 ps SS and +20.5 ps FF | +54.3; +184.0, +363.8, +322.6, +97.8 and +20.8 |
+| SLVT share (own check) | at most 35% | 4.3% | 4.4% |
+| Power of the cancel burst at TT | at most 77 mW | 71.6 mW (SRAMs 45.5, clock 6.3) | 71.7 mW |
+| Static IR drop at peak, VDD / VDD_SW / VSS | at most 2.4% | 1.92% / 0.37% / 1.66% | 1.53% / 0.41% / 1.88% |
+| Sustained fills, fill to first cancel beat | at least 3,200 per 1,000 cycles; 12 cycles (bound 14) | 3,515; 12 cycles | 3,515; 12 |
+| Power cycle, scan shift, reset known, SRAM gating (own checks) | pass | pass: 357 clamps, 1,384 flops forced unknown; 8 chains; 27 outputs in 754 cycles; 76,948 edges for 76,948 enables | pass |
+| Utilization placed, band around 52% (own floorplan check) | 49% to 56% | 53.1% (52.1% without spares) | 54.7% of the L without spares |
+| Spare distance from a logic cell, always-on / VDD_SW (own check, final DEF) | at most 12 um | 10.0 um / 9.2 um | 21.0 / 11.4 um |
+| Die area | at most 27,000 um2 | 26,953 um2, 221.832 x 121.5 um | 36,665 um2 box of the L |
+| Cells, registers (placed, with spares) | about 50,000 logic cells | 64,772 placed, 50,870 logic cells, 12,722 registers | 63,663, 50,870, 12,722 |
+| Wire length, vias | | 498,400 um, 674,588 | 500,475 um, 671,128 |
+| Mutants, coverage (patched RTL, 1.6 bench) | | 29 of 30, control 20 of 20; lines 96.19%, branches 95.56% | same |
+
+The derivative closed at 909 ps in its first trial and needed no RTL change: every class of paths
+had positive slack at placement and after global routing, and the long reaches from the crossbar
+to the east group's fill queues and from the threshold unit, through the sequencer's send
+registers, to links 0 and 7 kept +104 ps or more ([runs/15_release_1_7.rst](runs/15_release_1_7.rst)).
+The SRAM views are typical only, so the figures on paths through them and the power and IR
+figures are estimates.
+
+Spares on the derivative: 190 groups of the 1.5 mix (174 always-on, 16 in VDD_SW) on a 12 um grid
+with points in every channel between macro columns and a grid of the VDD_SW region's own, and the
+4 spare clamps; 2,478 cells, 269.2 um2 ([runs/zuera_rg_wide_spares.csv](runs/zuera_rg_wide_spares.csv)).
+Its release wrote its own base-layer digest, [runs/zuera_rg_wide_base_layers.txt](runs/zuera_rg_wide_base_layers.txt)
+(150,100 instances).
+
 ## Spare cells
 
 Figures from F18's layout of the fix (`make check-spares-used`, route report). The size target
@@ -133,12 +200,14 @@ around the threshold unit and the register file, so the largest distances did no
 | 1.3 | 920e3a3 | F13 | The 1.2 change folded into the sources and the outline fixed as figures. Power of the cancel burst from 81.9 to 62.2 mW by SRAM clock gates and register load enables. Abstract unchanged, timing models new |
 | 1.4 | 3154cba | F15 | 1.1 GHz speed grade: `core_clk` at 909 ps, long paths changed at their cause in the lanes, banks and threshold unit, LVT clock gates sized to their load, SRAM clocks placed from both sides. Function, interface and abstract unchanged, timing models new |
 | 1.5 | 911e065 | F17 | Spare cells for metal-only fixes: 113 groups on a 14 um grid and 4 spare clamps, with a readiness check and a committed base-layer digest. Testbench catches four of the five mutants that survived 1.4, and tests the crossbar's same-cycle second round; release 1.3 comparisons run by `make`. Function, interface and abstract unchanged, timing models new |
+| 1.7 | 239a29d | F19 | Wide derivative `zuera_rg_wide`: the 1.6 function in a 221.832 x 121.5 um rectangle with its own pin sides, macro and region places, 15-site bump map, macro strapping and spare grid; new abstract and views under its own cell name. Release 1.6 unchanged, held by digests of its wires and vias |
 | 1.6 | 69781c3 | F18 | A rejected record trips the gate with `CONTROL[2]` `reject_trip` set, shown in `TRIP_CAUSE[4]`, made in metal alone with 27 spare cells on the 1.5 base layers (M1 to M7, V1 to V6 changed). Interface change: software writes 0 to unused CONTROL bits. Abstract unchanged, timing models new |
 
 Each release rebuilds from its commit, since every result comes from the committed files. Check
 out the release's commit from the table and run `make signoff` there. At 27e9215, `make signoff`
 builds and signs off release 1.1 and then the 1.2 ECO on its layout, and from 69781c3 it builds and
-signs off release 1.5 and then the 1.6 fix on its layout. Sign-off compares each
+signs off release 1.5 and then the 1.6 fix on its layout, and from 239a29d also the wide
+derivative. Sign-off compares each
 project with the limits that are locked now, so on a commit of release 1.3 or earlier its lock
 item reports that the project's limits give `core_clk` a period of 1.0 ns where the locked ones
 give 0.909 ns; every other check judges that release at its own period.
@@ -173,6 +242,19 @@ give 0.909 ns; every other check judges that release at its own period.
   broken down further.
 - Sign-off's bench and power runs take `core_clk` at 910 ps, since the testbench halves the
   period on a 1 ps grid; sign-off's power check accepts it against the 909 ps of func.
+- Wide derivative, IR. The early trial that froze the outline spreads the logic's power over the
+  cells by area and so misses the clock tree's own hot spots: on W2 it read VDD 1.83% at 77 mW where
+  sign-off read 2.23% at 71.4 mW. The tree built to 60 ps brought sign-off's VDD figure to 1.92% in
+  F19 (0.48 points of margin, at a macro clock buffer in the west group's channel).
+- Wide derivative, macro columns. The east columns of each group take the places on the 5.4 um
+  strap pitch that the L's banks 2 and 3 have; the west and middle columns stand a site west of
+  their L places, since the L's channel is a site narrower. Sign-off's DRC found no fault there.
+- Wide derivative, abstract. Its LEF, written by the same step as the L's, carries no well or
+  active obstructions where the L's does; the cause was not looked into. The abstract read-back
+  still prints a notch count (0) for the rectangle.
+- The wire digests of 1.5 and 1.6 compare the final DEF, not the GDS.
+- CI takes the derivative through global placement, its equivalence, floorplan, bump feed and
+  early sign-off; routing and the full sign-off run only in `make signoff`.
 
 ## Hand-off views
 
@@ -192,6 +274,13 @@ reads each one back with the tool that would use it. The abstract equals that of
 | UPF for VDD and VDD_SW, for the RTL | `zuera_rg.upf` |
 | UPF for VDD and VDD_SW, for the flat netlists | `zuera_rg_netlist.upf` |
 
+For the wide derivative, `make views` then writes the same set into `build/wide/views/` from its
+own final layout, each file and each view named `zuera_rg_wide` (GDS top cell, LEF macro of the
+221.832 x 121.5 um rectangle, Liberty cell, netlist module, SPEF and SDC design name, the power
+intent's design top and state table `zuera_rg_wide_states`), and the read-back fails on any view
+that still names `zuera_rg`. F19's read-back found 24 views naming `zuera_rg_wide` and none naming
+`zuera_rg`.
+
 ## Building
 
 The project needs the machine's `signoff` command, the ASAP7 kit with OpenROAD-flow-scripts
@@ -204,7 +293,11 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make place` | the floorplan and global placement with scan stitched, `build/flow/placed.def` |
 | `make final` | clock tree, routing, timing ECO and GDS: `build/flow/final.{def,v,gds}` |
 | `make views` | the hand-off views in `build/views/`, each read back |
-| `make signoff` | release 1.5 and then the 1.6 fix, each with every sign-off check and the project's own checks, then the views from the fix |
+| `make signoff` | release 1.5, the 1.6 fix and the 1.7 wide derivative, each with every sign-off check and the project's own checks, then the views of the fix and of the derivative |
+| `make wide-place`, `make wide-final` | the wide derivative's placement or whole layout in `build/wide/flow/` |
+| `make wide-ir-trial`, `make wide-reaches` | the early IR analysis at the measured load of release 1.6, and the long reaches' timing, on the derivative |
+| `make wide-own-checks`, `make wide-port-slack` | the own checks on the derivative's layout, and its port slack in `runs/zuera_rg_wide_ports.txt` |
+| `make check-wire-layers`, `make eco-check-wire-layers` | the rebuilt 1.5 or 1.6 final layout against the committed digest of its wires and vias by layer |
 | `make port-slack` | worst slack of each port group on the fix's last sign-off run, in `runs/zuera_rg_ports.txt` |
 | `make parasitics-gap`, `make eco-parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint, for 1.5 or the fix |
 | `make check-spares` | each spare cell against the spare grid, its wiring and domain, and the distances to spares (run by `make signoff`) |
