@@ -310,7 +310,8 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make model` | the two protocol models (not in CI) |
 | `make ci` | the test command: `bash .ci/run` |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
+In F19, `make signoff` took 97 min 52 s from an empty build folder on this machine, and CI about
+12 minutes. `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
 a stage runs again only when the content of one of its inputs changes.
 
 ## Documents
