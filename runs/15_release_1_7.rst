@@ -168,6 +168,13 @@ The other steps in the same clone, each with its expected result:
   near one cell are dropped), ``wide-check-power-sources-bad``, ``views-bad`` (with the new name
   and rectangle cases), ``check-power-sources-bad``, ``check-spares-bad``, ``compare-bad``,
   ``compare-proof-bad`` and ``eco-bench-bad``.
+- ``signoff run --release`` on the three configurations, started side by side, ran out of the
+  machine's 47 GB of memory twice, and the kernel killed them (the 1.6 run after 242 and
+  1,212 s, the derivative's after 498 and 1,763 s, the 1.5 run after 605 s). The derivative's
+  was then run alone: SIGNOFF PASS zuera_rg_wide, 30 checks passed (lock 2 of 2, frozen 1 of 1, goals 4 of 4, record 19 of 19) and nothing open, in 24 min 49 s. The ``--release`` runs of 1.5 and 1.6 were not completed in
+  F19. Both configurations passed ``--release`` in F17 and F18, and F19's ``make signoff`` signed
+  both off again with the same figures and passing digests.
+- ``make views`` in the same clone afterwards: both sets written and read back (184 s).
 
 1.6 against the derivative
 --------------------------

@@ -20,7 +20,11 @@ density.
 **Release 1.7**, commit 239a29d, run F19: the wide derivative `zuera_rg_wide`, the release 1.6
 function in a rectangle of 221.832 x 121.5 um for the south edge of the gateway's second chip
 (section [Release 1.7 wide derivative](#release-17-wide-derivative)). Release 1.6 stays as released
-beside it, and its figures and digests did not change in F19.
+beside it, and its figures and digests did not change in F19. In F19, `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder gave SIGNOFF PASS on release
+1.5, the 1.6 fix and the derivative, with every own check passing on all three layouts; the
+derivative's `signoff run --release` gave SIGNOFF PASS with nothing open (30 checks, record 19 of 19). The `--release` runs of 1.5 and 1.6 were
+not completed in F19 (see Open items).
 
 **Release 1.6**, commit 69781c3, run F18: a rejected record trips the gate. With the new enable
 `CONTROL[2]` `reject_trip` set and the trip armed, a rejected record on any lane, of any cause, is
@@ -252,6 +256,11 @@ give 0.909 ns; every other check judges that release at its own period.
 - Wide derivative, abstract. Its LEF, written by the same step as the L's, carries no well or
   active obstructions where the L's does; the cause was not looked into. The abstract read-back
   still prints a notch count (0) for the rectangle.
+- F19's `signoff run --release` of the three configurations side by side ran out of the machine's
+  memory twice and was killed; the derivative's was run alone afterwards, and the 1.5 and 1.6
+  release runs were not completed in F19. Both passed `--release` in F17 and F18, and F19's
+  `make signoff` signed both off again with unchanged figures and digests. Run the release runs
+  one after another.
 - The wire digests of 1.5 and 1.6 compare the final DEF, not the GDS.
 - CI takes the derivative through global placement, its equivalence, floorplan, bump feed and
   early sign-off; routing and the full sign-off run only in `make signoff`.
