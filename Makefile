@@ -21,6 +21,7 @@ BASE_LAYERS := runs/zuera_rg_base_layers.txt
 # The metal of the released 1.5 and 1.6 final layouts, which every rebuild is held to
 WIRE_LAYERS := runs/zuera_rg_wire_layers.txt
 ECO_WIRE_LAYERS := runs/zuera_rg_eco_wire_layers.txt
+WIDE_WIRE_LAYERS := runs/zuera_rg_wide_wire_layers.txt
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -84,18 +85,24 @@ check-base-layers-bad:
 	@grep -q '^BASE LAYERS FAIL' build/checks/base_layers_bad/check.log && echo "BASE LAYERS: a moved spare failed as expected"
 
 # WIRE LAYERS
-# The digest by layer of the routed and special wires and vias of the released 1.5 and 1.6 final
-# layouts. A change to a shared script that moves a strap or a wire of either fails the check, even
-# where no instance moves. The bad case moves one routed wire by a track.
+# The digest by layer of the routed and special wires and vias of the released 1.5, 1.6 and 1.7
+# final layouts. A change to a shared script that moves a strap or a wire of any of them fails the
+# check, even where no instance moves. The bad case moves one routed wire by a track.
 wire-layers:
 	python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --write $(WIRE_LAYERS)
 	python3 scripts/wire_layers.py --def $(ECO_OUT)/final.def --write $(ECO_WIRE_LAYERS)
+
+wide-wire-layers:
+	python3 scripts/wire_layers.py --def $(WIDE_OUT)/final.def --write $(WIDE_WIRE_LAYERS)
 
 check-wire-layers:
 	python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --check $(WIRE_LAYERS)
 
 eco-check-wire-layers:
 	python3 scripts/wire_layers.py --def $(ECO_OUT)/final.def --check $(ECO_WIRE_LAYERS)
+
+wide-check-wire-layers:
+	python3 scripts/wire_layers.py --def $(WIDE_OUT)/final.def --check $(WIDE_WIRE_LAYERS)
 
 check-wire-layers-bad:
 	@mkdir -p build/checks/wire_layers_bad
@@ -116,6 +123,7 @@ SIGNOFF_ARGS ?=
 signoff: synth
 	$(MAKE) final
 	$(MAKE) --no-print-directory check-wire-layers
+	$(MAKE) --no-print-directory check-base-layers
 	$(MAKE) --no-print-directory check-power-sources
 	signoff run signoff/zuera_rg.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
@@ -134,6 +142,7 @@ ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.de
 
 eco-signoff: eco-synth eco-layout
 	$(MAKE) --no-print-directory eco-check-wire-layers
+	python3 scripts/base_layers.py --def $(ECO_OUT)/final.def --check $(BASE_LAYERS)
 	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; exit $$status
 
@@ -144,14 +153,15 @@ eco-own-checks-bad: eco-synth eco-layout
 	$(MAKE) --no-print-directory own-checks-bad $(ECO_CHECK_ARGS)
 
 # The wide derivative is signed off on its own layout of the patched netlist, against its own bump
-# feed file, and writes its own base-layer digest.
+# feed file, once its rebuilt layout matches the release 1.7 wire and base-layer digests.
 WIDE_BASE_LAYERS := runs/zuera_rg_wide_base_layers.txt
 
 wide-signoff: eco-synth wide-final
+	$(MAKE) --no-print-directory wide-check-wire-layers
+	python3 scripts/base_layers.py --def $(WIDE_OUT)/final.def --check $(WIDE_BASE_LAYERS)
 	$(MAKE) --no-print-directory wide-check-power-sources
 	signoff run signoff/zuera_rg_wide.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory wide-own-checks || status=1; \
-	python3 scripts/base_layers.py --def $(WIDE_OUT)/final.def --write $(WIDE_BASE_LAYERS) || status=1; exit $$status
+	$(MAKE) --no-print-directory wide-own-checks || status=1; exit $$status
 
 # PORT SLACK
 # The worst setup and hold slack of each group of ports in func at SS and FF, timed on the layout
@@ -184,7 +194,7 @@ ci:
 
 .PHONY: all FORCE signoff eco-signoff wide-signoff wide-port-slack eco-own-checks eco-own-checks-bad port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
     check-spares-bad base-layers check-base-layers check-base-layers-bad wire-layers check-wire-layers eco-check-wire-layers \
-    check-wire-layers-bad
+    check-wire-layers-bad wide-wire-layers wide-check-wire-layers
 
 # WIDE DERIVATIVE CHECKS
 # The derivative's floorplan check holds its placed layout, outline settings, bump map, chains and
