@@ -29,6 +29,7 @@ include tools/checks.mk
 include tools/eco.mk
 include tools/eco_bench.mk
 include tools/wide.mk
+include tools/rg512.mk
 include tools/views.mk
 include tools/compare.mk
 -include model/model.mk

@@ -7,8 +7,13 @@ set sources [lrange $argv 2 end]
 foreach name {SEQ_LVT SEQ_RVT INVBUF_RVT SIMPLE_RVT AO_RVT OA_RVT INVBUF_SLVT SIMPLE_SLVT AO_SLVT OA_SLVT} {
     read_liberty $kit/${name}_SS.lib
 }
-read_liberty $kit/fakeram_256x64.lib
-read_liberty $kit/fakeregfile_64x64.lib
+set macros {fakeram_256x64 fakeregfile_64x64}
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
+    read_liberty $kit/$macro.lib
+}
 
 # CELLS
 # Every flop must have a scan twin (SDFHx1 to x3) for scan replacement after the floorplan. The
