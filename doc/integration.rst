@@ -972,3 +972,82 @@ at most 14), the throughput (at least 3,200 fills per 1,000 cycles), ``core_clk`
 1.6, and so is the interface, including the change of CONTROL [2] that release 1.6 made
 (section Interface changes). The eight scan chains follow section Test, and the layout
 flow writes their order to ``build/wide/flow/scan_chains.txt``.
+
+512-underlying derivative
+=========================
+
+Release 1.8 adds ``zuera_rg_512`` for the gateway's third chip, which serves a venue set of
+up to 512 underlyings and places the block along its south edge, under its order-entry
+engine, as the second chip does. It is the release 1.6 function with each bank holding 128
+underlyings in larger memories, in a rectangle of its own. Its clocks, resets, modes,
+ports, port budgets, latency and throughput are those of release 1.6, with ``core_clk`` at
+909 ps. The served range and a few registers change, as listed below. The design is
+described in Zuera-RG specification, section 512-underlying derivative, and the registers
+in Zuera-RG interface, section Derivative zuera_rg_512. Releases 1.6 and 1.7 stay
+available beside it.
+
+The hand-off views name the cell ``zuera_rg_512``, so that one library can hold all three
+products, and the read-back fails on any view that names ``zuera_rg`` or
+``zuera_rg_wide``. The figures that the sections above take from the layouts of the L and
+of the wide derivative (clock arrivals, port slacks, chain lengths, IR drop and the counts
+of the netlist power intent) do not carry over.
+
+A core reset alone initializes the banks again in 128 cycles, during which bank register
+ops wait. The minimum reset lengths of section Clocks and resets hold unchanged.
+
+Interface changes
+-----------------
+
+These changes against release 1.6 concern software and chip integration (design review,
+DR-47). The change of CONTROL [2] that release 1.6 made (section Interface changes) holds
+on the derivative too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - What the top level or software must do
+   * - underlyings 256 to 511 are booked in the banks, where release 1.6 rejected them.
+       Underlyings of 512 and above are still rejected
+     - expect those fills in the windows and the firm totals. They no longer count in
+       LANE_COUNTS [15:0], and with ``reject_trip`` set they no longer trip
+   * - BANK_ADDR [11] is entry bit 6. Release 1.6 ignored it on write
+     - software writes 0 to bit 11 for entries 0 to 63 and 1 for entries 64 to 127
+   * - the fills and contracts fields of FIRM_LIMIT widen to [19:0] and [28:0] and reset
+       to 0xFFFFF and 0x1FFFFFFF
+     - the old all-ones values 0x7FFFF and 0xFFFFFFF are now real limits, which 512
+       underlyings can exceed and so start a mass cancel. Software that means to disable
+       either limit writes the new all-ones value
+   * - FIRM_FILLS reads [19:0] and FIRM_CONTRACTS [28:0]
+     - software takes bits 19 and 28 as part of the totals
+   * - ID reads 0x5A524702, against 0x5A524701 on releases 1.6 and 1.7
+     - software that must tell the parts apart reads ID
+   * - bank initialization and CLEAR ALL take 128 cycles each, against 64
+     - a time-out on a BANK_CMD transfer allows for up to 128 cycles of initialization
+       and 128 of a CLEAR ALL
+
+Outline
+-------
+
+Figures follow the trial placement.
+
+Pins
+----
+
+Figures follow the trial placement.
+
+Bumps
+-----
+
+Figures follow the trial placement.
+
+Power intent
+------------
+
+Figures follow the trial placement.
+
+Abstract
+--------
+
+Figures follow the trial placement.

@@ -5,7 +5,9 @@ Zuera-RG interface
 This is what is seen at the ports and registers of ``zuera_rg`` in release 1.6. What
 that release adds to release 1.5 is marked with its release. The design behind it is
 in the specification. Every port is a scalar or a packed vector, N runs from 0
-to 7, and every output is driven by a flop unless the table says otherwise.
+to 7, and every output is driven by a flop unless the table says otherwise. What
+differs on the release 1.8 derivative ``zuera_rg_512`` is given in section Derivative
+zuera_rg_512.
 
 Ports
 =====
@@ -482,3 +484,64 @@ outcome, or with the statement that their order is free.
      - after a reg reset, ``csr_req`` is taken once the core side is seen idle, at
        most three reg_clk cycles later. After a core reset, register accesses are
        served at once, and bank ops wait for initialization
+
+Derivative zuera_rg_512
+=======================
+
+Release 1.8 adds ``zuera_rg_512``, in which each bank holds 128 underlyings. Its ports and
+the rules of the sections above are those of release 1.6, with these differences.
+
+* A lane rejects a record whose ``underlying`` is above 511, where release 1.6 rejects
+  one above 255. ``underlying[1:0]`` selects the bank and ``underlying[8:2]`` the entry,
+  and a rejected record is handled as in section Lanes.
+* Bank initialization and CLEAR ALL take 128 cycles each. A BANK_CMD transfer can
+  therefore take longer by up to the 128 cycles of initialization and the 128 of a CLEAR
+  ALL, and no fill is taken while the 128 CLEARs issue.
+* The firm delta total is 37 bits wide and is compared in full.
+
+The registers below differ from release 1.6, and every other register is as in section
+Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields and reset on ``zuera_rg_512``
+   * - 0x000
+     - ID
+     - RO
+     - 0x5A524702
+   * - 0x020
+     - BANK_ADDR
+     - RW
+     - [5:0] entry bits 5 to 0, [7:6] bank, [10:8] word for READ as in release 1.6,
+       [11] entry bit 6, reset 0
+   * - 0x030
+     - FIRM_FILLS
+     - RO
+     - [19:0] firm fills total
+   * - 0x031
+     - FIRM_CONTRACTS
+     - RO
+     - [28:0] firm contracts total
+   * - 0x038 to 0x03B
+     - FIRM_LIMIT
+     - RW
+     - fills [19:0], contracts [28:0], long delta [31:0], short delta [31:0], reset
+       all ones of their width (fills 0xFFFFF, contracts 0x1FFFFFFF)
+
+FIRM_DELTA still reads the total saturated to 32 bits signed. Release 1.6 ignored
+BANK_ADDR bit 11 on write, so software must write 0 there to address entries 0 to 63. The
+reset values of the firm fills and contracts limits lie above the largest totals that 512
+windows can reach, so at reset neither limit can be exceeded, as on release 1.6. The values
+that were all ones on release 1.6, 0x7FFFF and 0xFFFFFFF, are real limits here, which 512
+underlyings can exceed and so start a mass cancel (design review, DR-47). Software that
+means to disable either limit writes the new all-ones value.
+
+A closed-word READ and a RETIRE that uses the other closed macro of the bank meet only on
+the bank's closed-bucket schedule. The READ takes a cycle that the RETIRE leaves free and
+returns its own word, which the RETIRE does not change. A closed-word READ and a RETIRE of
+the same slot and entry follow the row of section Where requests meet.

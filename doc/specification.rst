@@ -1416,6 +1416,261 @@ check fails above that on the derivative (design review, DR-43). The L keeps its
 14 um grid with bank 3's channel kept free. The derivative's release writes its own
 base-layer digest.
 
+512-underlying derivative
+=========================
+
+Release 1.8 adds ``zuera_rg_512``, the release 1.6 function with each bank holding 128
+underlyings in larger memories, laid out in a rectangle of its own. The gateway's third
+chip serves a venue set of up to 512 underlyings and places the risk gate along its south
+edge, under its order-entry engine, as the second chip does. Clocks, modes, ports, port
+budgets, latency, throughput and every target of release 1.6 hold, with ``core_clk`` at
+909 ps. The other chapters of this specification hold for the derivative except where this
+chapter says otherwise, and its floorplan, bump map and grid are its own. Releases 1.5, 1.6
+and 1.7 stay buildable and unchanged beside it.
+
+The derivative's RTL is the patched RTL of the release 1.6 fix with the entry count as a
+parameter set to 128, so it reads as a diff against that RTL. The release 1.5 sources and
+the 1.6 patch stay as they are, because releases 1.6 and 1.7 rebuild from them, and all
+three releases still rebuild to their digests. The hand-off views name the cell
+``zuera_rg_512``, and their read-back fails on any view that names ``zuera_rg`` or
+``zuera_rg_wide``. The integration notes give what changes for software and chip
+integration (section 512-underlying derivative).
+
+Underlyings and entries
+-----------------------
+
+A record's ``underlying`` from 0 to 511 is served, and a larger value is rejected at
+decode. ``underlying[1:0]`` selects the bank as before and ``underlying[8:2]`` the entry,
+so consecutive underlyings still spread over the four banks. A rejected underlying is
+handled as in release 1.6. It counts in the lane's reject counter and reaches no bank, and
+with ``reject_trip`` set and the trip armed it is a trip cause (TRIP_CAUSE [4]). Every
+other decode rule, the reserved bits and the sequence check are those of section Fill
+record and bank word.
+
+Entry count
+-----------
+
+The entry count is the package's ``ENTRIES``, 128 on the derivative, and every entry
+field, compare, counter and walk is derived from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Derived from ``ENTRIES``
+     - Release 1.6 (64)
+     - ``zuera_rg_512`` (128)
+   * - entry field of the fill queue, the crossbar's fill and the bank's ops
+     - 6 bits
+     - 7 bits
+   * - forwarding compares
+     - 6 bits
+     - 7 bits
+   * - initialization walk of the window and open words
+     - 64 cycles
+     - 128 cycles
+   * - CLEAR ALL, with no fill taken meanwhile
+     - 64 cycles
+     - 128 cycles
+   * - RETIREs of a rotation, at most one every fourth cycle
+     - 64 in 256 cycles
+     - 128 in 512 cycles
+   * - closed-slot valid flops a bank
+     - 4 x 64
+     - 4 x 128
+
+Register ops to the banks therefore wait up to 128 cycles for ``init_done`` after a core
+reset. Fills still keep three cycles in four during a rotation. At 512 cycles a rotation
+takes an eighth of the shortest bucket period of 4,096 cycles, against a sixteenth on
+release 1.6, and the window still covers between four and five bucket periods. Weighting
+the crossbar model's 3.6 fills a cycle outside a rotation and 2.7 during one by their
+shares of the shortest period gives about 3.49 fills a cycle, against the 3.2 that the
+workload run must measure (section Crossbar).
+
+Memories
+--------
+
+Each bank holds four macros, sixteen in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Words
+     - Macro
+     - Address
+   * - window totals
+     - fakeregfile_128x64 (1R1W)
+     - entry
+   * - open bucket
+     - fakeregfile_128x64 (1R1W)
+     - entry
+   * - closed buckets, slots 0 and 1
+     - fakeram_256x64 (single port)
+     - {slot[0], entry}
+   * - closed buckets, slots 2 and 3
+     - fakeram_256x64 (single port)
+     - {slot[0], entry}
+
+The 1R1W macros work as the 64x64 macros do in release 1.6 (section Arbiter and stages).
+Every op reads them, the result register writes them a cycle after the add, and forwarding
+covers the three ops before. In the kit's views the 128x64 has the timing and the clock
+energy of the 64x64.
+
+The kit has no 512-word single-port macro, so the four closed slots take two 256x64
+macros, and slot bit 1 chooses the macro. A fakeram_256x128 with two slots a word would
+need no extra read, because a RETIRE reads its whole closed word at issue and only RETIREs
+write it. It stands 84 um tall, however, and would leave about 43 um of rows north of the
+macro groups, where the threshold unit, the sequencer and the link registers need at least
+45 um (design review, DR-49).
+
+The two closed macros share the bank's one closed-bucket schedule, so the arbiter and its
+rules are those of release 1.6.
+
+* A RETIRE reads the macro of its slot at issue (edge 5) and writes it at edge 8, and the
+  sweep issues at most one every fourth cycle.
+* A register READ of a closed slot takes only the cycles that a RETIRE leaves free, also
+  when the RETIRE uses the other macro.
+* A READ waits while a RETIRE of the same slot and entry is between issue and its write.
+* A READ of a slot whose valid bit is clear returns zero.
+
+The read data of the two macros meets in a 2:1 mux before the read register, selected by a
+registered copy of slot bit 1. The closed read data therefore passes the slot mux, the
+valid gate and the addend mux before its register, one level more than on release 1.6.
+
+Each macro clock pin has its own gate, enabled by the flop that drives that macro's own
+enable (section Macro clocks). The 128x64 macros take separate read and write clocks, and
+each 256x64 is clocked only when its own chip enable is set, which a RETIRE or a closed
+READ sets for the macro of its slot alone. The idle closed macro of a bank thus takes no
+clock edges. A bank has six macro clock pins and six gates, 24 of each in all against 20
+on release 1.6, and they join the register tree of ``core_clk`` as in section Clock tree.
+The wrappers stay one per macro kind, so both closed macros sit behind ``ram_sp_256x64``.
+
+Firm totals
+-----------
+
+The firm totals widen by one bit each, so that, as in release 1.6, the sum of every
+window fits without saturating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Total
+     - Release 1.6
+     - ``zuera_rg_512``
+     - Largest sum of the 512 windows
+   * - fills
+     - 19 bits
+     - 20 bits
+     - 512 x 2,047 = 1,048,064, below 2^20
+   * - contracts
+     - 28 bits
+     - 29 bits
+     - 512 x 1,048,575 = 536,870,400, below 2^29
+   * - delta
+     - 36 bits, signed
+     - 37 bits, signed
+     - 512 x -2^27 = -2^36, the least value of 37 bits signed
+
+The firm totals therefore saturate only through a saturated window, which saturates them
+until CLEAR ALL as before, and the firm compares use the whole width. FIRM_DELTA still
+reads the delta total saturated to 32 bits signed.
+
+The firm fills and contracts limits widen with their totals and reset to all ones of the
+new width, 0xFFFFF and 0x1FFFFFFF. Both lie above the largest sum, so a limit at its reset
+value is never exceeded, as on release 1.6. The values that were all ones on release 1.6,
+0x7FFFF and 0xFFFFFFF, are real limits on the derivative.
+
+Registers
+---------
+
+Every register is that of release 1.6 except these.
+
+* BANK_ADDR keeps its fields and takes entry bit 6 in bit 11, which release 1.6 left
+  unused. Software for release 1.6 that addresses entries 0 to 63 and writes 0 to bit 11
+  runs unchanged.
+* FIRM_FILLS and FIRM_CONTRACTS read 20 and 29 bits, and the fills and contracts fields
+  of FIRM_LIMIT widen with them, each resetting to all ones of its new width.
+* ID reads 0x5A524702, against 0x5A524701 on releases 1.6 and 1.7, so software can tell
+  the parts apart.
+
+The rows are given in full in the interface specification, section Derivative
+zuera_rg_512.
+
+Verification
+------------
+
+The reference model and the bench take the entry count from the same parameter as the
+RTL. The derivative's bench is the release 1.6 bench at 128 entries, with steps for
+
+* entries 64 to 127,
+* both closed macros and the slot select,
+* a RETIRE beside a register READ of the other closed macro,
+* underlyings 256 to 511 served and 512 rejected,
+* BANK_ADDR bit 11, and
+* the firm contracts and delta totals past their release 1.6 widths.
+
+A window's contracts saturate at 1,048,575 and its delta at 2^27, so both totals pass
+their release 1.6 widths only with more than 256 windows in use. A fill adds at most 65,535
+contracts, and the contracts total passes 2^28 after about 4,100 fills. The delta total
+passes 2^35 after about 260 fills that each bring a window close to 2^27, such as 65,535
+contracts at a delta of 2,048. The new tests are steps of existing runs, so the bench keeps
+its twelve runs within sign-off's 40 s. The release 1.6 bench still runs unchanged on the
+release 1.6 RTL. Sign-off's mutants and coverage run on the derivative's RTL, and a
+surviving mutant gets a better test.
+
+The bench does not take the firm fills total past 19 bits. That total rises by one a fill
+and must pass 2^19 with no window saturated, since a saturated window sets the sticky flag
+instead. It takes at least 524,288 fills, over 130,000 cycles at four fills a cycle, which
+is about twice the length of the whole bench. The bench must stay within sign-off's 40 s
+and runs again for every mutant (design review, DR-46). A proof of the threshold unit's
+firm datapath at the new widths (totals, saturation, the 32-bit clip and the compares)
+covers this total instead. ``make`` runs the proof with a bad case that it must fail, and
+the run record states that the bench does not reach the total.
+
+The bank pipeline model of section Protocol checks runs on two entries and one closed
+slot, so it does not depend on the entry count and does not see the second closed macro.
+The bench steps above cover the slot select and the shared schedule.
+
+Size
+----
+
+The estimate is 55,000 cells, and sign-off's ceiling is twice that, 110,000, as on
+release 1.6 (design review, DR-13). The slot-valid flops double to 2,048 in the four banks,
+and the entry and firm fields widen. The estimate is corrected here after the first
+synthesis if it is off.
+
+Outline
+-------
+
+Figures follow the trial placement.
+
+Pins and regions
+----------------
+
+Figures follow the trial placement.
+
+Macro groups
+------------
+
+Figures follow the trial placement.
+
+Bumps
+-----
+
+Figures follow the trial placement.
+
+Power grid
+----------
+
+Figures follow the trial placement.
+
+IR trial
+--------
+
+Figures follow the trial placement.
+
 Protocol checks
 ===============
 
