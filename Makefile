@@ -28,6 +28,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/eco_bench.mk
+include tools/eco_mutants.mk
 include tools/wide.mk
 include tools/rg512.mk
 include tools/views.mk
