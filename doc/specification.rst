@@ -1534,9 +1534,17 @@ rules are those of release 1.6.
 * A READ waits while a RETIRE of the same slot and entry is between issue and its write.
 * A READ of a slot whose valid bit is clear returns zero.
 
-The read data of the two macros meets in a 2:1 mux before the read register, selected by a
-registered copy of slot bit 1. The closed read data therefore passes the slot mux, the
-valid gate and the addend mux before its register, one level more than on release 1.6.
+The read data of the two macros meets in an AND-OR before the addend register. At issue the
+bank registers two selects, slot bit 1 and its complement, each gated by the slot's valid
+bit, so the closed read data passes the AND-OR and the addend mux, the same depth as on
+release 1.6. Both closed macros share one address flop, write enable and write data, and
+each has its own enable flop, decided a cycle ahead with the same priority as the address
+(the closing write, then a RETIRE, then a closed READ).
+
+The valid bits are still read and changed at issue, but the entry that changes them comes
+from a flop loaded a cycle ahead (the initialization or CLEAR ALL step, then a taken op,
+then the RETIRE). The 128-entry decode fed straight from the issue mux missed the clock by
+19 ps at the first synthesis, and from the flop it has 180 ps of slack.
 
 Each macro clock pin has its own gate, enabled by the flop that drives that macro's own
 enable (section Macro clocks). The 128x64 macros take separate read and write clocks, and
@@ -1636,10 +1644,12 @@ The bench steps above cover the slot select and the shared schedule.
 Size
 ----
 
-The estimate is 55,000 cells, and sign-off's ceiling is twice that, 110,000, as on
-release 1.6 (design review, DR-13). The slot-valid flops double to 2,048 in the four banks,
-and the entry and firm fields widen. The estimate is corrected here after the first
-synthesis if it is off.
+The plan estimated 55,000 cells, and sign-off's ceiling is twice that, 110,000, as on
+release 1.6 (design review, DR-13). The first synthesis of the derivative's RTL gave 56,504
+cells and 13,886 registers, against 50,990 and 12,722 for the patched 1.6 RTL, so the
+estimate is corrected to 56,500. The banks grew by 4,396 cells, of which 1,024 a bank are
+the added slot-valid flops and their decode, and every other unit moved by less than 4%.
+The ceiling keeps its locked value.
 
 Outline
 -------
