@@ -231,6 +231,19 @@ if {$step eq "abstract"} {
     read_lef $lef
   }
   read_def $::env(FINAL_DEF)
+
+  # The writer blocks every layer but the cuts over a die that is no rectangle, and over a rectangle
+  # only the layers that hold a shape of the database. The kit's cell abstracts draw no well, active
+  # or gate, so a rectangle's abstract leaves those open although the rows are full of them. Each
+  # layer of VIEW_BLOCKED_LAYERS therefore gets an obstruction of the die's box before writing.
+  if {[info exists ::env(VIEW_BLOCKED_LAYERS)] && [llength $::env(VIEW_BLOCKED_LAYERS)]} {
+    set die [[ord::get_db_block] getDieArea]
+    set region [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+    foreach layer $::env(VIEW_BLOCKED_LAYERS) {
+      create_obstruction -region $region -layer $layer
+    }
+    puts "abstract obstructions of the die's box on [join $::env(VIEW_BLOCKED_LAYERS)]"
+  }
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 
   set block [ord::get_db_block]

@@ -172,11 +172,27 @@ def overlap(a, b):
     return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
 
 
+def open_area(region, rectangles):
+    """Area of region that no rectangle covers."""
+    parts = [(max(r[0], region[0]), max(r[1], region[1]), min(r[2], region[2]), min(r[3], region[3]))
+             for r in rectangles if overlap(r, region)]
+    xs = sorted({region[0], region[2]} | {value for part in parts for value in (part[0], part[2])})
+    ys = sorted({region[1], region[3]} | {value for part in parts for value in (part[1], part[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if not any(p[0] <= left and p[2] >= right and p[1] <= bottom and p[3] >= top for p in parts):
+                area += (right - left) * (top - bottom)
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", choices=("L", "rectangle"), default="L", help="the die's outline that the DEF must have")
+    parser.add_argument("--blocked-layers", nargs="+", default=[], metavar="LAYER",
+                        help="layers whose obstructions must cover the whole outline")
     args = parser.parse_args()
 
     try:
@@ -206,6 +222,23 @@ def main():
                               + " ".join(f"{value / units:g}" for value in rectangle))
         if rectangle[0] < box[0] or rectangle[1] < box[1] or rectangle[2] > box[2] or rectangle[3] > box[3]:
             faults.append(f"{owner} on {layer} reaches past the box: " + " ".join(f"{value / units:g}" for value in rectangle))
+
+    # BLOCKED LAYERS
+    # Each layer asked for must be closed over the whole outline, notch excepted.
+    open_layers = []
+    for layer in args.blocked_layers:
+        rectangles = [rectangle for owner, other, rectangle in shapes if owner == "obstruction" and other == layer]
+        area = sum(open_area(part, rectangles) for part in slabs(outline))
+        if not rectangles:
+            faults.append(f"no obstruction on {layer}")
+            open_layers.append(layer)
+        elif area:
+            faults.append(f"obstructions on {layer} leave {area / units / units:g} um2 of the outline open")
+            open_layers.append(layer)
+    if args.blocked_layers:
+        print(f"blocked layers: {len(args.blocked_layers) - len(open_layers)} of {len(args.blocked_layers)} closed over the outline"
+              + (f", open: {' '.join(open_layers)}" if open_layers else ""))
+
     if def_pins != lef_pins:
         missing = sorted(def_pins - lef_pins)
         extra = sorted(lef_pins - def_pins)
