@@ -64,9 +64,18 @@ RESERVED_PORTS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,32 33 34 35 36 37
 
 views: view-set wide-views
 
+# BLOCKED LAYERS
+# The L's abstract blocks these over its outline: the wells, active, gate and threshold implants that
+# fill the rows, and M1 to M9. Over a rectangle the abstract writer blocks only the layers that hold
+# a shape of the layout, and leaves the first four open, so a derivative in a rectangle passes them
+# as VIEW_BLOCKED_LAYERS. Release 1.7's abstract was written without them and stays so.
+ABSTRACT_BLOCKED_LAYERS := nwell pwell Gate Active LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9
+VIEW_BLOCKED_LAYERS :=
+
 # ONE SET OF VIEWS
 view-set: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
-	python3 scripts/check_abstract.py --lef $(VIEWS)/$(VIEW_NAME).lef --def $(VIEW_DEF) --outline $(VIEW_OUTLINE)
+	python3 scripts/check_abstract.py --lef $(VIEWS)/$(VIEW_NAME).lef --def $(VIEW_DEF) --outline $(VIEW_OUTLINE) \
+	    $(if $(VIEW_BLOCKED_LAYERS),--blocked-layers $(VIEW_BLOCKED_LAYERS))
 	VIEW_STEP=check_lef DESIGN=$(VIEW_NAME) TECH_LEFS="$(VIEW_TECH_LEF)" VIEW_LEF=$(VIEWS)/$(VIEW_NAME).lef FINAL_DEF=$(VIEW_DEF) \
 	    openroad -no_init -threads $(VIEW_THREADS) -exit flow/views.tcl > $(VIEWS)/check_lef.log 2>&1 \
 	    || { tail -20 $(VIEWS)/check_lef.log; exit 1; }
@@ -179,7 +188,7 @@ $(VIEWS)/check_timing_%.log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_
 $(VIEWS)/$(VIEW_NAME).lef: $(VIEW_DEF) $(VIEW_SCRIPT)
 	mkdir -p $(@D)
 	VIEW_STEP=abstract DESIGN=$(DESIGN) VIEW_NAME=$(VIEW_NAME) LEFS="$(VIEW_LEFS)" FINAL_DEF=$(VIEW_DEF) VIEW_LEF=$@ \
-	    $(VIEW_RUN) $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	    VIEW_BLOCKED_LAYERS="$(VIEW_BLOCKED_LAYERS)" $(VIEW_RUN) $(VIEW_EXE) -threads $(VIEW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	grep '^abstract ' $(VIEWS)/abstract.log
 
@@ -284,6 +293,23 @@ check-abstract-rectangle-bad:
 	    | tee -a /dev/stderr | grep -q '^ABSTRACT FAIL: pin lane0_valid on M4 at 0 29.988 0.024 30.012 is no shape of the DEF'; then \
 	    echo "ABSTRACT RECTANGLE: failed as expected"; else echo "ABSTRACT RECTANGLE: the expected failure did not show"; exit 1; fi
 
+# The test block in a rectangle, written without the list, leaves the wells, active and gate open as
+# release 1.7's abstract does, and passes once written with it.
+ABSTRACT_LAYERS_BAD := build/checks/abstract_layers_bad
+abstract_layers_case = VIEW_STEP=abstract DESIGN=$(DESIGN) LEFS="$(VIEW_LEFS)" FINAL_DEF=$(ABSTRACT_LAYERS_BAD)/block.def \
+    VIEW_LEF=$(ABSTRACT_LAYERS_BAD)/$(1).lef VIEW_BLOCKED_LAYERS="$(2)" $(VIEW_EXE) -exit flow/views.tcl \
+    > $(ABSTRACT_LAYERS_BAD)/$(1).log 2>&1 || { tail -20 $(ABSTRACT_LAYERS_BAD)/$(1).log; exit 1; }
+check-abstract-layers-bad:
+	@mkdir -p $(ABSTRACT_LAYERS_BAD)
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 200880 182520 ) ;/' tests/cases/l_block.def > $(ABSTRACT_LAYERS_BAD)/block.def
+	@$(call abstract_layers_case,open,)
+	@$(call abstract_layers_case,blocked,$(ABSTRACT_BLOCKED_LAYERS))
+	@python3 scripts/check_abstract.py --lef $(ABSTRACT_LAYERS_BAD)/blocked.lef --def $(ABSTRACT_LAYERS_BAD)/block.def --outline rectangle \
+	    --blocked-layers $(ABSTRACT_BLOCKED_LAYERS) || { echo "ABSTRACT LAYERS: the abstract written with the list did not pass"; exit 1; }
+	@if python3 scripts/check_abstract.py --lef $(ABSTRACT_LAYERS_BAD)/open.lef --def $(ABSTRACT_LAYERS_BAD)/block.def --outline rectangle \
+	    --blocked-layers $(ABSTRACT_BLOCKED_LAYERS) | tee -a /dev/stderr | grep -q '^ABSTRACT FAIL: no obstruction on nwell$$'; then \
+	    echo "ABSTRACT LAYERS: failed as expected"; else echo "ABSTRACT LAYERS: the expected failure did not show"; exit 1; fi
+
 # The RTL's power intent handed off unchanged for the derivative names zuera_rg as its design top.
 # The copy that the derivative's views take, renamed as they write it, passes.
 VIEW_NAMES_BAD := build/checks/view_names_bad
@@ -303,8 +329,9 @@ check-abstract-release-bad:
 	! $(MAKE) --no-print-directory check-abstract-release ABSTRACT_LEF=tests/cases/abstract_notch.lef
 
 views-bad:
-	@failed=""; for check in check-abstract-bad check-abstract-release-bad check-abstract-rectangle-bad check-gds-bad check-gds-outline-bad \
-	    check-handoff-sdc-bad check-upf-bad check-power-intent-bad check-receivers-bad check-view-names-bad; do \
+	@failed=""; for check in check-abstract-bad check-abstract-release-bad check-abstract-rectangle-bad check-abstract-layers-bad \
+	    check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad check-power-intent-bad check-receivers-bad \
+	    check-view-names-bad; do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "VIEW CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
 	echo "VIEW CHECKS BAD CASES PASS: each check failed on its bad case"
@@ -313,4 +340,5 @@ views-bad:
 .NOTPARALLEL: views view-set
 
 .PHONY: check-abstract-release check-abstract-release-bad views view-set wide-views views-bad check-abstract-bad check-abstract-rectangle-bad \
+    check-abstract-layers-bad \
     check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad check-power-intent-bad check-receivers-bad check-view-names-bad
