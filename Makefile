@@ -31,6 +31,7 @@ include tools/eco_bench.mk
 include tools/eco_mutants.mk
 include tools/wide.mk
 include tools/rg512.mk
+include tools/ir_trial.mk
 include tools/views.mk
 include tools/compare.mk
 -include model/model.mk
