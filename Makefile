@@ -296,3 +296,88 @@ wide-own-checks-bad:
 
 .PHONY: wide-check-floorplan wide-check-floorplan-bad wide-check-spares wide-check-spares-bad wide-power-sources \
     wide-check-power-sources wide-check-power-sources-bad wide-own-checks wide-own-checks-bad
+
+# 512-UNDERLYING DERIVATIVE CHECKS
+# The derivative's floorplan check holds its placed layout, outline settings, bump map, chains and
+# spare grid to its rectangle's rules. Each bad case changes one thing in a copy of the layout or
+# the bump list and must fail on its own item.
+RG512_CHECKS := $(RG512)/checks
+RG512_FLOOR_DEF ?= $(RG512_OUT)/placed.def
+RG512_FLOOR_INPUTS = $(foreach lef,$(PNR_LEFS),--lef $(lef)) --config rg512/config.mk --spares $(RG512_OUT)/spares.csv \
+    --limits signoff/zuera_rg_512.limits.toml
+RG512_FLOOR_CASES := macro-lifted macro-flipped channel-narrow link-edge link-order lane-outside bump-net bump-dropped feed-moved
+
+rg512-check-floorplan rg512-check-floorplan-bad rg512-check-spares rg512-check-spares-bad: PNR_MACROS = $(RG512_MACROS)
+
+rg512-check-floorplan:
+	python3 scripts/check_floorplan_rg512.py --def $(RG512_FLOOR_DEF) --bumps $(RG512_OUT)/bumps.csv \
+	    --chains $(RG512_OUT)/scan_chains.txt $(RG512_FLOOR_INPUTS)
+
+# One more case takes a scan chain list that is not there.
+rg512-check-floorplan-bad:
+	@mkdir -p $(RG512_CHECKS)/floorplan_bad
+	@status=0; for case in $(RG512_FLOOR_CASES) unreadable; do \
+	    run=$(RG512_CHECKS)/floorplan_bad/$$case; rm -rf $$run; mkdir -p $$run; \
+	    layout=$$run/placed.def; bumps=$$run/bumps.csv; chains=$(RG512_OUT)/scan_chains.txt; \
+	    case $$case in \
+	    unreadable) expect="FAIL input"; layout=$(RG512_FLOOR_DEF); bumps=$(RG512_OUT)/bumps.csv; chains=$$run/missing.txt;; \
+	    *) expect=$$(python3 scripts/floorplan_rg512_faults.py --case $$case --def $(RG512_FLOOR_DEF) \
+	        --bumps $(RG512_OUT)/bumps.csv --out $$run | sed -n 's/^expect //p');; \
+	    esac; \
+	    if [ -z "$$expect" ]; then echo "FLOORPLAN: the $$case case could not be written"; status=1; continue; fi; \
+	    python3 scripts/check_floorplan_rg512.py --def $$layout --bumps $$bumps --chains $$chains $(RG512_FLOOR_INPUTS) \
+	        > $$run/check.log 2>&1; \
+	    if [ $$? -ne 0 ] && grep -qF "$$expect" $$run/check.log; then \
+	        echo "FLOORPLAN: the $$case case failed as expected ($$(grep -m1 -F "$$expect" $$run/check.log))"; \
+	    else echo "FLOORPLAN: the $$case case did not fail with $$expect"; status=1; fi; \
+	    rm -f $$run/placed.def; \
+	done; exit $$status
+
+# Every logic cell lies within 12 um of a spare group of its domain. The bad cases are those of the
+# wide derivative, the last one with the groups nearest one cell dropped from the layout and the grid.
+RG512_SPARES_DEF ?= $(RG512_OUT)/final.def
+RG512_SPARE_DISTANCE := 12
+RG512_SPARE_CASES := floating missing moved distance
+
+rg512-check-spares:
+	python3 scripts/check_spares.py --def $(RG512_SPARES_DEF) --spares $(RG512_OUT)/spares.csv \
+	    $(foreach lef,$(PNR_LEFS),--lef $(lef)) --max-distance $(RG512_SPARE_DISTANCE) --report $(RG512_RUNS)/zuera_rg_512_spares.csv
+
+rg512-check-spares-bad:
+	@mkdir -p $(RG512_CHECKS)/spares_bad
+	@status=0; for case in $(RG512_SPARE_CASES); do \
+	    run=$(RG512_CHECKS)/spares_bad/$$case; \
+	    expect=$$(python3 scripts/spare_faults.py --def $(RG512_SPARES_DEF) --case $$case --out $$run.def \
+	        --spares $(RG512_OUT)/spares.csv --spares-out $$run.csv --max-distance $(RG512_SPARE_DISTANCE) \
+	        | sed -n 's/^expect //p'); \
+	    if [ -z "$$expect" ]; then echo "SPARES: the $$case case could not be written"; status=1; continue; fi; \
+	    python3 scripts/check_spares.py --def $$run.def --spares $$run.csv $(foreach lef,$(PNR_LEFS),--lef $(lef)) \
+	        --max-distance $(RG512_SPARE_DISTANCE) > $$run.log 2>&1; \
+	    if [ $$? -ne 0 ] && grep -qF "$$expect" $$run.log; then \
+	        echo "SPARES: the $$case case failed as expected ($$(grep -m1 -F "$$expect" $$run.log))"; \
+	    else echo "SPARES: the $$case case did not fail with $$expect"; status=1; fi; \
+	    rm -f $$run.def; \
+	done; exit $$status
+
+# The derivative's supply feed points, from its own bump map. The bad case moves the first VDD
+# site's points 2 um east, off their straps.
+RG512_BUMPS_TOML := signoff/zuera_rg_512.bumps.toml
+
+rg512-power-sources: $(RG512_OUT)/bumps.csv
+	python3 scripts/power_sources.py $< $(RG512_BUMPS_TOML)
+
+rg512-check-power-sources: $(RG512_OUT)/bumps.csv
+	python3 scripts/power_sources.py --check $< $(RG512_BUMPS_TOML)
+
+rg512-check-power-sources-bad: $(RG512_OUT)/bumps.csv
+	@rm -rf $(RG512_CHECKS)/power_sources_bad && mkdir -p $(RG512_CHECKS)/power_sources_bad
+	@python3 scripts/floorplan_rg512_faults.py --case feed-moved --def $(RG512_FLOOR_DEF) --bumps $< \
+	    --out $(RG512_CHECKS)/power_sources_bad > /dev/null || { echo "POWER SOURCES: the moved case could not be written"; exit 1; }
+	@python3 scripts/power_sources.py --check $(RG512_CHECKS)/power_sources_bad/bumps.csv $(RG512_BUMPS_TOML) \
+	    > $(RG512_CHECKS)/power_sources_bad.log 2>&1; status=$$?; cat $(RG512_CHECKS)/power_sources_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^POWER SOURCES FAIL: .* differs from' $(RG512_CHECKS)/power_sources_bad.log; then \
+	    echo "POWER SOURCES: the moved feed points failed as expected"; \
+	else echo "POWER SOURCES: the moved feed points did not fail"; exit 1; fi
+
+.PHONY: rg512-check-floorplan rg512-check-floorplan-bad rg512-check-spares rg512-check-spares-bad rg512-power-sources \
+    rg512-check-power-sources rg512-check-power-sources-bad

@@ -12,8 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are typical only, so their delays get twice the margin of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+# The SRAM views are typical only, so their delays get twice the margin of the cells. The pattern
+# takes every SRAM macro of the kit that the design reads.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fake*]

@@ -67,6 +67,12 @@ proc loads_in_group {inst group} {
   return 1
 }
 
+# A cell that synthesis named, by a unit's path or by its own number, keeps its domain. It may stand
+# in the region after global placement, and is then moved out like any always-on cell.
+proc netlist_cell {inst} {
+  return [regexp {^(u_|_[0-9]+_$)} [$inst getName]]
+}
+
 proc inside {inst box} {
   set cell [$inst getBBox]
   set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
@@ -84,7 +90,7 @@ set total 0
 while {$joined > 0} {
   set joined 0
   foreach inst [$block getInsts] {
-    if {![new_cell $inst]} {
+    if {![new_cell $inst] || [netlist_cell $inst]} {
       continue
     }
     set buffer [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]

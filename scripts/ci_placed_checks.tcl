@@ -12,8 +12,14 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+# PLACED_MACROS names the kit's SRAM macros where a layout has other memories.
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+if {[info exists ::env(PLACED_MACROS)] && $::env(PLACED_MACROS) ne ""} {
+    set macro_masters $::env(PLACED_MACROS)
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
 foreach lib [glob $::env(KIT)/*.lib] {
     read_liberty $lib
 }
