@@ -16,13 +16,15 @@ PLACED_DEF = $(FLOW_OUT)/placed.def
 # A trial in another folder keeps its excerpts and pictures there.
 RUNS_DIR ?= $(if $(filter build/flow,$(FLOW_OUT)),runs,$(FLOW_OUT))
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
+# The kit's SRAM macros that the netlist instantiates; another layout of other memories names its own.
+PNR_MACROS ?= fakeram_256x64 fakeregfile_64x64
 KIT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) \
-    $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+    $(foreach macro,$(PNR_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
 PNR_LIBS = $(call KIT_LIBS,SS)
 PNR_LIBS_FAST = $(call KIT_LIBS,FF)
 PNR_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+    $(foreach macro,$(PNR_MACROS),$(KIT_DIR)/lef/$(macro).lef)
 
 # The platform's list is replaced on the command line, since its config.mk sets it after ours.
 # DFFHQx4 has no scan twin, and the platform keeps the HB delay cells out through *xp*.
