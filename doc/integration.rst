@@ -1030,24 +1030,150 @@ on the derivative too.
 Outline
 -------
 
-Figures follow the trial placement.
+The die is a rectangle of 271.836 by 128.25 um (34,863 um2), with its origin at the
+lower-left corner. The outline was frozen on the derivative's second trial placement (P2).
+
+The rows stand a site (0.054 um) in from the west and east edges and a row (0.27 um) in
+from the north and south edges, and the core, where the power straps end, is the rows' box
+from (0.054, 0.27) to (271.782, 127.98) um. The macros stand in two groups on the south
+edge, from x 68.312 to 155.192 um and from 181.712 to 268.592 um, a row in from the south
+edge (y 0.288 um) and 3.24 um in from the east edge, and they reach up to y 78.096 um. Only
+the pins and the wires that join them may reach the outline, which the GDS read-back
+checks, so a neighbour that abuts the block needs only its own half of the spacing at every
+edge.
 
 Pins
 ----
 
-Figures follow the trial placement.
+Positions are the pin centres, fixed by the floorplan script (``rg512/pins.tcl``). The
+lane pins stand at the same heights as on the L and the wide derivative, and the pin order
+is the wide derivative's (section Wide derivative, Pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 12 44
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span (um)
+   * - ``lane0_*`` to ``lane7_*``, 98 pins each
+     - west (x = 0)
+     - M4, M6
+     - y 16.33 to 59.28, lane 0 at the top and lane 7 at the bottom. Lanes 4 to 7
+       (y 16.33 to 37.78) enter the VDD_SW region
+   * - ``link0_*`` to ``link7_*``, 67 pins each
+     - north (y = 128.25)
+     - M5, M7
+     - x 136.46 to 270.10, link 0 at the west end and link 7 at the east end, each
+       within its own 16.86 um of edge from x 135.92
+   * - ``reg_clk``, ``reg_rst_n``, ``csr_*``
+     - south (y = 0)
+     - M5, M7
+     - x 157.33 to 174.73
+   * - ``core_clk``, ``core_rst_n``, ``sw_off_req``, ``sw_off_ack``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - south (y = 0)
+     - M5, M7
+     - x 175.02 to 179.60
+
+The east edge has no pins. The south pins stand between the two macro groups, 2 um clear of
+each.
 
 Bumps
 -----
 
-Figures follow the trial placement.
+The supplies are those of release 1.6: VDD (always on), VDD_SW (lanes 4 to 7 and their
+queues, switched by the board regulator) and VSS. Bumps stand at a 50 um pitch from
+(13.75, 12.5) um, in six columns and three rows, and each 16 um pad lands on the block's
+own M9 straps (2 um wide at a 6.25 um pitch), with a VSS strap under every site's centre.
+The pads belong to the top level. The site list is fixed by the floorplan script
+(``rg512/bumps.tcl``), which stops the floorplan if a rule of the map fails and writes the
+feed points (``build/rg512/flow/bumps.csv``). Sign-off's feed file,
+``signoff/zuera_rg_512.bumps.toml``, is generated from them and holds 135 points, and CI
+checks it against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Site x (um)
+     - y = 12.5 um
+     - y = 62.5 um
+     - y = 112.5 um
+   * - 13.75
+     - VDD_SW
+     - VSS
+     - VDD
+   * - 63.75
+     - VSS
+     - VDD
+     - VSS
+   * - 113.75
+     - VDD
+     - VSS
+     - VDD
+   * - 163.75
+     - VSS
+     - VDD
+     - VSS
+   * - 213.75
+     - VDD
+     - VSS
+     - VDD
+   * - 263.75
+     - VSS
+     - VDD
+     - VSS
+
+That is 9 sites for VSS, 8 for VDD and 1 for VDD_SW. The checkerboard is the reverse of
+the wide derivative's, so every site that the two maps share, except the VDD_SW site,
+carries the other net. A bump plan made for the wide derivative must not be reused for this
+block. The sites at x 113.75 um lie over the west macro group and those at x 213.75 and
+263.75 um over the east group, at y 12.5 and 62.5 um.
+
+Sign-off judges the derivative's static drop at peak load against 2.4% on every net, as for
+release 1.6, and the drop at 1.25 times peak load is that figure times 1.25. As in section
+Static IR drop, the top level's grid down to these bumps has only what the block leaves of
+the 3%. The trial that froze the outline is described in Zuera-RG specification, section
+512-underlying derivative.
 
 Power intent
 ------------
 
-Figures follow the trial placement.
+The domains and supplies are those of release 1.6 and of the wide derivative. VDD is always
+on. VDD_SW feeds the switched domain ``PD_SW`` of lanes 4 to 7 and their queues, with the
+buffers that the layout adds in the region and the spare groups inside it. The clamps in
+``u_power`` isolate every signal that leaves the domain, at 0. The power-down and power-up
+sequence and the regulator's rules of section Switched domain hold unchanged.
+
+The domain's placement region lies at the south-west corner, as on the L and the wide
+derivative. It is 37.26 by 37.80 um (the outline's settings ``SWITCHED_WIDTH`` and
+``SWITCHED_HEIGHT``), from (0.054, 0.135) to (37.26, 37.935) um, and it holds the pins of
+lanes 4 to 7 and the VDD_SW bump at (13.75, 12.5) um.
+
+The derivative's power intent names ``zuera_rg_512`` as its design top and names its
+power-state table ``zuera_rg_512_states``. The netlist power intent is written from the
+derivative's own final database and read back with the rules of section Power intent and
+the flat netlist.
 
 Abstract
 --------
 
-Figures follow the trial placement.
+The abstract is the LEF macro ``zuera_rg_512`` of class BLOCK, with SIZE 271.836 BY 128.25
+and its origin at (0, 0). For a rectangle the SIZE is the outline itself, so a macro placer
+and the top level's utilization see the block as it is. The signal pins are on M4 and M6
+at the west edge and on M5 and M7 at the north and south edges.
+
+The abstract blocks the whole rectangle on every layer that the rows fill: nwell, pwell,
+Active, Gate, the six threshold-voltage implants (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP)
+and M1 to M9. It leaves the pad layer open, so the top level routes nothing over the block
+and reaches its supply only through the bumps. Over a rectangle the abstract writer blocks
+only the layers that hold a shape of the layout, and the kit's cell abstracts draw no well,
+active or gate. ``make views`` therefore writes the derivative's abstract with a list of
+layers to block over the die's box, and the abstract check fails on any layer of that list
+left open.
+
+The wide derivative's abstract was written without the list, and it leaves nwell, pwell,
+Active and Gate open over its rectangle, where the L's abstract blocks them. It stays as
+released in release 1.7.

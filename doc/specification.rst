@@ -1654,32 +1654,419 @@ The ceiling keeps its locked value.
 Outline
 -------
 
-Figures follow the trial placement.
+The rectangle is sized by the wide derivative's rule. The netlist after scan replacement
+and the macros fill 52% of it, and the spares are counted apart. As on the wide derivative,
+the rule is applied to a placed design, here the derivative's first netlist placed in the
+plan's example box of 271.836 by 128.52 um (trial P1).
+
+* P1's placed cells without spares take 10,249.5 um2 and the sixteen macros 7,865.1 um2
+  (eight 256x64 of 16.72 by 42 um and eight 128x64 of 8.36 by 33.6 um), 18,115 um2 in all.
+* 18,115 / 0.52 gives 34,836 um2.
+
+The width comes from the bump sites. Eighteen sites, in three rows and six columns at a
+50 um pitch from (13.75, 12.5) um, keep the wide derivative's rules. Every 16 um pad lies
+inside the rows' box with its centre on the M9 strap phase, and the VDD_SW pad lies 4 um
+inside its region.
+
+* The sixth column is centred at 263.75 um and its pad ends at 271.75 um. The rows end a
+  site short of the east edge, so the width must be at least 271.804 um. That rounds up to
+  5,034 sites, 271.836 um.
+* 34,836 / 271.836 gives 128.15 um, so the height is 475 rows, 128.25 um.
+* The other bounds on the height lie below that. The third row of pads ends at 120.5 um
+  and needs 120.77 um with the row clearance, and the band of 45 um north of the macro
+  columns (section Macro groups below) needs 78.096 + 45 + 0.27 = 123.37 um.
+
+Six columns are the only count that suits both the area and the bumps. Five (221.832 um)
+would need about 157 um of height for the area and still give only 15 sites. Seven
+(321.84 um) would leave about 108 um, which holds neither the third bump row nor the band
+over the macro columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - rectangle
+     - 271.836 by 128.25 um (34,863 um2), 5,034 sites by 475 rows, about 2.1:1, origin at
+       the lower-left corner
+   * - core (the rows' box)
+     - (0.054, 0.27) to (271.782, 127.98) um
+   * - bump site origin
+     - (13.75, 12.5) um
+
+The rectangle stays under the locked limit of 35,000 um2. P1's box of 476 rows
+(34,936 um2) would also fit, and 477 rows (35,009 um2) would not.
+
+The rows stand a row clear of the north and south edges and a site clear of the west and
+east edges, as on the L. At the floorplan the synthesized cells (8,665 um2), their scan
+growth (1,012 um2) and the macros take 17,542 um2, 50.3% of the rectangle. The outline is
+fixed in the derivative's settings and was frozen on the second trial placement (P2), in
+the rectangle above, once its IR trial had passed. P2's figures at placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Trial P2
+   * - utilization, spares included (band 49% to 56%)
+     - 52.9% (51.9% without the 331.5 um2 of spares)
+   * - overflow at the end of global placement
+     - 0.0994
+   * - setup in func at SS
+     - +33.6 ps (threshold unit), no failing endpoint
+   * - hold
+     - +18.4 ps
+   * - floorplan check
+     - passed
 
 Pins and regions
 ----------------
 
-Figures follow the trial placement.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Edge
+     - Ports, in order
+     - Pins
+   * - west, south part
+     - ``lane0`` to ``lane7``, lane 7 at the south end, lanes 4 to 7 within the VDD_SW
+       region
+     - 784 on every second track of M4 and M6, from y 16.33 to 59.28 um
+   * - north, east half
+     - ``link0`` to ``link7`` from west to east, each on its own 16.86 um of edge
+     - 536 on M5 and M7, from x 136.46 to 270.10 um
+   * - south, between the two macro groups
+     - register port, clocks, resets, ``sw_off_req``, ``sw_off_ack``, ``test_mode``,
+       ``scan_en`` and scan, from west to east
+     - 104 on M5 and M7, from x 157.33 to 179.60 um
+   * - east
+     - none
+     -
+
+The pin sides and their order are those of the wide derivative, and the lane pins stand at
+the same heights, with lanes 4 to 7 from 16.33 to 37.78 um inside the VDD_SW region. The
+links share the north edge from its middle (135.92 um) to 1 um short of its east end, so
+each link has 16.86 um of edge against 13.74 um on the wide derivative. The south pins stand
+in the 26.52 um between the groups, 2 um clear of each. Pins on M5 and M7 keep 0.12 um clear
+of the straps of those layers, which reach the edge.
+
+The VDD_SW region is the rectangle of the L and the wide derivative, 37.26 by 37.80 um at
+the south-west corner, from (0.054, 0.135) to (37.26, 37.935) um. It is an exclusive region,
+and its group holds lanes 4 to 7 and the spare groups inside it. At the floorplan, lanes 4
+to 7 count 3,894 instances, which fill 55.8% of the region after scan replacement. The
+region holds the first bump site, whose pad lies 4.37 um inside it at the south edge. Its
+rows end 10 sites short of the other rows, and the clamps sit in a band just outside it.
+
+No other unit is fenced. As on the wide derivative, placement draws the crossbar between
+the lanes and the west group, the threshold unit into the band north of the groups, and the
+cancel sequencer and the link output registers along the north edge under the link pins.
+The long reaches of P2, timed in func at SS on the placed database, all have slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Reach
+     - Span
+     - Slack
+   * - crossbar to bank 0's fill queue
+     - 22 um
+     - +409.2 ps
+   * - crossbar to bank 1's fill queue
+     - 30 um
+     - +393.6 ps
+   * - crossbar to bank 2's fill queue
+     - 40 um
+     - +295.9 ps
+   * - crossbar to bank 3's fill queue
+     - 118 um
+     - +283.7 ps
+   * - threshold unit to the cancel sequencer
+     - 43 um
+     - +64.4 ps
+   * - into link 0's output registers, from the core reset synchronizer
+     - 133 um
+     - +356.3 ps
+   * - into link 7's output registers, from the core reset synchronizer
+     - 229 um
+     - +359.5 ps
+
+As on the wide derivative, no path runs from the threshold unit to a link register
+directly.
 
 Macro groups
 ------------
 
-Figures follow the trial placement.
+Both two-bank groups stand on the south edge, banks 0 and 1 in the west group and banks 2
+and 3 in the east group. Each bank's four macros form two columns, a 256x64 over a 128x64,
+2.2 um apart, where no row would fit between the halos. The two columns face each other
+across the bank's own 10 um channel, which the bank's logic fills. The west column takes MY
+with its pins east and the east column R0 with its pins west. Each 128x64 keeps to the back
+edge of its column, so the channel widens to 26.72 um beside the 128x64s and opens to the
+rows north of the columns. The two banks of a group stand back to back, so a group shows
+only the macros' backs to the crossbar, to the south pins and to the east edge. A group is
+4 x 16.72 + 2 x 10 = 86.88 um wide, and every macro is FIRM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 10 18 18
+
+   * - Column
+     - Macros, from south to north
+     - Orient
+     - West group, x (um)
+     - East group, x (um)
+   * - first bank, west
+     - open-bucket 128x64, then the 256x64 of closed slots 0 and 1
+     - MY
+     - 68.312 to 85.032
+     - 181.712 to 198.432
+   * - first bank's channel
+     - the bank's logic, 10 um
+     -
+     - 85.032 to 95.032
+     - 198.432 to 208.432
+   * - first bank, east
+     - window 128x64, then the 256x64 of closed slots 2 and 3
+     - R0
+     - 95.032 to 111.752
+     - 208.432 to 225.152
+   * - second bank, west
+     - as the first bank's west column
+     - MY
+     - 111.752 to 128.472
+     - 225.152 to 241.872
+   * - second bank's channel
+     - the bank's logic, 10 um
+     -
+     - 128.472 to 138.472
+     - 241.872 to 251.872
+   * - second bank, east
+     - as the first bank's east column
+     - R0
+     - 138.472 to 155.192
+     - 251.872 to 268.592
+
+The 128x64s stand from y 0.288 um, a row in from the south edge rounded up to the 0.048 um
+track pitch, to 33.888 um, and the 256x64s from 36.096 to 78.096 um. That leaves 49.9 um of
+rows north of the columns for the threshold unit, the sequencer and the link registers,
+against the 45 um that they need (section Memories). The floorplan stops if that band is
+narrower than 45 um, or if a group overlaps the other or leaves the outline.
+
+The groups stand 113.4 um apart, 21 pitches of the core grid's 5.4 um straps, so every
+column of the east group takes the same place on that pitch as its twin in the west group.
+The place matters because the M6 to M7 vias (V6) of a macro's own grid can fall next to
+those of the core grid, which left spacing faults on the L (run R9 in Runs). A scan of the
+floorplan's grid over one pitch of group places, in steps of a site, found V6 cuts of the
+two grids under 45 nm apart everywhere but in two windows. The west group at 68.312 um
+stands in the middle of one of them, which is 1.08 um wide, so every pair of cuts stays
+45 nm or more apart with about 0.5 um to spare either way. With both groups 1.5 um further
+west, 556 pairs of cuts stood 3 nm apart. The same scan finds no pair under 45 nm on the
+released final layouts of releases 1.5 and 1.7. The east group ends 3.24 um short of the
+east edge.
 
 Bumps
 -----
 
-Figures follow the trial placement.
+Bumps stand at a 50 um pitch from the site origin, in columns at x 13.75, 63.75, 113.75,
+163.75, 213.75 and 263.75 um and rows at y 12.5, 62.5 and 112.5 um. The site in the VDD_SW
+region feeds VDD_SW, and VDD and VSS share the others in a checkerboard. The VDD_SW site
+stands on an even square (its column and row numbers, counted from 0, add up to an even
+number), so VSS takes the odd squares, nine sites against VDD's eight. With VSS on the even
+squares it would have eight sites against VDD's nine, and VSS must have at least as many as
+VDD because it returns the current of both supplies. The parity is therefore the reverse of
+the wide derivative's, where both nets have seven sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Site x (um)
+     - y = 12.5 um
+     - y = 62.5 um
+     - y = 112.5 um
+   * - 13.75
+     - VDD_SW
+     - VSS
+     - VDD
+   * - 63.75
+     - VSS
+     - VDD
+     - VSS
+   * - 113.75
+     - VDD
+     - VSS
+     - VDD
+   * - 163.75
+     - VSS
+     - VDD
+     - VSS
+   * - 213.75
+     - VDD
+     - VSS
+     - VDD
+   * - 263.75
+     - VSS
+     - VDD
+     - VSS
+
+The west group lies under a VDD site at (113.75, 12.5) um and a VSS site at
+(113.75, 62.5) um. The east group lies under four, VDD at (213.75, 12.5) and
+(263.75, 62.5) um and VSS at (213.75, 62.5) and (263.75, 12.5) um.
+
+The floorplan stops unless the map keeps the rules of the wide derivative (section Wide
+derivative, Bumps) with exactly 18 sites, one of them on VDD_SW. It writes the feed points
+of every pad on its own M9 straps, at its centre line and 6 um above and below it. A VSS
+site has three straps of its net under its pad and a supply site two, which gives 135
+points. Sign-off's feed file of the derivative is generated from them, and CI checks that
+file against the floorplan's points.
 
 Power grid
 ----------
 
-Figures follow the trial placement.
+The grid and its strapping are the wide derivative's (section Wide derivative, Power grid),
+with every offset given from the die origin. On M9 a VSS strap lies under the centre of
+every bump site and a supply strap 3.125 um to either side, whichever net the site feeds.
+VDD_SW has its own mesh over its region, and VSS is joined in metal across the region's
+edge.
+
+The macro grids take M6 every 1.08 um over a column within 10 um of the east edge, where no
+wire has to cross, and keep the core grid's 5.4 um over every other column. The power grid
+script finds those columns by querying the placed macros. Here they are bank 3's east column
+(``u_bank3.u_closed_ram1`` and ``u_bank3.u_window_ram``), 3.24 um from the edge. Every
+other column keeps M6 at 5.4 um and leaves the tracks to the wires that cross it.
 
 IR trial
 --------
 
-Figures follow the trial placement.
+The outline cannot grow to add bumps once it is frozen, so IR was judged on a trial
+placement first, as on the wide derivative. The wide trial spread the logic's power, clock
+tree included, over the cells by area. On the wide derivative it read VDD 1.83% (W2), where
+sign-off read 2.23% at a clock buffer in a macro channel, and the released layout read
+1.92% (F19). The derivative's trial therefore runs on the database after the clock tree,
+at the load of the latest sign-off power run (``make rg512-ir-trial``):
+
+* A clock cell is a cell with an output that carries a clock, as in sign-off's power check.
+  A macro or clock cell that the power table holds under its own name and cell draws its
+  own power, and another macro the mean of its kind in the table.
+* The measured clock power that is left is split as the table splits it between clock gates
+  and tree buffers. The gates' share goes evenly over the remaining gates, because a gate's
+  power depends on how often it is enabled and does not follow its load. The buffers' share
+  goes over the remaining buffers in proportion to the capacitance that each drives.
+* The logic draws the table's remainder, spread over the other standard cells by area. Fill
+  and tap cells draw nothing.
+* The load is scaled to 77 mW, the bound on the burst (section Power at peak load).
+
+Before it was used, the method was run on release 1.7's layout of run F19 after its clock
+tree, with F19's own power table at F19's load of 71.59 mW and every clock cell taking its
+power by the rule. It was compared with F19's sign-off IR check of the routed layout. On
+that tree the rule gives the buffers a correlation of 0.85 with their measured power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Net
+     - Sign-off F19
+     - Trial after the tree (error)
+     - Wide trial by area (error)
+     - Trial after the tree at 77 mW, error added
+   * - VDD
+     - 1.92%
+     - 1.70% (-0.22)
+     - 1.70% (-0.22)
+     - 2.08%
+   * - VDD_SW
+     - 0.37%
+     - 0.42% (+0.05)
+     - 0.35% (-0.02)
+     - 0.70%
+   * - VSS
+     - 1.66%
+     - 1.83% (+0.17)
+     - 1.27% (-0.39)
+     - 2.22%
+
+The trial finds sign-off's VSS hot spot within 1.2 um and no longer reads VSS low, but it
+still reads VDD 0.22 points low. The grid and pad model add no error, since the same
+analysis run on F19's final layout gives sign-off's figures to the hundredth. About 0.14
+points come from the stage of the database. After the tree, repair and the route stage moved
+1,529 cells and resized 3,330, and sign-off's worst VDD node lies where the route stage set
+two macro clock buffers on one shared VDD rail, which no trial before routing can see. The
+other 0.10 points come from spreading the logic by area. On the rebuilt L (release 1.5) the
+trial read VDD 0.19 points low. The stated error is 0.25 points, the 0.22 points of VDD
+scaled to 77 mW (0.24) and rounded up. Its sign on the other nets depends on where routing
+sets the macro clock buffers, so it is added to every net.
+
+The derivative's trial ran on P2's database after the clock tree, with F19's power table.
+No instance of the derivative matches one of F19's by name. Each 256x64 takes the mean of
+F19's 256x64s (0.13 mW) and each 128x64 the mean of F19's 64x64s (5.62 mW), whose Liberty
+power it shares, so the sixteen macros draw 46.03 mW. F19's clock power of 6.29 mW is
+spread by the rule over this tree, 1.27 mW evenly over its 1,227 gates and the rest over its
+348 buffers by load. The logic draws F19's remainder of 19.78 mW, and the total of
+72.10 mW is scaled by 1.068 to 77 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 10 48
+
+   * - Net
+     - Trial P2
+     - With 0.25 points
+     - Limit
+     - Worst node
+   * - VDD
+     - 1.52%
+     - 1.77%
+     - 2.4%
+     - ``clkbuf_leaf_209_core_clk`` (235.06, 13.77 um), in bank 3's channel beside its
+       west 128x64
+   * - VDD_SW
+     - 0.50%
+     - 0.75%
+     - 2.4%
+     - ``clkbuf_leaf_11__012163_`` (30.02, 29.43 um), a leaf clock buffer of the region
+   * - VSS
+     - 1.63%
+     - 1.88%
+     - 2.4%
+     - ``clkbuf_leaf_241_core_clk`` (214.92, 24.84 um), in bank 2's channel beside its
+       east 128x64
+
+The trial passed on every net with the error added, and the outline was frozen on P2. The
+error rests on two layouts, and the power of the 128x64 was not measured. Sign-off's IR
+check on the routed derivative judges the same limit at the workload's own load.
+
+Spare cells
+-----------
+
+The derivative keeps the wide derivative's spare rule (section Wide derivative, Spare
+cells). Groups stand on a 12 um grid, with points along the middle of every channel between
+two macro columns and a grid of their own in the VDD_SW region, and a grid point on a macro
+takes the nearest free place within the pitch. No logic cell may lie more than 12 um from a
+group of its own domain. On P2's placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Trial P2
+   * - groups
+     - 238 (218 always-on, 16 in VDD_SW, 4 of spare clamps outside the region)
+   * - cells
+     - 3,050, 331.5 um2
+   * - groups on channel points
+     - 16
+   * - grid points on macros, moved
+     - 27
+   * - grid points with no free place within the pitch, dropped
+     - 15
+   * - largest distance from a logic cell to the nearest spare of each kind
+     - 10.6 um always-on, 9.2 um in VDD_SW
 
 Protocol checks
 ===============
