@@ -168,3 +168,5 @@ foreach site $sites {
   puts [format "Bump %-6s at (%6.1f, %6.1f) with %d feed points" $net $x $y $points]
 }
 close $stream
+
+source [file join [file dirname [info script]] pin_access.tcl]
