@@ -45,7 +45,7 @@ RG512_RESULTS := $(RG512_OUT)/results/asap7/zuera_rg/base
 RG512_SDC := $(RG512_SYNTH)/$(DESIGN).sdc
 RG512_RUNS ?= runs
 RG512_FLOW = FLOW_OUT=$(RG512_OUT) FLOW_INPUT=$(RG512_SYNTH_NETLIST) FLOW_SDC=$(RG512_SDC) \
-    FLOW_CONFIG=rg512/config.mk FLOW_OWN='rg512/floorplan.tcl rg512/pins.tcl rg512/macros.tcl rg512/pdn.tcl rg512/bumps.tcl' \
+    FLOW_CONFIG=rg512/config.mk FLOW_OWN='rg512/floorplan.tcl rg512/pins.tcl rg512/macros.tcl rg512/pdn.tcl rg512/bumps.tcl rg512/pin_access.tcl' \
     PNR_MACROS='$(RG512_MACROS)' IR_MACRO_ESTIMATES='fakeram_256x64 0.003 fakeregfile_128x64 0.002' \
     RUNS_DIR=$(RG512_RUNS) RUNS_NAME=zuera_rg_512
 
