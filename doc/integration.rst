@@ -1031,7 +1031,7 @@ Outline
 -------
 
 The die is a rectangle of 271.836 by 128.25 um (34,863 um2), with its origin at the
-lower-left corner. The outline was frozen on the derivative's second trial placement (P2).
+lower-left corner. The outline was frozen on the derivative's second trial placement (D2).
 
 The rows stand a site (0.054 um) in from the west and east edges and a row (0.27 um) in
 from the north and south edges, and the core, where the power straps end, is the rows' box

@@ -1657,9 +1657,9 @@ Outline
 The rectangle is sized by the wide derivative's rule. The netlist after scan replacement
 and the macros fill 52% of it, and the spares are counted apart. As on the wide derivative,
 the rule is applied to a placed design, here the derivative's first netlist placed in the
-plan's example box of 271.836 by 128.52 um (trial P1).
+plan's example box of 271.836 by 128.52 um (trial D1).
 
-* P1's placed cells without spares take 10,249.5 um2 and the sixteen macros 7,865.1 um2
+* D1's placed cells without spares take 10,249.5 um2 and the sixteen macros 7,865.1 um2
   (eight 256x64 of 16.72 by 42 um and eight 128x64 of 8.36 by 33.6 um), 18,115 um2 in all.
 * 18,115 / 0.52 gives 34,836 um2.
 
@@ -1695,21 +1695,21 @@ over the macro columns.
    * - bump site origin
      - (13.75, 12.5) um
 
-The rectangle stays under the locked limit of 35,000 um2. P1's box of 476 rows
+The rectangle stays under the locked limit of 35,000 um2. D1's box of 476 rows
 (34,936 um2) would also fit, and 477 rows (35,009 um2) would not.
 
 The rows stand a row clear of the north and south edges and a site clear of the west and
 east edges, as on the L. At the floorplan the synthesized cells (8,665 um2), their scan
 growth (1,012 um2) and the macros take 17,542 um2, 50.3% of the rectangle. The outline is
-fixed in the derivative's settings and was frozen on the second trial placement (P2), in
-the rectangle above, once its IR trial had passed. P2's figures at placement:
+fixed in the derivative's settings and was frozen on the second trial placement (D2), in
+the rectangle above, once its IR trial had passed. D2's figures at placement:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Trial P2
+     - Trial D2
    * - utilization, spares included (band 49% to 56%)
      - 52.9% (51.9% without the 331.5 um2 of spares)
    * - overflow at the end of global placement
@@ -1763,7 +1763,7 @@ rows end 10 sites short of the other rows, and the clamps sit in a band just out
 No other unit is fenced. As on the wide derivative, placement draws the crossbar between
 the lanes and the west group, the threshold unit into the band north of the groups, and the
 cancel sequencer and the link output registers along the north edge under the link pins.
-The long reaches of P2, timed in func at SS on the placed database, all have slack:
+The long reaches of D2, timed in func at SS on the placed database, all have slack:
 
 .. list-table::
    :header-rows: 1
@@ -2001,7 +2001,7 @@ trial read VDD 0.19 points low. The stated error is 0.25 points, the 0.22 points
 scaled to 77 mW (0.24) and rounded up. Its sign on the other nets depends on where routing
 sets the macro clock buffers, so it is added to every net.
 
-The derivative's trial ran on P2's database after the clock tree, with F19's power table.
+The derivative's trial ran on D2's database after the clock tree, with F19's power table.
 No instance of the derivative matches one of F19's by name. Each 256x64 takes the mean of
 F19's 256x64s (0.13 mW) and each 128x64 the mean of F19's 64x64s (5.62 mW), whose Liberty
 power it shares, so the sixteen macros draw 46.03 mW. F19's clock power of 6.29 mW is
@@ -2014,7 +2014,7 @@ spread by the rule over this tree, 1.27 mW evenly over its 1,227 gates and the r
    :widths: 12 14 16 10 48
 
    * - Net
-     - Trial P2
+     - Trial D2
      - With 0.25 points
      - Limit
      - Worst node
@@ -2036,7 +2036,7 @@ spread by the rule over this tree, 1.27 mW evenly over its 1,227 gates and the r
      - ``clkbuf_leaf_241_core_clk`` (214.92, 24.84 um), in bank 2's channel beside its
        east 128x64
 
-The trial passed on every net with the error added, and the outline was frozen on P2. The
+The trial passed on every net with the error added, and the outline was frozen on D2. The
 error rests on two layouts, and the power of the 128x64 was not measured. Sign-off's IR
 check on the routed derivative judges the same limit at the workload's own load.
 
@@ -2047,14 +2047,14 @@ The derivative keeps the wide derivative's spare rule (section Wide derivative, 
 cells). Groups stand on a 12 um grid, with points along the middle of every channel between
 two macro columns and a grid of their own in the VDD_SW region, and a grid point on a macro
 takes the nearest free place within the pitch. No logic cell may lie more than 12 um from a
-group of its own domain. On P2's placement:
+group of its own domain. On D2's placement:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Trial P2
+     - Trial D2
    * - groups
      - 238 (218 always-on, 16 in VDD_SW, 4 of spare clamps outside the region)
    * - cells
