@@ -11,11 +11,12 @@ CHECK_SIM = tools/check_sim.sh
 
 # CELL MODELS
 # The kit models only its RVT cells, so the LVT and SLVT cells get run-time copies of the same
-# models under their own names. The macros use the project's models.
+# models under their own names. The macros use the project's models, and a layout of other
+# memories names its own.
 CELL_SOURCES := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 empty
 CELL_MODELS := $(foreach group,$(CELL_GROUPS),$(foreach vt,R L SL,$(CHECKS)/cells/$(group)_$(vt).v))
-MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v
+MACRO_MODELS ?= tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v
 
 $(CHECKS)/cells/%.v:
 	@mkdir -p $(@D)
@@ -103,32 +104,50 @@ power-cycle-bad: $(CHECKS)/models.f
 
 # SRAM CLOCK GATING
 # The locked testbench runs its workload on the layout netlist, and a monitor beside it judges each
-# macro clock pin against the macro's own enable pin in every core_clk cycle.
+# macro clock pin against the macro's own enable pin in every core_clk cycle. The monitor's defines
+# (SRAM_GATING_DEFINES) choose the pin set of a layout of other memories.
 SRAM_GATING_BENCH ?= rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv
-SRAM_GATING_RUN = --top zuera_rg_tb $(SRAM_GATING_BENCH) +test=workload +seed=1 +period_ns=0.909
+SRAM_GATING_DEFINES ?=
+SRAM_GATING_RUN = --top zuera_rg_tb $(SRAM_GATING_BENCH) $(addprefix +define+,$(SRAM_GATING_DEFINES)) \
+    +test=workload +seed=1 +period_ns=0.909 $(addprefix +idle_memory=,$(SRAM_GATING_IDLE))
+
+# A memory that the workload never enables (SRAM_GATING_IDLE) may stay idle through it, and is then
+# covered by a second bench run (SRAM_GATING_COVER) in which every macro clock pin must rise.
+SRAM_GATING_IDLE ?=
+SRAM_GATING_COVER ?=
+SRAM_GATING_COVER_RUN = --top zuera_rg_tb $(SRAM_GATING_BENCH) $(addprefix +define+,$(SRAM_GATING_DEFINES)) \
+    +test=$(SRAM_GATING_COVER) +gating_run=$(SRAM_GATING_COVER) +seed=1 +period_ns=0.909
 
 sram-gating: $(CHECKS)/models.f
-	@$(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating sram_gating_monitor $(LAYOUT_NETLIST) $(CHECKS)/models.f \
-	    $(SRAM_GATING_RUN)
+	@$(if $(SRAM_GATING_IDLE),$(if $(SRAM_GATING_COVER),,echo "SRAM GATING FAIL: $(SRAM_GATING_IDLE) may stay idle, but no run covers it"; exit 1;))
+	@status=0; $(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating sram_gating_monitor $(LAYOUT_NETLIST) $(CHECKS)/models.f \
+	    $(SRAM_GATING_RUN) || status=1; \
+	$(if $(SRAM_GATING_COVER),$(CHECK_SIM) "SRAM GATING" $(CHECKS)/sram_gating_$(SRAM_GATING_COVER) sram_gating_monitor \
+	    $(LAYOUT_NETLIST) $(CHECKS)/models.f $(SRAM_GATING_COVER_RUN) || status=1;) exit $$status
 
-SRAM_GATING_CASES := sram_gate_open sram_gate_test_enable
+# The cases of SRAM_GATING_COVER_CASES fault a memory that only the second run enables.
+SRAM_GATING_CASES ?= sram_gate_open sram_gate_test_enable
+SRAM_GATING_COVER_CASES ?=
 
 sram-gating-bad: $(CHECKS)/models.f
-	@status=0; for name in $(SRAM_GATING_CASES); do \
+	@status=0; for name in $(SRAM_GATING_CASES) $(SRAM_GATING_COVER_CASES); do \
 	    run=$(CHECKS)/sram_gating_bad/$$name; mkdir -p $$run; \
+	    case " $(SRAM_GATING_COVER_CASES) " in *" $$name "*) bench="$(SRAM_GATING_COVER_RUN)";; *) bench="$(SRAM_GATING_RUN)";; esac; \
 	    python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case tests/cases/$$name.txt --out $$run/netlist.v && \
 	    $(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/$$name.txt)" \
-	        "SRAM GATING" $$run sram_gating_monitor $$run/netlist.v $(CHECKS)/models.f $(SRAM_GATING_RUN) || status=1; \
+	        "SRAM GATING" $$run sram_gating_monitor $$run/netlist.v $(CHECKS)/models.f $$bench || status=1; \
 	done; exit $$status
 
 # CLOCK SLEW AT TT
 # Sign-off holds the registers' clock pins to 60 ps of slew at TT. The same limit holds here for the
 # other sinks of the tree, the clock gates' clock inputs and the SRAM clock pins, in every mode on
-# the final layout with the flow's extraction.
+# the final layout with the flow's extraction. The tree must hold every macro clock pin of the layout
+# (CLOCK_SLEW_MACRO_PINS) and an SRAM clock gate for each.
 CLOCK_SLEW_LIMIT := 60
 CLOCK_SLEW_MODES := func func_sw_off scan_shift
+CLOCK_SLEW_MACRO_PINS ?= 20
 CLOCK_SLEW_INPUTS = LIBS="$(call KIT_LIBS,TT)" FINAL_ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
-    LIMIT_PS=$(CLOCK_SLEW_LIMIT)
+    LIMIT_PS=$(CLOCK_SLEW_LIMIT) MACRO_CLOCK_PINS=$(CLOCK_SLEW_MACRO_PINS)
 
 clock-slew:
 	@mkdir -p $(CHECKS)/clock_slew
