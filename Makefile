@@ -117,10 +117,10 @@ check-wire-layers-bad:
 	    && echo "WIRE LAYERS: a wire moved on M2 failed as expected"
 
 # SIGN-OFF
-# Release 1.5 is built and signed off first, then the release 1.6 fix on its layout, then the wide
-# derivative of release 1.7. Each gets the own checks on its layout netlist, and the hand-off views
-# of both come last. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
-# main figures.
+# Release 1.5 is built and signed off first, then the release 1.6 fix on its layout, the wide
+# derivative of release 1.7 and the 512-underlying derivative of release 1.8, one after another.
+# Each gets the own checks on its layout netlist, and the hand-off views of all come last.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
 signoff: synth
@@ -132,6 +132,7 @@ signoff: synth
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
+	$(MAKE) --no-print-directory rg512-signoff || status=1; \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # The fix's own checks run on its final layout and netlist, with the patched synthesis, and its spare
@@ -166,6 +167,19 @@ wide-signoff: eco-synth wide-final
 	signoff run signoff/zuera_rg_wide.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory wide-own-checks || status=1; exit $$status
 
+# The 512-underlying derivative is signed off on its own layout of its own netlist, against its own
+# bump feed file, after the proof of its firm datapath, and writes its base-layer and wire digests.
+RG512_BASE_LAYERS := runs/zuera_rg_512_base_layers.txt
+RG512_WIRE_LAYERS := runs/zuera_rg_512_wire_layers.txt
+
+rg512-signoff: rg512-synth rg512-final
+	$(MAKE) --no-print-directory rg512-check-power-sources
+	$(MAKE) --no-print-directory rg512-firm-proof rg512-firm-proof-bad
+	signoff run signoff/zuera_rg_512.toml $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory rg512-own-checks || status=1; \
+	python3 scripts/base_layers.py --def $(RG512_OUT)/final.def --write $(RG512_BASE_LAYERS) || status=1; \
+	python3 scripts/wire_layers.py --def $(RG512_OUT)/final.def --write $(RG512_WIRE_LAYERS) || status=1; exit $$status
+
 # PORT SLACK
 # The worst setup and hold slack of each group of ports in func at SS and FF, timed on the layout
 # and parasitics of the fix's last sign-off run. It reports figures for the documents and judges nothing.
@@ -191,13 +205,22 @@ port-slack:
 wide-port-slack:
 	$(MAKE) --no-print-directory port-slack PORT_SLACK_RUN=build/signoff/$(DESIGN)_wide PORT_SLACK_RECORD=runs/zuera_rg_wide_ports.txt
 
+rg512-port-slack:
+	$(MAKE) --no-print-directory port-slack PORT_SLACK_RUN=build/signoff/$(DESIGN)_512 PORT_SLACK_RECORD=runs/zuera_rg_512_ports.txt \
+	    PNR_MACROS='$(RG512_MACROS)'
+
+# The derivative's worst endpoints, timed on the flow's extraction and on its last sign-off run's
+rg512-parasitics-gap:
+	$(MAKE) --no-print-directory parasitics-gap FLOW_OUT=$(RG512_OUT) SIGNOFF_PARASITICS=build/signoff/$(DESIGN)_512/parasitics \
+	    PNR_MACROS='$(RG512_MACROS)'
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash .ci/run
 
 .PHONY: all FORCE signoff eco-signoff wide-signoff wide-port-slack eco-own-checks eco-own-checks-bad port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
     check-spares-bad base-layers check-base-layers check-base-layers-bad wire-layers check-wire-layers eco-check-wire-layers \
-    check-wire-layers-bad wide-wire-layers wide-check-wire-layers
+    check-wire-layers-bad wide-wire-layers wide-check-wire-layers rg512-signoff rg512-port-slack rg512-parasitics-gap
 
 # WIDE DERIVATIVE CHECKS
 # The derivative's floorplan check holds its placed layout, outline settings, bump map, chains and
@@ -381,3 +404,29 @@ rg512-check-power-sources-bad: $(RG512_OUT)/bumps.csv
 
 .PHONY: rg512-check-floorplan rg512-check-floorplan-bad rg512-check-spares rg512-check-spares-bad rg512-power-sources \
     rg512-check-power-sources rg512-check-power-sources-bad
+
+# OWN CHECKS OF THE 512-UNDERLYING DERIVATIVE
+# The own checks on the derivative's final layout and netlist, with its own synthesis for the reset
+# check, its own macro views and models, and its own bench for the SRAM gating runs. The monitor
+# takes both closed macros of every bank, 24 macro clock pins in all. The workload retires only
+# slots 0 and 1, so the second closed macro of each bank must stay idle through it, and the sweep
+# run, which retires every slot, must clock all 24 pins. Two more bad cases hold the gate of a
+# second closed macro open in the workload and shut in the sweep. The derivative's floorplan and
+# spare checks replace those of the L.
+RG512_OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share rg512-check-floorplan rg512-check-spares
+RG512_CHECK_ARGS = FLOW_OUT=$(RG512_OUT) LAYOUT_NETLIST=$(RG512_OUT)/final.v FINAL_DEF=$(RG512_OUT)/final.def \
+    SCAN_CHAINS=$(RG512_OUT)/scan_chains.txt SYNTH_NETLIST=$(RG512_SYNTH_NETLIST) CHECKS=$(RG512_CHECKS) \
+    FLOW_RESULTS=$(RG512_RESULTS) PNR_MACROS='$(RG512_MACROS)' RG512_SPARES_DEF=$(RG512_OUT)/final.def \
+    MACRO_MODELS='tb/macros/fakeram_256x64.v $(RG512_SRC)/tb/macros/fakeregfile_128x64.v' \
+    SRAM_GATING_BENCH='$(addprefix $(RG512_SRC)/,rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv)' \
+    SRAM_GATING_DEFINES=CLOSED_MACRO_PAIR SRAM_GATING_IDLE=u_closed_ram1 SRAM_GATING_COVER=sweep \
+    SRAM_GATING_CASES='sram_gate_open sram_gate_test_enable sram_gate_closed_open' SRAM_GATING_COVER_CASES=sram_gate_closed_shut \
+    CLOCK_SLEW_MACRO_PINS=24 OWN_CHECKS='$(RG512_OWN_CHECKS)' OWN_BAD_CHECKS='$(addsuffix -bad,$(RG512_OWN_CHECKS))'
+
+rg512-own-checks:
+	$(MAKE) --no-print-directory own-checks $(RG512_CHECK_ARGS)
+
+rg512-own-checks-bad:
+	$(MAKE) --no-print-directory own-checks-bad $(RG512_CHECK_ARGS)
+
+.PHONY: rg512-own-checks rg512-own-checks-bad

@@ -137,9 +137,13 @@ puts [format "clock slew %s: %d leaf clock gate pins and %d macro clock pins jud
 puts [format "clock slew %s: worst judged %.1f ps at %s, worst SRAM clock gate pin %.1f ps at %s, worst other tree pin %.1f ps at %s" \
   $mode $worst $worst_pin $gate_worst $gate_pin $tree_worst $tree_pin]
 
-# A tree without its 20 macro clock pins and their gates, or without registers, has not been read.
-if {[dict get $counts macros] != 20 || [llength $sram_gates] != 20 || $registers == 0} {
-  puts "CLOCK SLEW FAIL: $mode: [dict get $counts macros] of 20 macro clock pins, [llength $sram_gates] of 20 SRAM clock gates and $registers registers found in the tree"
+# A tree without every macro clock pin and its gate, or without registers, has not been read.
+set macro_pins 20
+if {[info exists ::env(MACRO_CLOCK_PINS)]} {
+  set macro_pins $::env(MACRO_CLOCK_PINS)
+}
+if {[dict get $counts macros] != $macro_pins || [llength $sram_gates] != $macro_pins || $registers == 0} {
+  puts "CLOCK SLEW FAIL: $mode: [dict get $counts macros] of $macro_pins macro clock pins, [llength $sram_gates] of $macro_pins SRAM clock gates and $registers registers found in the tree"
   exit 1
 }
 if {$over > 0} {
