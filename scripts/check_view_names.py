@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that every hand-off view names its cell as given, and that none still names the flow's top module."""
+"""Checks that every hand-off view names its cell as given, and that none still names the flow's top module or another product's cell."""
 
 import argparse
 import os
@@ -42,7 +42,7 @@ def old_name_lines(text, old_name, limit=3):
     return total, found
 
 
-def check_file(path, name, old_name, faults):
+def check_file(path, name, old_names, faults):
     suffix = os.path.splitext(path)[1]
     text = open(path, "rb").read()
     shown = []
@@ -63,7 +63,7 @@ def check_file(path, name, old_name, faults):
     else:
         faults.append(f"{path}: no rule for a view of kind '{suffix}'")
 
-    if old_name:
+    for old_name in old_names:
         total, lines = old_name_lines(text, old_name)
         for number, excerpt in lines:
             faults.append(f"{path}:{number}: names {old_name}: {excerpt}")
@@ -76,14 +76,17 @@ def check_file(path, name, old_name, faults):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True, help="the cell's name in the views")
-    parser.add_argument("--old-name", help="a name that no view may hold as a whole word")
+    parser.add_argument("--old-name", dest="old_names", action="append", default=[], metavar="OLD_NAME",
+                        help="a name that no view may hold as a whole word; may be given more than once")
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
+    if args.name in args.old_names:
+        parser.error(f"{args.name} is both the cell's name and an old name")
 
     faults = []
     for path in args.views:
         try:
-            check_file(path, args.name, args.old_name, faults)
+            check_file(path, args.name, args.old_names, faults)
         except (OSError, RuntimeError) as error:
             faults.append(f"{path}: {error}")
     for fault in faults[:30]:
@@ -93,7 +96,7 @@ def main():
     if faults:
         return 1
     print(f"NAMES PASS: {len(args.views)} views name {args.name}"
-          + (f", and none names {args.old_name}" if args.old_name else ""))
+          + (f", and none names {' or '.join(args.old_names)}" if args.old_names else ""))
     return 0
 
 
