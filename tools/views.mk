@@ -5,6 +5,8 @@
 
 VIEWS := build/views
 VIEW_NAME := $(DESIGN)
+# Names that no view may hold: the flow's top module, once the views take a name of their own
+VIEW_OLD_NAMES = $(filter-out $(VIEW_NAME),$(DESIGN))
 VIEW_OUTLINE := L
 VIEW_EXE := /usr/local/bin/laypnr
 VIEW_THREADS := 4
@@ -24,7 +26,9 @@ $(VIEW_ODB): $(VIEW_DEF) ;
 
 VIEW_KIT := $(FLOW_HOME)/platforms/asap7
 VIEW_TECH_LEF := $(VIEW_KIT)/lef/asap7_tech_1x_201209.lef
-VIEW_MACRO_LEFS := $(VIEW_KIT)/lef/fakeram_256x64.lef $(VIEW_KIT)/lef/fakeregfile_64x64.lef
+# The kit's SRAM macros that the layout places; a derivative with other memories names its own.
+VIEW_MACROS := fakeram_256x64 fakeregfile_64x64
+VIEW_MACRO_LEFS := $(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lef/$(macro).lef)
 VIEW_MACRO_ARGS := $(foreach lef,$(VIEW_MACRO_LEFS),--macro $(basename $(notdir $(lef))))
 VIEW_LEFS := $(VIEW_TECH_LEF) $(foreach vt,L R SL,$(VIEW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(VIEW_MACRO_LEFS)
 
@@ -37,7 +41,7 @@ VIEW_CORNER_typical := TT
 VIEW_MODES := func func_sw_off scan_shift
 view_libs = $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(VIEW_KIT)/lib/NLDM/asap7sc7p5t_$(lib))) \
-    $(VIEW_KIT)/lib/NLDM/fakeram_256x64.lib $(VIEW_KIT)/lib/NLDM/fakeregfile_64x64.lib
+    $(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)
 
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(mode)_$(corner).sdc))
 VIEW_SCAN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_scan_shift_$(corner).lib)
@@ -62,7 +66,7 @@ VIEW_TIMING_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_timing_$(c
 # The reserved record bits are read, so each has a receiver on its lane's supply.
 RESERVED_PORTS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,32 33 34 35 36 37 38 39 40 41 42 43 44 45 46,'lane$(lane)_data[$(bit)]'))
 
-views: view-set wide-views
+views: view-set wide-views rg512-views
 
 # BLOCKED LAYERS
 # The L's abstract blocks these over its outline: the wells, active, gate and threshold implants that
@@ -109,7 +113,7 @@ view-set: $(VIEW_FILES) $(VIEW_TIMING_CHECKS)
 	grep -hE '^check |^worst slack|unannotated|Elapsed' $(VIEW_TIMING_CHECKS)
 	grep -h '^worst slack\|^constraints' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(mode)_$(corner).log)) /dev/null
 	$(VIEW_PYTHON) scripts/check_gds.py --gds $(VIEWS)/$(VIEW_NAME).gds --top $(VIEW_NAME) --def $(VIEW_DEF) $(VIEW_MACRO_ARGS)
-	$(VIEW_PYTHON) scripts/check_view_names.py --name $(VIEW_NAME) $(if $(filter-out $(DESIGN),$(VIEW_NAME)),--old-name $(DESIGN)) $(VIEW_FILES)
+	$(VIEW_PYTHON) scripts/check_view_names.py --name $(VIEW_NAME) $(foreach name,$(VIEW_OLD_NAMES),--old-name $(name)) $(VIEW_FILES)
 	$(if $(filter L,$(VIEW_OUTLINE)),$(MAKE) --no-print-directory check-abstract-release)
 	ls -l $(VIEW_FILES)
 
@@ -125,6 +129,20 @@ WIDE_VIEW_SET = VIEWS=$(WIDE_VIEWS) VIEW_NAME=$(WIDE_VIEW_NAME) VIEW_OUTLINE=rec
 
 wide-views: $(ECO_SYNTH_NETLIST) $(SYNTH)/$(DESIGN).sdc
 	$(MAKE) --no-print-directory view-set $(WIDE_FLOW) $(WIDE_VIEW_SET)
+
+# 512-UNDERLYING DERIVATIVE
+# The release 1.8 derivative's views come from its own final layout, with its own macros, and name
+# the cell zuera_rg_512. No view may name zuera_rg or zuera_rg_wide, so that one library can hold
+# all three products. Its abstract is written with the blocked-layer list and checked against it.
+RG512_VIEWS := $(RG512)/views
+RG512_VIEW_NAME := zuera_rg_512
+RG512_VIEW_SET = VIEWS=$(RG512_VIEWS) VIEW_NAME=$(RG512_VIEW_NAME) VIEW_OUTLINE=rectangle \
+    VIEW_OLD_NAMES='$(DESIGN) $(WIDE_VIEW_NAME)' VIEW_MACROS='$(RG512_MACROS)' VIEW_BLOCKED_LAYERS='$(ABSTRACT_BLOCKED_LAYERS)' \
+    VIEW_DEF=$(RG512_OUT)/final.def VIEW_GDS_SOURCE=$(RG512_OUT)/final.gds VIEW_ODB=$(RG512_RESULTS)/6_final.odb \
+    VIEW_RTL_UPF=$(RG512_VIEWS)/$(RG512_VIEW_NAME).upf
+
+rg512-views: $(RG512_SYNTH_NETLIST) $(RG512_SDC)
+	$(MAKE) --no-print-directory view-set $(RG512_FLOW) $(RG512_VIEW_SET)
 
 # RELEASED ABSTRACT
 # The LEF must equal release 1.3's, whose committed copy differs only in its first line.
@@ -323,6 +341,26 @@ check-view-names-bad:
 	    | tee -a /dev/stderr | grep -q '^NAMES FAIL: upf/$(DESIGN).upf:1: names $(DESIGN): set_design_top $(DESIGN)$$'; then \
 	    echo "VIEW NAMES: failed as expected"; else echo "VIEW NAMES: the expected failure did not show"; exit 1; fi
 
+# The derivative's views must name neither zuera_rg nor zuera_rg_wide. The power intent written for
+# the wide derivative under the derivative's file name fails, as does the RTL's, each on its own
+# old name. The copy renamed for zuera_rg_512 passes.
+check-view-names-512-bad:
+	@mkdir -p $(VIEW_NAMES_BAD)/kept_wide
+	@VIEW_STEP=rtl_power_intent DESIGN=$(DESIGN) VIEW_NAME=$(RG512_VIEW_NAME) RTL_UPF=upf/$(DESIGN).upf \
+	    HANDOFF_UPF=$(VIEW_NAMES_BAD)/$(RG512_VIEW_NAME).upf tclsh flow/views.tcl
+	@VIEW_STEP=rtl_power_intent DESIGN=$(DESIGN) VIEW_NAME=$(WIDE_VIEW_NAME) RTL_UPF=upf/$(DESIGN).upf \
+	    HANDOFF_UPF=$(VIEW_NAMES_BAD)/kept_wide/$(RG512_VIEW_NAME).upf tclsh flow/views.tcl
+	@python3 scripts/check_view_names.py --name $(RG512_VIEW_NAME) --old-name $(DESIGN) --old-name $(WIDE_VIEW_NAME) \
+	    $(VIEW_NAMES_BAD)/$(RG512_VIEW_NAME).upf || { echo "VIEW NAMES 512: the renamed power intent did not pass"; exit 1; }
+	@if python3 scripts/check_view_names.py --name $(RG512_VIEW_NAME) --old-name $(DESIGN) --old-name $(WIDE_VIEW_NAME) \
+	    $(VIEW_NAMES_BAD)/kept_wide/$(RG512_VIEW_NAME).upf upf/$(DESIGN).upf > $(VIEW_NAMES_BAD)/kept.log; then \
+	    cat $(VIEW_NAMES_BAD)/kept.log; echo "VIEW NAMES 512: the views with old names passed"; exit 1; fi
+	@cat $(VIEW_NAMES_BAD)/kept.log >&2
+	@if grep -q '^NAMES FAIL: $(VIEW_NAMES_BAD)/kept_wide/$(RG512_VIEW_NAME).upf:1: names $(WIDE_VIEW_NAME): set_design_top $(WIDE_VIEW_NAME)$$' \
+	    $(VIEW_NAMES_BAD)/kept.log && grep -q '^NAMES FAIL: upf/$(DESIGN).upf:1: names $(DESIGN): set_design_top $(DESIGN)$$' \
+	    $(VIEW_NAMES_BAD)/kept.log; then \
+	    echo "VIEW NAMES 512: failed as expected"; else echo "VIEW NAMES 512: the expected failure did not show"; exit 1; fi
+
 # A LEF with the notch's obstruction differs from the released abstract.
 check-abstract-release-bad:
 	mkdir -p $(VIEWS)
@@ -331,7 +369,7 @@ check-abstract-release-bad:
 views-bad:
 	@failed=""; for check in check-abstract-bad check-abstract-release-bad check-abstract-rectangle-bad check-abstract-layers-bad \
 	    check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad check-power-intent-bad check-receivers-bad \
-	    check-view-names-bad; do \
+	    check-view-names-bad check-view-names-512-bad; do \
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "VIEW CHECKS BAD CASES FAIL:$$failed"; exit 1; fi; \
 	echo "VIEW CHECKS BAD CASES PASS: each check failed on its bad case"
@@ -341,4 +379,5 @@ views-bad:
 
 .PHONY: check-abstract-release check-abstract-release-bad views view-set wide-views views-bad check-abstract-bad check-abstract-rectangle-bad \
     check-abstract-layers-bad \
-    check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad check-power-intent-bad check-receivers-bad check-view-names-bad
+    check-gds-bad check-gds-outline-bad check-handoff-sdc-bad check-upf-bad check-power-intent-bad check-receivers-bad check-view-names-bad \
+    rg512-views check-view-names-512-bad
