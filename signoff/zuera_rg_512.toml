@@ -8,9 +8,10 @@ gds = "build/rg512/flow/final.gds"
 
 # PORTS OF THE 1.6 FUNCTION
 # The derivative changes the memories, the outline and the pin sides, not the ports, so its ports
-# are those of the release 1.2 abstract that the L keeps.
+# # are those of the release 1.2 abstract that the L keeps. The start is that abstract without its
+# 64x64 register files, a macro that the derivative does not read.
 [frozen]
-start = "signoff/zuera_rg_release_1_2.def"
+start = "signoff/zuera_rg_release_1_2_ports.def"
 keep = ["ports"]
 reason = "the 512-underlying derivative is the release 1.6 function with larger banks, with its ports, in another outline"
 
