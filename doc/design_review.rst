@@ -15,14 +15,17 @@ and tests for the mutants that survived 1.4. Rows DR-35 to DR-39 are the review 
 release 1.6, which makes a rejected record a trip cause and is made in metal alone, with
 the spare cells, on the 1.5 base layers. Rows DR-40 to DR-45 are the review of release
 1.7, which adds ``zuera_rg_wide``, the release 1.6 function in a rectangle for the
-gateway's second chip. Bench runs are named as in the testbench,
+gateway's second chip. Rows DR-46 to DR-49 are the review of release 1.8, which adds
+``zuera_rg_512``, the release 1.6 function with 128 underlyings a bank in larger memories,
+for the gateway's third chip. Bench runs are named as in the testbench,
 and layout runs by their step. The ECO's runs are E1, E2 and its release run F10, the
 release 1.3 baseline is B1 and its release run F13, the release 1.4 trial is T1, its
 candidates C1 to C5, its first release run F14 and its release run F15, and the release
 1.5 trials are K1 to K3, the bench's front run M1, the first release run F16 and the
 release run F17, and the release 1.6 fix's trials are L1 and L2, its bench's front run M2
-and its release run F18, and the derivative's trials are W1 and W2 and its release run
-F19, as listed in Runs.
+and its release run F18, the wide derivative's trials are W1 and W2 and its release run
+F19, and the 512-underlying derivative's trials are D1 to D4, its bench's front run M3
+and its first sign-off runs F20 and F21, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -560,3 +563,43 @@ F19, as listed in Runs.
      - the read-back of ``make views`` on the derivative, which fails on any view that
        names ``zuera_rg`` (F19: 24 views name ``zuera_rg_wide`` and none ``zuera_rg``),
        and its bad case ``make check-view-names-bad``
+   * - DR-46
+     - The bench cannot take the firm fills total past 19 bits: the total rises by one a
+       fill, at most four fills are booked a cycle and no window may saturate, so the step
+       needs 524,288 fills, over 130,000 cycles, where the twelve runs must fit sign-off's
+       40 s and are repeated for every mutant
+     - serious
+     - the bench takes the contracts and delta totals past their 1.6 widths (about 4,100
+       and 260 fills), and a proof of the threshold unit's firm datapath at the new widths,
+       run by ``make`` with a bad case, covers the fills total. The record says that the
+       bench does not reach it
+     - the ``errors`` run's firm steps (M3, F21), ``make rg512-firm-proof`` and its bad
+       case ``make rg512-firm-proof-bad``
+   * - DR-47
+     - Software for 1.6 that disables the firm fills or contracts limit with the old
+       all-ones values now sets a real limit that 512 underlyings can exceed and start a
+       mass cancel, and BANK_ADDR bit 11 must be written as 0 for the lower entries
+     - minor
+     - the interface and the integration notes list both beside the served range and the
+       new ID
+     - the integration notes (section 512-underlying derivative, Interface changes) and the
+       interface (section Derivative zuera_rg_512)
+   * - DR-48
+     - CI would come near its 20 minutes and run six sign-off runs at once, where three
+       ``--release`` runs side by side already ran out of memory in F19
+     - minor
+     - CI holds at most three sign-off runs at once (a lock on each of three slot files,
+       five cores each), runs the derivative's chain beside the wide derivative's, and
+       records each step's time and peak memory. The release runs each configuration's
+       ``--release`` one after another
+     - CI's step table (``build/ci/steps.tsv``) in the trial runs of the run record
+   * - DR-49
+     - The plan gave the wrong reason against a 256x128 closed macro: a RETIRE already
+       reads its whole closed word at issue and only RETIREs write it, so two slots a word
+       need no extra read. The reason that holds is its height of 84 um, which leaves about
+       43 um of rows north of the groups against the 45 um needed
+     - minor
+     - the plan and the specification state the height as the reason, and the choice of two
+       256x64 macros a bank stands
+     - none beyond the documents (the derivative's columns stand 78.1 um tall and leave
+       49.9 um of rows, D2)

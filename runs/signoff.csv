@@ -16,6 +16,23 @@ zuera_rg,setup_slack_ns,0.038933
 zuera_rg,synth_cells,51262
 zuera_rg,timed_endpoints,95353
 zuera_rg,wire_length_um,499947
+zuera_rg_512,bench_burst_end_ns,6782
+zuera_rg_512,bench_burst_start_ns,6764
+zuera_rg_512,bench_fill_to_cancel_cycles,12
+zuera_rg_512,bench_fills_per_kcycle,3505
+zuera_rg_512,cell_area_um2,11037
+zuera_rg_512,core_area_um2,34702.4
+zuera_rg_512,die_area_um2,34863
+zuera_rg_512,excepted_endpoints,16022
+zuera_rg_512,exceptions,14
+zuera_rg_512,hold_slack_ns,0.011207
+zuera_rg_512,max_delays_ns,10.909
+zuera_rg_512,period_ns,0.909
+zuera_rg_512,power_mw,76.5243
+zuera_rg_512,setup_slack_ns,0.047532
+zuera_rg_512,synth_cells,56488
+zuera_rg_512,timed_endpoints,105423
+zuera_rg_512,wire_length_um,523310
 zuera_rg_eco,bench_burst_end_ns,6723
 zuera_rg_eco,bench_burst_start_ns,6705
 zuera_rg_eco,bench_fill_to_cancel_cycles,12
