@@ -14,7 +14,11 @@ spares) and checked by sign-off's equiv and frozen checks only; the fix's increm
 prints no overflow figure. W1 and W3 were timed by the flow alone (W1 on its global routes, its
 detailed routing stopped at the sixth pass), W2b ran the early IR trial alone, and W3 also ran
 sign-off's IR check. F19's figures of 1.5 and 1.6 equal those of F17 and F18 and take no row of
-their own.
+their own. D1 was kept for its area alone, D2 was timed by the flow alone at placement, and D4 by
+the flow alone on its final layout. D3 stopped when the extraction refused its routed layout and
+was not timed. V1 held the rebuilt layouts of 1.5, 1.6 and 1.7 to their digests and was not timed,
+and M3 ran sign-off's front checks alone. F20 ran every sign-off check with the release 1.6 bench,
+whose four runs of 1.6's limits failed on the derivative.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -76,5 +80,13 @@ W2    wide, sign-off unrecorded (8b133a7)     +37.3      0            +10.4    4
 W2b   wide, IR trial, VSS parity reversed     --         --           --       --         --              53.1%                 15_release_1_7.rst
 W3    wide, 60 ps tree (bd5ab66)              +30.0      0            +11.5    19         0 router        10,026 um2, 53.1%     15_release_1_7.rst
 F19   release sign-off (239a29d)              +37.9      0            +11.2    19         0 routing, 0    10,026 um2            15_release_1_7.rst
+D1    512, placement in the plan's box        --         --           --       --         --              10,250 um2, 51.9%     16_release_1_8.rst
+D2    512, placement, frozen box (61c894c)    +33.6      0            +18.4    0.0994     --              52.9%                 16_release_1_8.rst
+V1    rebuild of 1.5, 1.6, 1.7 (b99a29c)      --         --           --       --         --              digests equal         16_release_1_8.rst
+D3    512, first route                        --         --           --       --         1,497 router    --                    16_release_1_8.rst
+D4    512, pin access (3c52c01)               +38.8      0            +11.8    16         0 router        11,037 um2, 54.2%     16_release_1_8.rst
+F20   512, full sign-off, 1.6 bench           +47.5      0            +11.2    16         0 routing, 0    11,037 um2            16_release_1_8.rst
+M3    512, bench front run (eb4999c)          --         --           --       --         --              27 of 30 mutants      16_release_1_8.rst
+F21   512, recorded sign-off (eb4999c)        +47.5      0            +11.2    16         0 routing, 0    11,037 um2            16_release_1_8.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 

@@ -17,6 +17,12 @@ marks the spare groups that its fix uses in yellow. The placed picture, whose pl
 marks the spare groups (white, VDD_SW ones cyan) and the spare clamps (magenta) over the cell
 density.
 
+**Release 1.8**, not released yet: the 512-underlying derivative `zuera_rg_512`, the release 1.6
+function with 128 underlyings a bank in sixteen macros, in a rectangle of 271.836 x 128.25 um for
+the gateway's third chip (section [Release 1.8 512-underlying derivative](#release-18-512-underlying-derivative)).
+Its first recorded sign-off, F21, gave SIGNOFF PASS on a working build. The release run has not
+been made.
+
 **Release 1.7**, commit 239a29d, run F19: the wide derivative `zuera_rg_wide`, the release 1.6
 function in a rectangle of 221.832 x 121.5 um for the south edge of the gateway's second chip
 (section [Release 1.7 wide derivative](#release-17-wide-derivative)). Release 1.6 stays as released
@@ -172,6 +178,87 @@ with points in every channel between macro columns and a grid of the VDD_SW regi
 Its release wrote its own base-layer digest, [runs/zuera_rg_wide_base_layers.txt](runs/zuera_rg_wide_base_layers.txt)
 (150,100 instances).
 
+## Release 1.8 512-underlying derivative
+
+<img src="runs/zuera_rg_512_routed.png" alt="Routed layout of the 512-underlying derivative" width="420">
+<img src="runs/zuera_rg_512_placed.png" alt="Placed layout of the 512-underlying derivative with the spare groups marked" width="420">
+
+The release 1.6 function with 128 underlyings a bank, for the gateway's third chip: `underlying`
+0 to 511 is served, and each bank holds two 128x64 register files for the window totals and the
+open bucket and two 256x64 macros for its four closed buckets, sixteen macros in all. The RTL,
+reference model and bench are patches on the patched 1.6 sources in [rg512/patches](rg512/patches),
+with the entry count as the package's `ENTRIES`, and the layout has its own floorplan scripts in
+[rg512/](rg512/) with the 1.5 stages after them. The rectangle of 271.836 x 128.25 um keeps the wide
+derivative's pin sides and VDD_SW region. Both two-bank groups stand on the south edge, each bank's
+four macros facing its own channel, and 18 bump sites feed it (9 VSS, 8 VDD, 1 VDD_SW). Inside the
+flow and sign-off the top module is `zuera_rg`, and the hand-off views name the cell `zuera_rg_512`.
+Software sees four changes: underlyings 256 to 511 are booked, BANK_ADDR bit 11 is entry bit 6, the
+firm fills and contracts limits widen so that their 1.6 all-ones values are real limits, and ID
+reads 0x5A524702 ([doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst)).
+The layout is described in [doc/specification.rst](doc/specification.rst) (section 512-underlying
+derivative), and the record is [runs/16_release_1_8.rst](runs/16_release_1_8.rst).
+
+Release 1.8 is not released yet. In F21, the derivative's first recorded sign-off,
+`signoff run signoff/zuera_rg_512.toml --record` on the layout of trial D4 in a working build, with
+the derivative's own bench, gave SIGNOFF PASS with 29 checks passed in 34 min 15 s and wrote the
+derivative's rows of [runs/signoff.csv](runs/signoff.csv). Every own check then passed on the same
+layout. F21 was not a `--release` run, and the release run has not been made.
+
+Figures from sign-off of `signoff/zuera_rg_512.toml` in F21 unless the row says otherwise, beside
+those of the wide derivative in F19 and of the 1.6 fix in F18. Setup and hold are given at SS and
+FF. The port rows give the worst setup slack at SS and hold slack at FF of each group in func
+(`make rg512-port-slack` on F21's layout and parasitics,
+[runs/zuera_rg_512_ports.txt](runs/zuera_rg_512_ports.txt)). The route report is
+[runs/zuera_rg_512_route.txt](runs/zuera_rg_512_route.txt), and the own checks ran on the same
+final layout after F21.
+
+| Target | Required | Release 1.8 derivative (F21) | Release 1.7 (F19) | Release 1.6 (F18) |
+|---|---|---|---|---|
+| Setup, func | slack >= 0 at SS and FF, `core_clk` 909 ps | +47.5 ps SS, +237.4 ps FF | +37.9, +238.3 | +39.0, +255.7 |
+| Setup, func_sw_off | same | +47.5 ps SS, +261.8 ps FF | +42.9, +245.3 | +52.1, +270.0 |
+| Setup, scan_shift | slack >= 0, both clocks 10 ns | +1,334.9 ps SS, +1,624.4 ps FF | +1,292.9, +1,600.1 | +1,296.4, +1,597.0 |
+| Hold, func / func_sw_off / scan_shift | slack >= 0 at SS and FF | +32.2 ps SS, +11.2 ps FF in each mode | +32.2, +11.2 / +32.2, +11.3 / +32.2, +11.2 | +28.2, +10.9 / +28.2, +11.2 / +28.2, +10.9 |
+| Flow's own timing, func (route report) | met with 5 ps setup and 10 ps hold margins | setup +38.8 ps SS, hold +11.8 ps FF | +30.0, +11.5 | +31.9, +11.8 |
+| Lane inputs (450 ps budget) | slack >= 0 | setup +48.6 ps SS, hold +19.1 ps FF | +71.4, +17.2 | +67.4, +15.3 |
+| Of them the reserved inputs | slack >= 0 | +48.6 ps SS, +28.7 ps FF | +71.4, +20.0 | +67.4, +24.0 |
+| Lane ready outputs (450 ps) | slack >= 0 | +91.0 ps SS, +88.6 ps FF | +110.4, +89.3 | +107.5, +74.8 |
+| Link outputs (350 ps) | slack >= 0 | +174.3 ps SS, +49.4 ps FF | +123.7, +49.2 | +135.0, +47.9 |
+| Credit inputs (350 ps) | slack >= 0 | +289.3 ps SS, +18.1 ps FF | +251.9, +24.3 | +296.3, +19.4 |
+| Register inputs (4 ns) | slack >= 0 | +5,703.4 ps SS, +15.8 ps FF | +5,702.6, +11.4 | +5,738.3, +13.7 |
+| Register outputs (4 ns) | slack >= 0 | +5,604.5 ps SS, +65.8 ps FF | +5,671.3, +61.0 | +5,722.1, +57.2 |
+| Port skew, `core_clk` at SS | at most 45.45 ps (sign-off) | 10.0 ps | 12.4 ps | 17.0 ps |
+| Clock skew, `core_clk` latency at SS | | 31.2 ps, 256.3 ps | 33.2 ps, 258.7 ps | 33.2 ps, 240.1 ps |
+| Clock-pin slew at TT, registers (sign-off) and leaf gates and SRAM pins (own check) | at most 60 ps | 38.9 ps, 45.7 ps | 41.4 ps, 44.0 ps | 36.2 ps, 50.7 ps |
+| Clock gate enables (route report) | slack >= 0 | 1,227 enables, worst +46.9 ps SS | 1,095, +37.7 | 1,094, +54.3 |
+| Per-SRAM slack, worst over the macros (route report) | slack >= 0 | 16 macros: setup in +128.4 ps, gate enable +410.7 ps, read data +234.6 ps SS, input hold +93.8 ps SS and +15.6 ps FF | 12 macros: +248.7, +408.9, +282.1, +88.1 and +20.5 | 12 macros: +184.0, +363.8, +322.6, +97.8 and +20.8 |
+| SLVT share (own check) | at most 35% | 4.4% | 4.3% | 4.4% |
+| Power of the cancel burst at TT | at most 77 mW | 76.5 mW (SRAMs 48.8, clock 7.1) | 71.6 mW (45.5, 6.3) | 71.7 mW (45.6, 6.5) |
+| Static IR drop at peak, VDD / VDD_SW / VSS | at most 2.4% | 1.45% / 0.36% / 1.52% | 1.92% / 0.37% / 1.66% | 1.53% / 0.41% / 1.88% |
+| Sustained fills, fill to first cancel beat | at least 3,200 per 1,000 cycles; at most 14 cycles | 3,505; 12 cycles | 3,515; 12 | 3,515; 12 |
+| Power cycle, routed netlist (own check) | no unknown passes a clamp, domain clock still while off | pass: 442 cycles, 365 clamps, 1,404 flops forced unknown, clock still in 165 cycles off | pass: 357 clamps, 1,384 flops | pass: 357 clamps, 1,377 flops |
+| Scan shift, reset known (own checks) | every chain shifts; every control output known after reset | pass: 8 chains; 27 outputs in 754 cycles, synthesized and routed netlists | pass: 8 chains; 27 outputs | pass: 8 chains; 27 outputs |
+| SRAM clock gating, routed netlist (own check) | each macro clock pin rises only with its enable, and with every enable | pass: 24 pins, 80,912 edges for 80,912 enables in the workload (the 4 second closed macros idle), and all 24 pins in the sweep run (45,485 edges for 45,485) | pass: 20 pins, 76,948 for 76,948 | pass: 20 pins, 76,948 for 76,948 |
+| Utilization placed, band around 52% (own floorplan check) | 49% to 56% | 52.9% (52.0% without spares) | 53.1% (52.1%) | 54.7% of the L without spares |
+| Spare distance from a logic cell, always-on / VDD_SW (own check, final DEF) | at most 12 um | 10.7 um / 9.2 um | 10.0 / 9.2 um | 21.0 / 11.4 um |
+| Die area | 1.8: at most 35,000 um2; 1.7: 27,000 um2 | 34,863 um2, 271.836 x 128.25 um | 26,953 um2, 221.832 x 121.5 um | 36,665 um2 box of the L |
+| Cells, registers | 1.8: about 56,500 logic cells, 110,000 in the locked limits; 1.6 and 1.7: about 50,000 | 72,516 placed, 56,370 logic cells, 13,886 registers, 16 macros | 64,772, 50,870, 12,722, 12 macros | 63,663, 50,870, 12,722, 12 macros |
+| Wire length, vias | | 523,310 um, 722,898 | 498,400 um, 674,588 | 500,475 um, 671,128 |
+| Mutants, coverage (each product's RTL and bench) | | 27 of 30, control 19 of 20; lines 96.42%, branches 95.84% | 29 of 30, 20 of 20; 96.19%, 95.56% | same as 1.7 |
+
+Timing needed no floorplan move and no change of the committed RTL. Every class of paths had slack
+at placement in D2, and the one fault of the first route (D3) was the router's access to the
+128x64's pins, which the pin-access strips of D4 removed
+([runs/16_release_1_8.rst](runs/16_release_1_8.rst)). The burst draws 4.9 mW more than on release
+1.7, 3.3 mW of it in the sixteen SRAMs and 0.8 mW in the clock tree, which leaves 0.5 mW to the
+77 mW goal. The SRAM views are typical only, and the 128x64 has the timing and the energy of the
+64x64, so the figures on paths through the macros and the power and IR figures are estimates.
+
+Spares on the derivative: 238 groups on the wide derivative's 12 um grid (218 always-on and 16 in
+VDD_SW of the 1.5 mix, and 4 of spare clamps), 3,050 cells, 331.5 um2
+([runs/zuera_rg_512_spares.csv](runs/zuera_rg_512_spares.csv)). `make signoff` writes the
+derivative's base-layer and wire digests, `runs/zuera_rg_512_base_layers.txt` and
+`runs/zuera_rg_512_wire_layers.txt`, which the release run will commit.
+
 ## Spare cells
 
 Figures from F18's layout of the fix (`make check-spares-used`, route report). The size target
@@ -204,14 +291,15 @@ around the threshold unit and the register file, so the largest distances did no
 | 1.3 | 920e3a3 | F13 | The 1.2 change folded into the sources and the outline fixed as figures. Power of the cancel burst from 81.9 to 62.2 mW by SRAM clock gates and register load enables. Abstract unchanged, timing models new |
 | 1.4 | 3154cba | F15 | 1.1 GHz speed grade: `core_clk` at 909 ps, long paths changed at their cause in the lanes, banks and threshold unit, LVT clock gates sized to their load, SRAM clocks placed from both sides. Function, interface and abstract unchanged, timing models new |
 | 1.5 | 911e065 | F17 | Spare cells for metal-only fixes: 113 groups on a 14 um grid and 4 spare clamps, with a readiness check and a committed base-layer digest. Testbench catches four of the five mutants that survived 1.4, and tests the crossbar's same-cycle second round; release 1.3 comparisons run by `make`. Function, interface and abstract unchanged, timing models new |
-| 1.7 | 239a29d | F19 | Wide derivative `zuera_rg_wide`: the 1.6 function in a 221.832 x 121.5 um rectangle with its own pin sides, macro and region places, 15-site bump map, macro strapping and spare grid; new abstract and views under its own cell name. Release 1.6 unchanged, held by digests of its wires and vias |
 | 1.6 | 69781c3 | F18 | A rejected record trips the gate with `CONTROL[2]` `reject_trip` set, shown in `TRIP_CAUSE[4]`, made in metal alone with 27 spare cells on the 1.5 base layers (M1 to M7, V1 to V6 changed). Interface change: software writes 0 to unused CONTROL bits. Abstract unchanged, timing models new |
+| 1.7 | 239a29d | F19 | Wide derivative `zuera_rg_wide`: the 1.6 function in a 221.832 x 121.5 um rectangle with its own pin sides, macro and region places, 15-site bump map, macro strapping and spare grid; new abstract and views under its own cell name. Release 1.6 unchanged, held by digests of its wires and vias |
+| 1.8 | not released yet | F21, first recorded sign-off | 512-underlying derivative `zuera_rg_512`: the 1.6 function with underlyings 0 to 511, 128 a bank in two 128x64 register files and two 256x64 macros, firm totals a bit wider, BANK_ADDR bit 11 and a new ID, in a 271.836 x 128.25 um rectangle with 18 bump sites, its own pins, macro groups, grid and spare grid, and new views under its own cell name. Interface change: underlyings 256 to 511 are booked, and the 1.6 all-ones firm fills and contracts limits are real limits. Releases 1.5 to 1.7 unchanged, held by digests of their wires and vias |
 
 Each release rebuilds from its commit, since every result comes from the committed files. Check
 out the release's commit from the table and run `make signoff` there. At 27e9215, `make signoff`
 builds and signs off release 1.1 and then the 1.2 ECO on its layout, and from 69781c3 it builds and
 signs off release 1.5 and then the 1.6 fix on its layout, and from 239a29d also the wide
-derivative. Sign-off compares each
+derivative. From release 1.8 it also builds and signs off the 512-underlying derivative. Sign-off compares each
 project with the limits that are locked now, so on a commit of release 1.3 or earlier its lock
 item reports that the project's limits give `core_clk` a period of 1.0 ns where the locked ones
 give 0.909 ns; every other check judges that release at its own period.
@@ -253,17 +341,56 @@ give 0.909 ns; every other check judges that release at its own period.
 - Wide derivative, macro columns. The east columns of each group take the places on the 5.4 um
   strap pitch that the L's banks 2 and 3 have; the west and middle columns stand a site west of
   their L places, since the L's channel is a site narrower. Sign-off's DRC found no fault there.
-- Wide derivative, abstract. Its LEF, written by the same step as the L's, carries no well or
-  active obstructions where the L's does; the cause was not looked into. The abstract read-back
-  still prints a notch count (0) for the rectangle.
+- Wide derivative, abstract. Its LEF leaves nwell, pwell, Gate and Active open over the
+  rectangle, where the L's blocks them. Over a rectangle the abstract writer blocks only the
+  layers that hold a shape, and the kit's cell abstracts draw no well, active or gate. Placement
+  and routing at the top level are not affected, but a step that reads front-end obstructions
+  would see the block as empty on those layers. An integrator who uses the 1.7 abstract with such
+  a step should add obstructions of nwell, pwell, Gate and Active over the whole 221.832 x 121.5 um
+  rectangle. Release 1.7 stays as released, and the 1.8 abstract closes all 19 layers (section
+  Hand-off views). The abstract read-back still prints a notch count (0) for the rectangle.
 - F19's `signoff run --release` of the three configurations side by side ran out of the machine's
   memory twice and was killed; the derivative's was run alone afterwards, and the 1.5 and 1.6
   release runs were not completed in F19. Both passed `--release` in F17 and F18, and F19's
   `make signoff` signed both off again with unchanged figures and digests. Run the release runs
   one after another.
 - The wire digests of 1.5 and 1.6 compare the final DEF, not the GDS.
-- CI takes the derivative through global placement, its equivalence, floorplan, bump feed and
-  early sign-off; routing and the full sign-off run only in `make signoff`.
+- CI takes both derivatives through global placement, their equivalence, floorplan, bump feed and
+  early sign-off, and runs the 512-underlying derivative's bench front and firm proof. Routing, the
+  full sign-off and the own checks of the routed derivatives run only in `make signoff`.
+- 512-underlying derivative, release. Release 1.8 has not had its release run. `make signoff` of
+  all four products from a fresh clone, followed by each configuration's `signoff run --release`
+  one after another, is still to come, and so are the derivative's committed base-layer and wire
+  digests.
+- 512-underlying derivative, mutants. Four mutants survive sign-off's draw on the derivative's
+  RTL (27 of 30 and 19 of 20 control mutants caught in M3 and F21), and each stays listed with
+  its argument. Mutant 8 inverts bit 4 of the reset value of the sweep's `retire_entry`, which the
+  sweep loads with 0 at the start of every rotation before any RETIRE, so the reset value is never
+  used. Mutant 18 inverts the test enable at bank 3's open-bucket read clock gate, which then stays
+  open in functional mode. The read data are unchanged and only the power moves, which no bench run
+  can see. The own SRAM gating check on the routed netlist holds every macro clock pin to its
+  enable, and its bad case with a test enable tied high fails. Mutants 28 and 94 (control) cut
+  the reset terms of bank 0's slot-valid flops, as on releases 1.5 and 1.6, and the
+  initialization walk after every core reset clears those bits before anything can read one.
+- 512-underlying derivative, firm fills total. The bench takes the firm contracts and delta totals
+  past their 1.6 widths but not the fills total past 19 bits, which needs 524,288 fills with no
+  window saturated, about twice the whole bench (design review, DR-46). The proof of the threshold
+  unit's firm datapath at the new widths (`make rg512-firm-proof`) covers it, so that total is
+  proved and not simulated.
+- 512-underlying derivative, IR trial. The error of 0.25 points that the trial adds was measured on
+  two layouts, 1.7 and the rebuilt 1.5, and the 128x64's power in the trial was the 64x64's. On
+  the derivative the trial read every net above sign-off before the error was added (D2 1.52%,
+  0.50% and 1.63% at 77 mW, F21 1.45%, 0.36% and 1.52% at 76.5 mW), so the error served as margin
+  here. It was not shown to hold on another floorplan.
+- 512-underlying derivative, power. The burst draws 76.5 mW in F21 against the 77 mW goal, and
+  48.8 mW of it in the SRAMs, whose views are typical only. A change that adds power to the burst
+  has about 0.5 mW of room.
+- 512-underlying derivative, views. Its views were written and read back from D4's layout in a
+  working build (24 views name `zuera_rg_512`, none an old name), not from a release run, and the
+  release run writes them again.
+- 512-underlying derivative, not checked. The bank pipeline model of the protocol checks runs on
+  two entries and one closed slot, so it does not see the second closed macro, which the bench
+  steps cover.
 
 ## Hand-off views
 
@@ -290,6 +417,16 @@ intent's design top and state table `zuera_rg_wide_states`), and the read-back f
 that still names `zuera_rg`. F19's read-back found 24 views naming `zuera_rg_wide` and none naming
 `zuera_rg`.
 
+For the 512-underlying derivative, `make views` last writes the same set into `build/rg512/views/`
+from the derivative's final layout, each file and each view named `zuera_rg_512`, with its sixteen
+macros merged into the GDS and the power intent's state table `zuera_rg_512_states`. Its LEF macro
+of the 271.836 x 128.25 um rectangle closes every layer that the rows fill (nwell, pwell, Active,
+Gate, the six threshold-voltage implants and M1 to M9, 19 layers), since the abstract step now
+takes a list of layers to block over the die, and its check fails on any of them left open. The
+read-back fails on any view that names `zuera_rg` or `zuera_rg_wide`. On D4's layout it found 24
+views naming `zuera_rg_512` and none naming an old name, and the 1.6 and 1.7 views written by the
+same change were byte-identical to F19's apart from the GDS dates.
+
 ## Building
 
 The project needs the machine's `signoff` command, the ASAP7 kit with OpenROAD-flow-scripts
@@ -302,11 +439,21 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make place` | the floorplan and global placement with scan stitched, `build/flow/placed.def` |
 | `make final` | clock tree, routing, timing ECO and GDS: `build/flow/final.{def,v,gds}` |
 | `make views` | the hand-off views in `build/views/`, each read back |
-| `make signoff` | release 1.5, the 1.6 fix and the 1.7 wide derivative, each with every sign-off check and the project's own checks, then the views of the fix and of the derivative |
+| `make signoff` | release 1.5, the 1.6 fix, the 1.7 wide derivative and the 1.8 512-underlying derivative, each with every sign-off check and the project's own checks, then the views of the fix and of both derivatives |
 | `make wide-place`, `make wide-final` | the wide derivative's placement or whole layout in `build/wide/flow/` |
 | `make wide-ir-trial`, `make wide-reaches` | the early IR analysis at the measured load of release 1.6, and the long reaches' timing, on the derivative |
 | `make wide-own-checks`, `make wide-port-slack` | the own checks on the derivative's layout, and its port slack in `runs/zuera_rg_wide_ports.txt` |
-| `make check-wire-layers`, `make eco-check-wire-layers` | the rebuilt 1.5 or 1.6 final layout against the committed digest of its wires and vias by layer |
+| `make rg512-src`, `make rg512-synth` | the 512-underlying derivative's sources, patched from the 1.6 ones, and its netlist in `build/rg512/` |
+| `make rg512-place`, `make rg512-final` | the derivative's placement or whole layout in `build/rg512/flow/` |
+| `make rg512-equivalence` | the derivative's placed netlist against its RTL |
+| `make ir-trial`, `make rg512-ir-trial` | the IR trial on a database after the clock tree at the load of a sign-off power table scaled to 77 mW, with the method's error added, on any layout or on the derivative |
+| `make rg512-reaches` | the long reaches' timing on the derivative, at placement or with `REACH_STAGE=final` |
+| `make rg512-own-checks`, `make rg512-own-checks-bad` | the own checks on the derivative's layout, or each check on its bad case |
+| `make rg512-port-slack`, `make rg512-parasitics-gap` | the derivative's port slack in `runs/zuera_rg_512_ports.txt`, and the flow's extraction against its last sign-off run's |
+| `make rg512-check-floorplan`, `make rg512-check-power-sources` | the derivative's floorplan check, and its bump feed file against its floorplan's points |
+| `make rg512-firm-proof`, `make rg512-firm-proof-bad` | the proof of the threshold unit's firm datapath at the derivative's widths, and its bad case, which must fail (run by `make signoff`) |
+| `make eco-mutants`, `make eco-mutants-bad` | release 1.6's eleven hand-made mutants of the reject-trip logic, each of which a bench run must fail, and the cases that must fail the target |
+| `make check-wire-layers`, `make eco-check-wire-layers`, `make wide-check-wire-layers` | the rebuilt 1.5, 1.6 or 1.7 final layout against the committed digest of its wires and vias by layer (run by `make signoff` before each sign-off) |
 | `make port-slack` | worst slack of each port group on the fix's last sign-off run, in `runs/zuera_rg_ports.txt` |
 | `make parasitics-gap`, `make eco-parasitics-gap` | the flow's extraction against the last sign-off run's, endpoint by endpoint, for 1.5 or the fix |
 | `make check-spares` | each spare cell against the spare grid, its wiring and domain, and the distances to spares (run by `make signoff`) |
@@ -320,7 +467,10 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command: `bash .ci/run` |
 
 In F19, `make signoff` took 97 min 52 s from an empty build folder on this machine, and CI about
-12 minutes. `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
+12 minutes. With the 512-underlying derivative's steps and at most three sign-off runs at once, a
+CI trial took 17.6 minutes beside other work on the machine, with the derivative's bench front and
+firm proof not yet passing ([runs/16_release_1_8.rst](runs/16_release_1_8.rst)). CI writes each
+step's time and peak memory to `build/ci/steps.tsv`. `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
 a stage runs again only when the content of one of its inputs changes.
 
 ## Documents
