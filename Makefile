@@ -34,6 +34,7 @@ include tools/rg512.mk
 include tools/ir_trial.mk
 include tools/views.mk
 include tools/compare.mk
+include proofs/proofs.mk
 -include model/model.mk
 
 # SUPPLY FEED POINTS
