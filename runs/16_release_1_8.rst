@@ -271,6 +271,29 @@ needs 524,288 fills with no window saturated, over 130,000 cycles, about twice t
 (``make rg512-firm-proof`` with its bad case) covers it instead, so that total is proved and not
 simulated.
 
+The proof (``proofs/firm_datapath.sv``, SymbiYosys with Yosys's SystemVerilog reader and the
+smtbmc engine on z3) wraps the derivative's threshold unit and register file, not a copy of their
+logic, and holds them to a model in wide integers: the firm fills, contracts and delta totals
+equal the running sum of the increments and decrements the unit takes, saturated and clipped
+where the specification says, with the saturated flag; the trip state, pulse, number and causes
+follow the compare against the firm limits; and FIRM_FILLS, FIRM_CONTRACTS, FIRM_DELTA (saturated
+to 32 bits) and the FIRM_LIMIT fields read what the model holds. The class limits are held idle by
+an assumption, since the class path is the bench's and not part of the firm datapath, and the
+retires held until the end of a rotation are assumed to sum within the firm widths, as one bucket
+of every window does. Invariants on the
+unit's internal pipeline registers make every property 1-inductive, so each task is an unbounded
+proof (k-induction at depth 1), not a bounded run. The four tasks (fills, contracts, delta, trip;
+the trip task assumes the totals that the other three prove) all passed, in 3 min 11 s on four
+processes. The bad case (``make rg512-firm-proof-bad``) saturates the fills total at 19 bits, as
+release 1.6 did, in a copy of the threshold unit, and the fills task failed with an induction
+counterexample::
+
+    SBY [firm_datapath_fills] summary:   failed assertion firm_datapath_proof.fills_clip_held at firm_datapath.sv:544.7-544.77
+    FIRM PROOF: the fills total saturated at 19 bits failed as expected
+
+The proof does not cover the class path, the lanes' reject and gap causes beyond their trip
+inputs, or the bank's sending of its increments, which the bench covers.
+
 Sign-off runs F20 and F21
 -------------------------
 
@@ -399,53 +422,54 @@ writes each step's time and peak memory to ``build/ci/steps.tsv`` (design review
 largest process is the kernel's maximum resident size over the step's processes, and all
 processes is the largest sum of resident sizes over its process tree, sampled every second.
 
-The fourth trial, on a fresh clone of 966c624 with an empty HOME and ``CI=true``, beside other
-layout runs on the machine, took 1,057 s (17.6 min). It is not a passing run: the derivative's
-front failed because that commit still held the 1.6 bench, and the firm proof target did not
-exist yet.
+The last trial, on a fresh clone of 51c0896 (every commit of this work) with an empty HOME and
+``CI=true``, passed 35 of 35 steps in 18 min 54 s, while one other proof job ran on the machine.
+An earlier trial on 966c624, before the derivative's bench and proof had landed, took 17.6 min.
 
 =========================  =======  =======  =======  ==================  ================  =============
 Step                       Lane     Result   Start    Time                Largest process   All processes
 =========================  =======  =======  =======  ==================  ================  =============
 fix-sources                main     PASS     1 s      1 s                 13 MB             13 MB
-signoff-front              slot 1   PASS     1 s      545 s               1.4 GB            4.3 GB
-rg512-sources              main     PASS     2 s      0 s                 13 MB             13 MB
-fix-front                  slot 2   PASS     2 s      581 s               1.5 GB            4.4 GB
-fix-bench-bad              main     PASS     3 s      4 s                 251 MB            251 MB
-rg512-front                slot 3   FAIL     3 s      513 s               4.5 GB            9.6 GB
-synthesis                  main     PASS     6 s      24 s                569 MB            572 MB
-placement                  main     PASS     31 s     100 s               1.1 GB            1.1 GB
-fix-synthesis              wide     PASS     131 s    38 s                586 MB            590 MB
-rg512-synthesis            rg512    PASS     131 s    39 s                596 MB            598 MB
-placed-checks              main     PASS     131 s    72 s                908 MB            908 MB
-wide-placement             wide     PASS     169 s    148 s               1.1 GB            1.1 GB
-rg512-placement            rg512    PASS     170 s    156 s               1.1 GB            1.1 GB
-power-sources              main     PASS     203 s    0 s                 13 MB             13 MB
-equivalence                main     PASS     204 s    38 s                1.1 GB            1.4 GB
-floorplan-check            main     PASS     242 s    7 s                 132 MB            132 MB
-spare-check                main     PASS     250 s    19 s                171 MB            171 MB
-scan-shift                 main     PASS     269 s    8 s                 261 MB            452 MB
-power-cycle                main     PASS     277 s    22 s                465 MB            792 MB
-sram-gating                main     PASS     300 s    22 s                333 MB            563 MB
-wide-placed-checks         wide     PASS     318 s    68 s                913 MB            913 MB
-view-checks-bad            main     PASS     323 s    3 s                 96 MB             96 MB
-release-1-3-comparison     main     PASS     327 s    16 s                162 MB            162 MB
-rg512-placed-checks        rg512    PASS     327 s    77 s                966 MB            970 MB
-fix-mutants                main     PASS     344 s    163 s               215 MB            787 MB
-wide-equivalence           wide     PASS     387 s    66 s                1.1 GB            1.4 GB
-rg512-equivalence          rg512    PASS     404 s    64 s                1.2 GB            1.5 GB
-wide-floorplan-check       wide     PASS     453 s    8 s                 141 MB            144 MB
-wide-power-sources         wide     PASS     462 s    0 s                 13 MB             13 MB
-rg512-floorplan-check      rg512    PASS     469 s    7 s                 161 MB            163 MB
-rg512-power-sources        rg512    PASS     476 s    0 s                 13 MB             13 MB
-rg512-firm-proof           rg512    FAIL     477 s    0 s                 13 MB             13 MB
-wide-signoff-early         slot 3   PASS     516 s    464 s, 198 s wait   1.0 GB            3.9 GB
-rg512-signoff-early        slot 1   PASS     547 s    499 s, 221 s wait   1.0 GB            4.5 GB
-signoff-early              slot 2   PASS     584 s    473 s, 453 s wait   1.0 GB            3.9 GB
+rg512-sources              main     PASS     1 s      0 s                 13 MB             13 MB
+signoff-front              slot 1   PASS     1 s      427 s               1.4 GB            3.8 GB
+fix-front                  slot 2   PASS     1 s      448 s               1.5 GB            4.3 GB
+fix-bench-bad              main     PASS     2 s      4 s                 246 MB            246 MB
+rg512-front                slot 3   PASS     2 s      694 s               4.5 GB            9.5 GB
+synthesis                  main     PASS     6 s      20 s                576 MB            578 MB
+placement                  main     PASS     27 s     85 s                1.1 GB            1.1 GB
+fix-synthesis              wide     PASS     112 s    22 s                573 MB            578 MB
+rg512-synthesis            rg512    PASS     112 s    24 s                595 MB            597 MB
+placed-checks              main     PASS     112 s    46 s                908 MB            908 MB
+wide-placement             wide     PASS     135 s    124 s               1.1 GB            1.1 GB
+rg512-placement            rg512    PASS     137 s    138 s               1.2 GB            1.2 GB
+power-sources              main     PASS     158 s    0 s                 13 MB             13 MB
+equivalence                main     PASS     159 s    33 s                1.1 GB            1.3 GB
+floorplan-check            main     PASS     193 s    7 s                 132 MB            135 MB
+spare-check                main     PASS     200 s    19 s                172 MB            172 MB
+scan-shift                 main     PASS     219 s    8 s                 259 MB            451 MB
+power-cycle                main     PASS     227 s    17 s                503 MB            769 MB
+sram-gating                main     PASS     245 s    18 s                333 MB            567 MB
+wide-placed-checks         wide     PASS     259 s    57 s                913 MB            913 MB
+view-checks-bad            main     PASS     263 s    4 s                 96 MB             99 MB
+release-1-3-comparison     main     PASS     268 s    17 s                151 MB            156 MB
+rg512-placed-checks        rg512    PASS     275 s    75 s                966 MB            966 MB
+fix-mutants                main     PASS     285 s    128 s               229 MB            836 MB
+wide-equivalence           wide     PASS     317 s    39 s                1.1 GB            1.3 GB
+rg512-equivalence          rg512    PASS     350 s    37 s                1.1 GB            1.4 GB
+wide-floorplan-check       wide     PASS     356 s    7 s                 141 MB            144 MB
+wide-power-sources         wide     PASS     363 s    0 s                 13 MB             13 MB
+rg512-floorplan-check      rg512    PASS     387 s    3 s                 161 MB            161 MB
+rg512-power-sources        rg512    PASS     391 s    0 s                 13 MB             13 MB
+rg512-firm-proof           rg512    PASS     391 s    203 s               258 MB            936 MB
+signoff-early              slot 1   PASS     428 s    393 s, 316 s wait   1001 MB           4.1 GB
+rg512-signoff-early        slot 2   PASS     451 s    434 s, 176 s wait   1.0 GB            4.1 GB
+wide-signoff-early         slot 3   PASS     697 s    434 s, 438 s wait   1004 MB           4.2 GB
 =========================  =======  =======  =======  ==================  ================  =============
 
-The main lane ends after the 1.6 mutants at 507 s, and the six sign-off runs decide the total:
-the three early runs waited 198 to 453 s for a slot.
+The main lane ends after the 1.6 mutants at 413 s and the derivative's chain after its proof at
+594 s. The six sign-off runs decide the total: the derivative's front takes 694 s, and the three
+early runs waited 176 to 438 s for a slot. The largest sum of resident sizes is 9.8 GB, in the
+derivative's front, whose mutant step runs a 4.5 GB process.
 
 What was not checked
 --------------------

@@ -375,8 +375,10 @@ give 0.909 ns; every other check judges that release at its own period.
 - 512-underlying derivative, firm fills total. The bench takes the firm contracts and delta totals
   past their 1.6 widths but not the fills total past 19 bits, which needs 524,288 fills with no
   window saturated, about twice the whole bench (design review, DR-46). The proof of the threshold
-  unit's firm datapath at the new widths (`make rg512-firm-proof`) covers it, so that total is
-  proved and not simulated.
+  unit's firm datapath at the new widths (`make rg512-firm-proof`, four tasks proved by induction
+  in about 3 minutes, with a bad case that saturates the fills total at 19 bits and fails) covers
+  it, so that total is proved and not simulated. The proof holds the class limits idle by an
+  assumption and leaves the class path to the bench.
 - 512-underlying derivative, IR trial. The error of 0.25 points that the trial adds was measured on
   two layouts, 1.7 and the rebuilt 1.5, and the 128x64's power in the trial was the 64x64's. On
   the derivative the trial read every net above sign-off before the error was added (D2 1.52%,
@@ -466,11 +468,11 @@ their versions in [tools/README.rst](tools/README.rst).
 | `make model` | the two protocol models (not in CI) |
 | `make ci` | the test command: `bash .ci/run` |
 
-In F19, `make signoff` took 97 min 52 s from an empty build folder on this machine, and CI about
-12 minutes. With the 512-underlying derivative's steps and at most three sign-off runs at once, a
-CI trial took 17.6 minutes beside other work on the machine, with the derivative's bench front and
-firm proof not yet passing ([runs/16_release_1_8.rst](runs/16_release_1_8.rst)). CI writes each
-step's time and peak memory to `build/ci/steps.tsv`. `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
+In F19, `make signoff` took 97 min 52 s from an empty build folder on this machine for three
+configurations; the fourth adds about 35 minutes. With the 512-underlying derivative's steps and at
+most three sign-off runs at once, CI passed 35 of 35 steps in 18 min 54 s on a fresh clone of
+51c0896 ([runs/16_release_1_8.rst](runs/16_release_1_8.rst), section CI). CI writes each step's
+time and peak memory to `build/ci/steps.tsv`. `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and
 a stage runs again only when the content of one of its inputs changes.
 
 ## Documents
