@@ -153,14 +153,17 @@ module firm_datapath_proof
   // A rotation retires at most one bucket of every window, and CLEAR ALL is the only way back from
   // a saturated total, so the totals of a whole ledger at its window limits must never clip.
   localparam longint UNDERLYINGS = longint'(BANKS) * longint'(ENTRIES);
+  localparam longint FILLS_SUM = UNDERLYINGS * ((longint'(1) << FILLS_WIDTH) - 1);
+  localparam longint CONTRACTS_SUM = UNDERLYINGS * ((longint'(1) << CONTRACTS_WIDTH) - 1);
+  localparam longint DELTA_SUM = UNDERLYINGS * (longint'(1) << (DELTA_WIDTH - 1));   // most negative, as a magnitude
 
-  if (UNDERLYINGS * ((longint'(1) << FILLS_WIDTH) - 1) >= (longint'(1) << FIRM_FILLS_WIDTH)) begin : g_fills_size
+  if (FILLS_SUM >= (longint'(1) << FIRM_FILLS_WIDTH)) begin : g_fills_size
     $error("%0d windows overflow %0d bits of firm fills", UNDERLYINGS, FIRM_FILLS_WIDTH);
   end
-  if (UNDERLYINGS * ((longint'(1) << CONTRACTS_WIDTH) - 1) >= (longint'(1) << FIRM_CONTRACTS_WIDTH)) begin : g_contracts_size
+  if (CONTRACTS_SUM >= (longint'(1) << FIRM_CONTRACTS_WIDTH)) begin : g_contracts_size
     $error("%0d windows overflow %0d bits of firm contracts", UNDERLYINGS, FIRM_CONTRACTS_WIDTH);
   end
-  if (UNDERLYINGS * (longint'(1) << (DELTA_WIDTH - 1)) > (longint'(1) << (FIRM_DELTA_WIDTH - 1))) begin : g_delta_size
+  if (DELTA_SUM > (longint'(1) << (FIRM_DELTA_WIDTH - 1))) begin : g_delta_size
     $error("%0d windows overflow %0d bits of firm delta", UNDERLYINGS, FIRM_DELTA_WIDTH);
   end
 
@@ -211,8 +214,9 @@ module firm_datapath_proof
   logic       class_over_now;
 
   // A class at or above CLASS_COUNT has no limits and is checked against zero.
-  function automatic logic over_class_limits(input logic [CLASS_WIDTH-1:0] class_number, input window_t fills,
-                                             input window_t contracts, input window_t delta);
+  function automatic logic over_class_limits(input logic [CLASS_WIDTH-1:0] class_number,
+                                             input window_t fills, input window_t contracts,
+                                             input window_t delta);
     logic limited;
     limited = class_number < CLASS_WIDTH'(CLASS_COUNT);
     return fills > (limited ? CLASS_FILLS_LIMIT : window_t'(0))
@@ -241,10 +245,11 @@ module firm_datapath_proof
         contracts_retired_now += contracts_t'(inc_contracts[b]);
         delta_retired_now += delta_t'($signed(inc_delta[b]));
       end
-      if (res_valid[b] && (res_kind[b] == RES_FILL || res_kind[b] == RES_RETIRE || res_kind[b] == RES_CLASS)) begin
+      if (res_valid[b] && (res_kind[b] == RES_FILL || res_kind[b] == RES_RETIRE
+          || res_kind[b] == RES_CLASS)) begin
         window_saturated_now |= res_saturated[b];
-        class_over_now |= over_class_limits(res_class[b], window_t'(res_fills[b]), window_t'(res_contracts[b]),
-                                            window_t'($signed(res_delta[b])));
+        class_over_now |= over_class_limits(res_class[b], window_t'(res_fills[b]),
+                                            window_t'(res_contracts[b]), window_t'($signed(res_delta[b])));
       end
     end
   end
@@ -338,7 +343,8 @@ module firm_datapath_proof
       end
     end
     fills_pending_next = (pending_due ? fills_t'(0) : model_fills_pending) + model_fills_retired;
-    contracts_pending_next = (pending_due ? contracts_t'(0) : model_contracts_pending) + model_contracts_retired;
+    contracts_pending_next = (pending_due ? contracts_t'(0) : model_contracts_pending)
+        + model_contracts_retired;
     delta_pending_next = (pending_due ? delta_t'(0) : model_delta_pending) + model_delta_retired;
 
     fills_exact = model_fills + model_fills_added - model_fills_removed;
@@ -467,7 +473,8 @@ module firm_datapath_proof
     class_limits_idle: assume (!class_limit_write);
     if (started && !reset && !clear_all_done) begin
       fills_pending_bound: assume (fills_pending_next >= 0 && fills_pending_next <= FILLS_MAX);
-      contracts_pending_bound: assume (contracts_pending_next >= 0 && contracts_pending_next <= CONTRACTS_MAX);
+      contracts_pending_bound: assume (contracts_pending_next >= 0
+          && contracts_pending_next <= CONTRACTS_MAX);
       delta_pending_bound: assume (delta_pending_next >= DELTA_MIN && delta_pending_next <= DELTA_MAX);
     end
   end
@@ -487,7 +494,8 @@ module firm_datapath_proof
     if (started) begin
       case (cfg_addr)
         ADDR_FIRM_LIMIT: limit_fills_read: assert (threshold_cfg_rdata == 32'(model_fills_limit));
-        ADDR_FIRM_LIMIT + 12'd1: limit_contracts_read: assert (threshold_cfg_rdata == 32'(model_contracts_limit));
+        ADDR_FIRM_LIMIT + 12'd1:
+          limit_contracts_read: assert (threshold_cfg_rdata == 32'(model_contracts_limit));
         ADDR_FIRM_LIMIT + 12'd2: limit_long_read: assert (threshold_cfg_rdata == 32'(model_long_limit));
         ADDR_FIRM_LIMIT + 12'd3: limit_short_read: assert (threshold_cfg_rdata == 32'(model_short_limit));
         default: ;
@@ -517,8 +525,9 @@ module firm_datapath_proof
   end
 
   // INDUCTION LEMMAS
-  // State of the unit that can hold a value for any number of cycles, tied to the model so that
-  // the induction step starts from a state the unit can reach.
+  // The unit's registers on the firm path equal their counterparts in the model, so every property
+  // is inductive over one cycle. Without them the pending retires, which can wait for any number of
+  // cycles, would start the induction step from a value that the unit never holds.
   always_comb begin
     if (started) begin
       class_limits_held: assert (&u_threshold.class_fills_limit && &u_threshold.class_contracts_limit
@@ -539,7 +548,8 @@ module firm_datapath_proof
       contracts_retired_held: assert (contracts_t'(u_threshold.retired_contracts) == model_contracts_retired);
       delta_retired_held: assert (delta_t'(u_threshold.retired_delta) == model_delta_retired);
       fills_removed_held: assert (fills_t'(u_threshold.decrement_fills) == model_fills_removed);
-      contracts_removed_held: assert (contracts_t'(u_threshold.decrement_contracts) == model_contracts_removed);
+      contracts_removed_held:
+          assert (contracts_t'(u_threshold.decrement_contracts) == model_contracts_removed);
       delta_removed_held: assert (delta_t'(u_threshold.decrement_delta) == model_delta_removed);
       fills_clip_held: assert (u_threshold.sum_clipped[0] == fills_clipped);
       contracts_clip_held: assert (u_threshold.sum_clipped[1] == contracts_clipped);

@@ -282,14 +282,30 @@ an assumption, since the class path is the bench's and not part of the firm data
 retires held until the end of a rotation are assumed to sum within the firm widths, as one bucket
 of every window does. Invariants on the
 unit's internal pipeline registers make every property 1-inductive, so each task is an unbounded
-proof (k-induction at depth 1), not a bounded run. The four tasks (fills, contracts, delta, trip;
-the trip task assumes the totals that the other three prove) all passed, in 3 min 11 s on four
-processes. The bad case (``make rg512-firm-proof-bad``) saturates the fills total at 19 bits, as
-release 1.6 did, in a copy of the threshold unit, and the fills task failed with an induction
-counterexample::
+proof (k-induction at depth 1), not a bounded run. An elaboration check also fails if 4 x ENTRIES
+windows at their saturation values would overflow a firm width, and rejects a 19-bit fills total at
+128 entries. A fifth task runs 70 cycles from reset with every bank sending its largest FILL
+increment, which takes the fills total past 19 bits (bounded, not a proof). The four proofs and
+the bounded run passed, in 121 s on four threads::
 
-    SBY [firm_datapath_fills] summary:   failed assertion firm_datapath_proof.fills_clip_held at firm_datapath.sv:544.7-544.77
-    FIRM PROOF: the fills total saturated at 19 bits failed as expected
+    PROOF PASS: firm datapath, fills (k-induction, depth 1), 21 s
+    PROOF PASS: firm datapath, contracts (k-induction, depth 1), 35 s
+    PROOF PASS: firm datapath, delta (k-induction, depth 1), 121 s
+    PROOF PASS: firm datapath, trip (k-induction, depth 1), 37 s
+    PROOF PASS: firm datapath, fills_overflow (bounded, 70 cycles of the largest FILL increments), 22 s
+
+The bad case (``make rg512-firm-proof-bad``) saturates the fills total one bit short, at 19 bits as
+release 1.6 did, in a copy of the threshold unit. The induction fails on the fills clip, and the
+bounded run gives a counterexample from reset at step 67, where the unit reads 1,048,575 and the
+model 532,220::
+
+    PROOF: the proof of the fills total failed on the mutant as expected (ERROR)
+    failed assertion firm_datapath_proof.fills_clip_held at firm_datapath.sv:554.7-554.77
+    failed assertion firm_datapath_proof.fills_total at firm_datapath.sv:485.7-485.65 step 67
+
+The failed induction shows as ERROR rather than FAIL, because with the prover's synthesis option
+it cannot write its witness file; it still writes the trace. ``make eco-firm-proof`` runs the same
+proof at the widths of release 1.6 (passed, and its bad case failed at step 35).
 
 The proof does not cover the class path, the lanes' reject and gap causes beyond their trip
 inputs, or the bank's sending of its increments, which the bench covers.
