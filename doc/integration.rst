@@ -205,8 +205,10 @@ Clocks and resets
      - register side of the bridge, on VDD
 
 Each reset is active low, asserted asynchronously and released through a two-stage
-synchronizer on its own clock. No port accepts a transfer while the logic behind it
-is in reset: ``laneN_ready`` and ``linkN_valid`` are low and ``csr_ack`` waits.
+synchronizer on its own clock. ``laneN_ready`` and ``linkN_valid`` are gated by the
+synchronized core reset and ``csr_ack`` by the synchronized reg reset, so each falls
+as soon as its reset is asserted, between clock edges. No port takes or offers a
+transfer at the edge where its reset lands or while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -325,9 +327,11 @@ The board regulator must keep to these rules:
 * VDD_SW must be up and settled before ``sw_off_req`` falls, and stay up while either
   signal is low.
 * ``sw_off_req`` should change only when ``sw_off_ack`` has followed its last change.
-  A request raised during a power-up is served only after that power-up has finished,
-  and ``sw_off_ack`` stays high from before in the meantime, so a regulator that
-  switched off on seeing both high then would cut a running domain.
+  A request that rises during the 16 cycles of a power-up with the domain reset held
+  stops the domain clock and returns the domain to off. A request that rises after
+  the domain reset is released is served only once that power-up has finished, and
+  ``sw_off_ack`` stays high from before in the meantime, so a regulator that switched
+  off on seeing both high then would cut a running domain.
 
 After a core reset the block starts with the domain off and ``sw_off_ack`` high. It
 powers the domain up only if ``sw_off_req`` is low, so a board that holds the request

@@ -4,10 +4,9 @@ Zuera-RG interface
 
 This is what is seen at the ports and registers of ``zuera_rg`` in release 1.6. What
 that release adds to release 1.5 is marked with its release. The design behind it is
-in the specification. Every port is a scalar or a packed vector, N runs from 0
-to 7, and every output is driven by a flop unless the table says otherwise. What
-differs on the release 1.8 derivative ``zuera_rg_512`` is given in section Derivative
-zuera_rg_512.
+in the specification. Every port is a scalar or a packed vector, and N runs from
+0 to 7. What differs on the release 1.8 derivative ``zuera_rg_512`` is given in
+section Derivative zuera_rg_512.
 
 Ports
 =====
@@ -70,7 +69,7 @@ Ports
      - out
      - 64
      - core_clk
-     - beat data
+     - beat data, valid only with ``linkN_valid``
    * - ``linkN_credit``
      - in
      - 1
@@ -142,9 +141,15 @@ Ports
      -
      - chain outputs, low in the functional modes
 
-Reset values are ``laneN_ready`` 0, ``linkN_valid`` 0, ``linkN_last`` 0,
-``linkN_data`` 0, ``csr_ack`` 0, ``csr_rdata`` 0, ``csr_error`` 0 and ``sw_off_ack``
-1. ``scan_out`` is tied low in the RTL and is stitched after placement.
+``laneN_ready`` and ``linkN_valid`` are gated by the synchronized core reset and
+``csr_ack`` by the synchronized reg reset, so each falls as soon as its reset is
+asserted, between clock edges, and no port takes or offers a transfer at the edge
+where its reset lands. Every other functional output is driven by a flop.
+
+Reset values are ``laneN_ready`` 0, ``linkN_valid`` 0, ``linkN_last`` 0, ``csr_ack``
+0, ``csr_rdata`` 0, ``csr_error`` 0 and ``sw_off_ack`` 1. ``linkN_data`` is not
+reset and loads only with a beat. ``scan_out`` is tied low in the RTL and is
+stitched after placement.
 
 Lanes
 -----
@@ -208,13 +213,25 @@ low for at least one reg_clk cycle. The master lowers ``csr_req`` while
 An address that no register decodes returns ``csr_error`` 1 and read data 0, and a
 write to it changes nothing. Writes to read-only registers are ignored without error.
 
-``csr_ack`` comes about four reg_clk cycles after ``csr_req`` when the register
-answers at once. A request held across a reg reset is taken at the fifth reg_clk
-edge after ``reg_rst_n`` rises, two edges for the reset synchronizer and two for the
-acknowledge synchronizer, which shows the core side idle, and ``csr_ack`` then rises
-at the eighth. Bank ops wait for initialization and for the op itself, so a
-BANK_CMD transfer can take longer by up to the 64 cycles of initialization and the 64
-of a CLEAR ALL.
+A request is taken at the first reg_clk edge at which ``csr_req`` is high and the
+acknowledge of the previous transfer is seen low, which is from the third edge after
+its ``csr_ack``. When the core side is idle and the register answers at once, the
+core side raises its acknowledge at most nine core_clk cycles (8.2 ns) after the
+taking edge, within one reg_clk period, and ``csr_ack`` rises at the third edge
+after the taking edge. At the rated clocks ``csr_ack`` therefore rises at most four
+reg_clk cycles after the edge at which ``csr_req`` is first sampled high, and three
+unless that edge is the second after the previous ``csr_ack``, the earliest that the
+handshake allows.
+
+A request held across a reg reset is taken at the fifth reg_clk edge after
+``reg_rst_n`` rises, two edges for the reset synchronizer and two for the
+acknowledge synchronizer, which resets to 1. If the core side is idle then,
+``csr_ack`` rises at the eighth. If it is still performing the access of the
+dropped transfer, such as a BANK_CMD waiting for initialization or a CLEAR ALL, it
+completes that access first, without an acknowledge, and the held request's access
+waits for it. Bank ops wait for initialization and for the op itself, so a BANK_CMD
+transfer can take longer by up to the 64 cycles of initialization and the 64 of a
+CLEAR ALL.
 
 Power handshake
 ---------------
@@ -270,7 +287,8 @@ start a mass cancel. This is an interface change (design review, DR-38).
      - TRIP_CAUSE
      - RO
      - [0] class limit, [1] firm limit, [2] saturation, [3] sequence gap, [4]
-       rejected record (from release 1.6), each sticky until TRIP_CLEAR, reset 0
+       rejected record (from release 1.6), each set by its cause whenever the trip
+       is armed, also while tripped, and sticky until TRIP_CLEAR, reset 0
    * - 0x006
      - GAP_ENABLE
      - RW
@@ -434,8 +452,8 @@ outcome, or with the statement that their order is free.
    * - trip clear and messages still unsent
      - nothing is dropped, and the next round follows them
    * - trip while a venue's message is pending
-     - one follow-on is queued, with the newest trip number. Further trips only
-       renew its number
+     - one follow-on is queued, with the newest trip number, also that of a trip
+       for which its venue is disabled. Further trips only renew its number
    * - credit pulse and a beat on one link in one cycle
      - the counter is unchanged
    * - template write during a burst
@@ -481,9 +499,12 @@ outcome, or with the statement that their order is free.
      - the transfer ends without ``csr_ack``, and its access may or may not have been
        made, at most once. The next transfer after the reset gets its own reply
    * - access in the first cycle after a reset ends
-     - after a reg reset, ``csr_req`` is taken once the core side is seen idle, at
-       most three reg_clk cycles later. After a core reset, register accesses are
-       served at once, and bank ops wait for initialization
+     - after a reg reset, ``csr_req`` is taken once the acknowledge synchronizer
+       shows the core side's acknowledge low, at most three reg_clk cycles later.
+       If the core side is still performing the access of the dropped transfer, it
+       makes the held request's access only after that access has completed. After
+       a core reset, register accesses are served at once, and bank ops wait for
+       initialization
 
 Derivative zuera_rg_512
 =======================

@@ -463,7 +463,7 @@ result selects the limits of its class. A trip cause is any of these:
   above the short limit
 * the firm fills, contracts or delta above the firm limits, or the negated firm delta
   above the firm short limit
-* a saturated window field, or saturated firm totals
+* a saturated window field, or a firm total clipped to its field
 * a sequence gap on a lane whose bit in ``GAP_ENABLE`` is set
 * from release 1.6, with ``reject_trip`` (CONTROL [2]) set, a rejected record on any
   lane, whatever the cause of the reject
@@ -475,13 +475,19 @@ after reset is 1) and sets ``tripped``. The cause bits are sticky until the clea
 and a clear in the same cycle as a new cause leaves the unit tripped, with the new
 cause bits only and a new number. Fills keep updating the ledger while tripped.
 
-The firm totals equal the sum of every entry's window. Each cycle they add the four
-banks' FILL increments. The RETIRE decrements of a rotation collect in a pending
-register and are subtracted in one step when all four banks' ``rotation_busy`` are
-low, so the totals never dip in the middle of a rotation. A CLEAR subtracts the old
-window given on ``res_old_*``. When ``res_clear_all_last`` arrives, the firm totals,
-their saturated flag and the pending register take the value of that cycle's FILL
-increments alone. A saturated window saturates the firm totals until CLEAR ALL.
+The firm totals equal the sum of every entry's window while no window is saturated.
+Each cycle they add the four banks' FILL increments. The RETIRE decrements of a
+rotation collect in a pending register and are subtracted in one step when all four
+banks' ``rotation_busy`` are low, so the totals never dip in the middle of a
+rotation. A CLEAR subtracts the old window given on ``res_old_*``. When
+``res_clear_all_last`` arrives, the firm totals, their saturated flag and the
+pending register take the value of that cycle's FILL increments alone. A saturated
+window, or a firm total clipped to its field, sets the saturated flag
+(STATUS [6]), which stays set until CLEAR ALL. The flag does not pin the totals.
+They go on adding the whole increment of each FILL, also the part that a saturated
+window no longer holds, so they differ from the sum of the windows until CLEAR ALL
+makes them exact again. A fill of +2,147,450,880, for example, saturates its
+window's delta at +134,217,727, while FIRM_DELTA reads about +2,147,450,880.
 
 The unit keeps every stage edge of the pipeline table at 909 ps. Each bank's result
 is registered at edge 8 with its class decoded one-hot, so the limit multiplexers at
@@ -508,7 +514,8 @@ Each venue has a template of two 64-bit beats in flops. Beat 0 bits [15:0] are
 replaced by the trip number when sent. On ``trip_event`` every venue enabled in
 ``VENUE_ENABLE`` gets a message. Per venue there is one pending message and one
 queued follow-on. A trip while a message is pending queues a follow-on, which carries
-the newest trip number when it goes out, and a trip clear drops nothing.
+the newest trip number when it goes out, also that of a trip for which its venue is
+disabled. A trip clear drops nothing.
 
 The sequencer sends one beat a cycle over all links. A message's two beats go in
 consecutive cycles on its link, with ``linkN_last`` on beat 1. A message starts only
@@ -1581,9 +1588,9 @@ window fits without saturating.
      - 37 bits, signed
      - 512 x -2^27 = -2^36, the least value of 37 bits signed
 
-The firm totals therefore saturate only through a saturated window, which saturates them
-until CLEAR ALL as before, and the firm compares use the whole width. FIRM_DELTA still
-reads the delta total saturated to 32 bits signed.
+The saturated flag is therefore set only through a saturated window, and it stays set until
+CLEAR ALL, as in section Threshold unit and trip. The firm compares use the whole width.
+FIRM_DELTA still reads the delta total saturated to 32 bits signed.
 
 The firm fills and contracts limits widen with their totals and reset to all ones of the
 new width, 0xFFFFF and 0x1FFFFFFF. Both lie above the largest sum, so a limit at its reset
