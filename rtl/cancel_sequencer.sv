@@ -148,6 +148,7 @@ module cancel_sequencer
   // CHOOSE, EDGE 11
   logic [LINKS-1:0]         pending;
   logic [LINKS-1:0]         follow_on;
+  logic [LINKS-1:0]         renewed;
   logic [LINKS-1:0][15:0]   pending_number;
   logic [LINKS-1:0]         requested;
   logic [LINKS-1:0]         eligible;
@@ -169,7 +170,8 @@ module cancel_sequencer
 
   assign beat_taken = second_beat ? send_select : start;
 
-  // Beat 0 carries the trip number of its message in bits [15:0]
+  // Beat 0 carries the trip number of its message in bits [15:0]: a first message its own trip's,
+  // a follow-on the newest, also when that trip reaches the trip register in the cycle of the choice
   always_comb begin
     send_data_next = '0;
     for (int v = 0; v < LINKS; v++) begin
@@ -177,7 +179,7 @@ module cancel_sequencer
         send_data_next |= template_beat1[v];
       end
       if (start[v]) begin
-        send_data_next |= {template_beat0[v][63:16], pending[v] ? pending_number[v] : trip_number};
+        send_data_next |= {template_beat0[v][63:16], (pending[v] && !renewed[v]) ? pending_number[v] : trip_number};
       end
     end
   end
@@ -199,31 +201,37 @@ module cancel_sequencer
   end
 
   // PENDING MESSAGES
-  // A trip while a venue's message waits queues one follow-on, which carries the newest trip
-  // number when it becomes the pending message.
+  // A trip while a venue's first message waits queues one follow-on (follow_on), and further trips
+  // before that message is chosen add nothing. Once the first message is chosen, the follow-on
+  // becomes the pending message with renewed set: its number is then the trip register's, so every
+  // trip until its own choice only renews it, and it goes out with the newest trip number. A trip
+  // after its choice queues the next message. A first message keeps the number of its own trip.
   logic [LINKS-1:0] pending_next;
+  logic [LINKS-1:0] queued_next;
 
   for (genvar v = 0; v < LINKS; v++) begin : g_pending
     logic tripped_venue;
 
     assign tripped_venue = trip_event && enable[v];
-    assign pending_next[v] = start[v] ? (pending[v] && (follow_on[v] || tripped_venue))
-                                      : (pending[v] || tripped_venue);
+    assign queued_next[v] = pending[v] && !renewed[v] && (follow_on[v] || tripped_venue);
+    assign pending_next[v] = start[v] ? queued_next[v] : (pending[v] || tripped_venue);
 
     always_ff @(posedge clock) begin
       if (reset) begin
         pending[v] <= 1'b0;
         follow_on[v] <= 1'b0;
+        renewed[v] <= 1'b0;
       end else begin
         pending[v] <= pending_next[v];
-        follow_on[v] <= !start[v] && pending[v] && (follow_on[v] || tripped_venue);
+        follow_on[v] <= !start[v] && queued_next[v];
+        renewed[v] <= start[v] ? queued_next[v] : (pending[v] && renewed[v]);
       end
     end
 
     always_ff @(posedge clock) begin
       if (reset) begin
         pending_number[v] <= '0;
-      end else if (!pending[v] || start[v]) begin
+      end else if (!pending[v]) begin
         pending_number[v] <= trip_number;
       end
     end

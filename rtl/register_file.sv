@@ -130,9 +130,11 @@ module register_file
   logic [7:0]  gap_status;
   logic [7:0]  gap_status_clear;
   logic        period_write;
+  logic [31:0] period_written;
 
   assign trip_arm = control[0];
   assign period_write = write_enable & (request_addr == ADDR_BUCKET_PERIOD);
+  assign period_written = (request_wdata < MIN_BUCKET_PERIOD) ? MIN_BUCKET_PERIOD : request_wdata;
   assign gap_status_clear = (write_enable & (request_addr == ADDR_GAP_STATUS)) ? request_wdata[7:0] : 8'd0;
 
   always_ff @(posedge clock) begin
@@ -159,18 +161,15 @@ module register_file
         endcase
       end
       if (period_write) begin
-        if (request_wdata < MIN_BUCKET_PERIOD) begin
-          bucket_period <= MIN_BUCKET_PERIOD;
-        end else begin
-          bucket_period <= request_wdata;
-        end
+        bucket_period <= period_written;
       end
     end
   end
 
   // BUCKET TIMER
-  // The timer counts down from the period and restarts at a period write and
-  // while the sweep is off, so a new period is a whole bucket long.
+  // The timer counts down from the period and restarts while the sweep is off
+  // and at a period write, which loads the written period, so a new period is a
+  // whole bucket long.
   logic [31:0] bucket_remaining;
   logic        bucket_end;
 
@@ -182,7 +181,9 @@ module register_file
       rotate_start <= 1'b0;
     end else begin
       rotate_start <= control[1] & bucket_end;
-      if (~control[1] | period_write | bucket_end) begin
+      if (period_write) begin
+        bucket_remaining <= period_written;
+      end else if (~control[1] | bucket_end) begin
         bucket_remaining <= bucket_period;
       end else begin
         bucket_remaining <= bucket_remaining - 32'd1;

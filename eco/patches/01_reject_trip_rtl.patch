@@ -22,12 +22,13 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
    logic [31:0] bucket_period;
    logic [10:0] bank_addr;
    logic [7:0]  gap_status;
-@@ -132,12 +133,13 @@
-   logic        period_write;
+@@ -133,13 +134,14 @@
+   logic [31:0] period_written;
  
    assign trip_arm = control[0];
 +  assign reject_trip = control[2];
    assign period_write = write_enable & (request_addr == ADDR_BUCKET_PERIOD);
+   assign period_written = (request_wdata < MIN_BUCKET_PERIOD) ? MIN_BUCKET_PERIOD : request_wdata;
    assign gap_status_clear = (write_enable & (request_addr == ADDR_GAP_STATUS)) ? request_wdata[7:0] : 8'd0;
  
    always_ff @(posedge clock) begin
@@ -37,7 +38,7 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
        gap_enable <= '0;
        bucket_period <= MIN_BUCKET_PERIOD;
        venue_enable <= '1;
-@@ -150,7 +152,7 @@
+@@ -152,7 +154,7 @@
        gap_status <= (gap_status & ~gap_status_clear) | lane_gap;
        if (write_enable) begin
          case (request_addr)
@@ -46,7 +47,7 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
            ADDR_GAP_ENABLE: gap_enable <= request_wdata[LANES-1:0];
            ADDR_VENUE_ENABLE: venue_enable <= request_wdata[LINKS-1:0];
            ADDR_PRIORITY: venue_priority <= request_wdata[23:0];
-@@ -300,9 +302,9 @@
+@@ -301,9 +303,9 @@
        case (request_addr)
          ADDR_ID: local_rdata = ID_VALUE;
          ADDR_STATUS: local_rdata = status;
