@@ -59,29 +59,20 @@ scan-shift-bad: $(CHECKS)/models.f
 	    $$(cat $(CHECKS)/scan_shift_bad/plusargs)
 
 # CONTROL OUTPUTS AND REGISTERS AFTER RESET
+CHECK_SYNTH_NETLIST ?= build/eco/synth/zuera_rg.v
+
 reset-known: $(CHECKS)/models.f
 	@status=0; \
-	$(CHECK_SIM) "RESET KNOWN" $(CHECKS)/reset_known_synth reset_known_tb $(SYNTH_NETLIST) $(CHECKS)/models.f || status=1; \
+	$(CHECK_SIM) "RESET KNOWN" $(CHECKS)/reset_known_synth reset_known_tb $(CHECK_SYNTH_NETLIST) $(CHECKS)/models.f || status=1; \
 	$(CHECK_SIM) "RESET KNOWN" $(CHECKS)/reset_known_layout reset_known_tb $(LAYOUT_NETLIST) $(CHECKS)/models.f || status=1; \
 	exit $$status
 
 reset-known-bad: $(CHECKS)/models.f
 	@mkdir -p $(CHECKS)/reset_known_bad
-	@python3 scripts/netlist_fault.py --netlist $(SYNTH_NETLIST) --case tests/cases/reset_lost_ack.txt \
+	@python3 scripts/netlist_fault.py --netlist $(CHECK_SYNTH_NETLIST) --case tests/cases/reset_lost_ack.txt \
 	    --out $(CHECKS)/reset_known_bad/netlist.v
 	@$(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' tests/cases/reset_lost_ack.txt)" \
 	    "RESET KNOWN" $(CHECKS)/reset_known_bad reset_known_tb $(CHECKS)/reset_known_bad/netlist.v $(CHECKS)/models.f
-
-# A metal-only fix's bad case holds the reset input of its reject_trip clear gate released, so that
-# CONTROL [2] reads unknown after reset.
-RESET_FIX_CASE := tests/cases/reset_reject_trip_held.txt
-
-reset-known-fix-bad: $(CHECKS)/models.f
-	@mkdir -p $(CHECKS)/reset_known_fix_bad
-	@python3 scripts/netlist_fault.py --netlist $(LAYOUT_NETLIST) --case $(RESET_FIX_CASE) \
-	    --out $(CHECKS)/reset_known_fix_bad/netlist.v
-	@$(CHECK_SIM) --expect-fail "$$(sed -n 's/^expect //p' $(RESET_FIX_CASE))" \
-	    "RESET KNOWN" $(CHECKS)/reset_known_fix_bad reset_known_tb $(CHECKS)/reset_known_fix_bad/netlist.v $(CHECKS)/models.f
 
 # SWITCHED DOMAIN POWER CYCLE
 power-cycle: $(CHECKS)/models.f
@@ -106,7 +97,7 @@ power-cycle-bad: $(CHECKS)/models.f
 # The locked testbench runs its workload on the layout netlist, and a monitor beside it judges each
 # macro clock pin against the macro's own enable pin in every core_clk cycle. The monitor's defines
 # (SRAM_GATING_DEFINES) choose the pin set of a layout of other memories.
-SRAM_GATING_BENCH ?= rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv
+SRAM_GATING_BENCH ?= $(addprefix build/eco/src/,rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv)
 SRAM_GATING_DEFINES ?=
 SRAM_GATING_RUN = --top zuera_rg_tb $(SRAM_GATING_BENCH) $(addprefix +define+,$(SRAM_GATING_DEFINES)) \
     +test=workload +seed=1 +period_ns=0.909 $(addprefix +idle_memory=,$(SRAM_GATING_IDLE))
@@ -191,45 +182,8 @@ check-floorplan-bad:
 	if [ $$status -ne 0 ] && grep -q '^FAIL utilization' $(CHECKS)/floorplan_bad/check.log; then \
 	    echo "FLOORPLAN: failed as expected"; else echo "FLOORPLAN: the expected failure did not show"; exit 1; fi
 
-# SPARE CELLS AFTER A METAL-ONLY FIX
-# The spares that the fix uses stay in place and sit on the nets of its table, and every other spare
-# is checked as before. The bad cases are the three of the spare check and two of a used spare
-# (its data pin left on the tie, and the cell moved). Each bad DEF is removed once judged.
-SPARES_USED ?= $(ECO_OUT)/spares_used.csv
-SPARES_USED_CASES := floating missing moved used-pin used-moved
-
-check-spares-used check-spares-used-bad: SPARES_DEF = $(ECO_OUT)/final.def
-
-check-spares-used:
-	python3 scripts/check_spares.py --def $(SPARES_DEF) $(SPARES_ARGS) --used $(SPARES_USED) \
-	    --report $(RUNS_DIR)/zuera_rg_eco_spares.csv
-
-check-spares-used-bad:
-	@mkdir -p $(CHECKS)/spares_used_bad
-	@status=0; for case in $(SPARES_USED_CASES); do \
-	    run=$(CHECKS)/spares_used_bad/$$case; \
-	    expect=$$(python3 scripts/spare_faults.py --def $(SPARES_DEF) --used $(SPARES_USED) --case $$case --out $$run.def \
-	        | sed -n 's/^expect //p'); \
-	    if [ -z "$$expect" ]; then echo "SPARES: the $$case case could not be written"; status=1; continue; fi; \
-	    python3 scripts/check_spares.py --def $$run.def $(SPARES_ARGS) --used $(SPARES_USED) > $$run.log 2>&1; \
-	    if [ $$? -ne 0 ] && grep -qF "$$expect" $$run.log; then \
-	        echo "SPARES: the $$case case failed as expected ($$expect)"; \
-	    else echo "SPARES: the $$case case did not fail with $$expect"; status=1; fi; \
-	    rm -f $$run.def; \
-	done; exit $$status
-
-# LAYERS CHANGED BY A METAL-ONLY FIX
-# A report for the mask order, not a check: the routed wires of the released layout against those
-# of the fix, net by net on every metal and via layer.
-ROUTE_LAYERS_BEFORE ?= $(FLOW_OUT)/final.def
-ROUTE_LAYERS_AFTER ?= $(ECO_OUT)/final.def
-
-route-layers:
-	python3 scripts/route_layers.py --lef $(firstword $(PNR_LEFS)) --before $(ROUTE_LAYERS_BEFORE) \
-	    --after $(ROUTE_LAYERS_AFTER) --out $(RUNS_DIR)/zuera_rg_eco_layers.txt
-
 # ALL OWN CHECKS
-# Every check runs, and the summary names those that failed. A metal-only fix gives its own lists.
+# Every check runs, and the summary names those that failed. A derivative gives its own lists.
 OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan check-spares
 OWN_BAD_CHECKS = $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -245,5 +199,4 @@ own-checks-bad:
 	echo "OWN CHECKS BAD CASES PASS: each check failed on its bad case"
 
 .PHONY: scan-shift scan-shift-bad reset-known reset-known-bad power-cycle power-cycle-bad sram-gating sram-gating-bad \
-    clock-slew clock-slew-bad slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad \
-    reset-known-fix-bad check-spares-used check-spares-used-bad route-layers
+    clock-slew clock-slew-bad slvt-share slvt-share-bad check-floorplan-bad own-checks own-checks-bad

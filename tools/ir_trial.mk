@@ -17,7 +17,7 @@ IR_TRIAL_MACRO_ESTIMATES ?=
 IR_TRIAL_CLOCK_MW ?=
 IR_TRIAL_REPORT ?= $(dir $(IR_TRIAL_POWER))../report.json
 
-# The power table has no default here, because wide.mk's default is the 1.6 fix's.
+# The power table has no default here, because wide.mk's default is the L's.
 ir-trial:
 	@test -n "$(filter command line environment,$(origin IR_TRIAL_POWER))" \
 	    || { echo "ir-trial: IR_TRIAL_POWER must name the sign-off power table"; exit 1; }

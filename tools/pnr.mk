@@ -8,7 +8,8 @@ FLOW_OUT ?= build/flow
 FLOW_CONFIG ?= flow/config.mk
 FLOW_OWN ?= flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
 RUNS_NAME ?= zuera_rg
-FLOW_INPUT ?= build/synth/zuera_rg.v
+# The L is laid out from the netlist of the patched sources, the release 1.6 function.
+FLOW_INPUT ?= build/eco/synth/zuera_rg.v
 FLOW_SDC ?= build/synth/zuera_rg.sdc
 FLOW_RESULTS = $(FLOW_OUT)/results/asap7/zuera_rg/base
 FLOW_NETLIST = $(FLOW_OUT)/zuera_rg_placed.v

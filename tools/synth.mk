@@ -42,11 +42,12 @@ synth-units: | kit
 	SYNTH_BY_UNIT=1 gatesyn tools/synth.tcl $(KIT) $(SYNTH)/units $(RTL_FILES) > $(SYNTH)/units/synth.log 2>&1 || { tail -20 $(SYNTH)/units/synth.log; exit 1; }
 	tools/unit_cells.sh $(SYNTH)/units/cells.txt | tee $(SYNTH)/units/logic_cells.txt
 
-# Equivalence of the synthesized netlist, and of the last netlist of the flow, with the RTL
+# Equivalence of the synthesized netlist with the RTL, and of the L's placed netlist with the
+# patched RTL that it is laid out from
 equivalence-synth: $(SYNTH_NETLIST)
 	tools/eqcheck.sh $(SYNTH_NETLIST) $(SYNTH)/hints build/eqcheck/synth $(RTL_FILES)
 
 equivalence: $(FLOW_NETLIST)
-	tools/eqcheck.sh $(FLOW_NETLIST) $(SYNTH)/hints build/eqcheck/flow $(RTL_FILES)
+	tools/eqcheck.sh $(FLOW_NETLIST) $(ECO_SYNTH)/hints build/eqcheck/flow $(ECO_RTL_FILES)
 
 .PHONY: kit synth synth-units equivalence-synth equivalence

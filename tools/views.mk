@@ -12,13 +12,13 @@ VIEW_EXE := /usr/local/bin/laypnr
 VIEW_THREADS := 4
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 
-# The views come from the final layout of the release 1.6 fix, which the fix's include rebuilds where
-# the content of one of its inputs has changed. The final database is written in the same step as the
-# final DEF. A derivative sets these from its own layout, and names its views VIEW_NAME, while the
-# flow's top module stays DESIGN.
-VIEW_DEF := $(ECO_OUT)/final.def
-VIEW_GDS_SOURCE := $(ECO_OUT)/final.gds
-VIEW_ODB := $(ECO_RESULTS)/6_final.odb
+# The views come from the L's final layout, which the layout include rebuilds where the content of
+# one of its inputs has changed. The final database is written in the same step as the final DEF. A
+# derivative sets these from its own layout, and names its views VIEW_NAME, while the flow's top
+# module stays DESIGN.
+VIEW_DEF := $(FLOW_OUT)/final.def
+VIEW_GDS_SOURCE := $(FLOW_OUT)/final.gds
+VIEW_ODB := $(FLOW_RESULTS)/6_final.odb
 VIEW_RTL_UPF := upf/$(DESIGN).upf
 VIEW_SCRIPT := $(call content,flow/views.tcl)
 

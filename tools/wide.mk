@@ -1,6 +1,6 @@
 # RELEASE 1.7 WIDE DERIVATIVE
-# The release 1.6 function in a rectangle. The netlist is the patched RTL's, the fix's equivalence
-# reference; the outline's settings and floorplan scripts are in wide/, and every later stage is the
+# The release 1.6 function in a rectangle. The netlist is the patched RTL's, which the L is laid out
+# from too. The outline's settings and floorplan scripts are in wide/, and every later stage is the
 # shared one of tools/pnr.mk, run in a folder of its own.
 
 WIDE := build/wide
@@ -28,9 +28,9 @@ wide-equivalence: wide-place
 
 # IR TRIAL
 # The early analysis on the placed derivative at the measured load of release 1.6: each macro at its
-# power in the fix's last sign-off power run, the logic at that run's remainder, scaled to the
+# power in the L's last sign-off power run, the logic at that run's remainder, scaled to the
 # burst's bound of 77 mW, against 2.4 % on every net.
-IR_TRIAL_POWER ?= build/signoff/$(DESIGN)_eco/power/instances.tsv
+IR_TRIAL_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
 IR_TRIAL_MW := 77
 
 wide-ir-trial:
