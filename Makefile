@@ -16,12 +16,14 @@ $(STAMPS)/%.sum: FORCE
 
 FORCE:
 
-# The release's base-layer digest, which a metal-only fix holds the rebuilt database to
+# The released layouts' digests of instances (base layers) and of wires and vias, which every
+# rebuild is held to
 BASE_LAYERS := runs/zuera_rg_base_layers.txt
-# The metal of the released 1.5 and 1.6 final layouts, which every rebuild is held to
 WIRE_LAYERS := runs/zuera_rg_wire_layers.txt
-ECO_WIRE_LAYERS := runs/zuera_rg_eco_wire_layers.txt
+WIDE_BASE_LAYERS := runs/zuera_rg_wide_base_layers.txt
 WIDE_WIRE_LAYERS := runs/zuera_rg_wide_wire_layers.txt
+RG512_BASE_LAYERS := runs/zuera_rg_512_base_layers.txt
+RG512_WIRE_LAYERS := runs/zuera_rg_512_wire_layers.txt
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -72,8 +74,8 @@ check-spares-bad:
 	done; exit $$status
 
 # BASE LAYERS
-# The release run writes the digest of every instance's master, place and orientation. A metal-only
-# fix rebuilds the released database and compares it with the digest before any step of its own.
+# The digest of every instance's master, place and orientation in the released final layout, which
+# a metal-only fix and every rebuild are held to.
 base-layers:
 	python3 scripts/base_layers.py --def $(FLOW_OUT)/final.def --write $(BASE_LAYERS)
 
@@ -89,24 +91,32 @@ check-base-layers-bad:
 	@grep -q '^BASE LAYERS FAIL' build/checks/base_layers_bad/check.log && echo "BASE LAYERS: a moved spare failed as expected"
 
 # WIRE LAYERS
-# The digest by layer of the routed and special wires and vias of the released 1.5, 1.6 and 1.7
-# final layouts. A change to a shared script that moves a strap or a wire of any of them fails the
-# check, even where no instance moves. The bad case moves one routed wire by a track.
+# The digest by layer of the routed and special wires and vias of the released final layouts of the
+# L and both derivatives. A change to a shared script that moves a strap or a wire of any of them
+# fails the check, even where no instance moves. The bad case moves one routed wire by a track.
 wire-layers:
 	python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --write $(WIRE_LAYERS)
-	python3 scripts/wire_layers.py --def $(ECO_OUT)/final.def --write $(ECO_WIRE_LAYERS)
 
 wide-wire-layers:
 	python3 scripts/wire_layers.py --def $(WIDE_OUT)/final.def --write $(WIDE_WIRE_LAYERS)
 
+rg512-wire-layers:
+	python3 scripts/wire_layers.py --def $(RG512_OUT)/final.def --write $(RG512_WIRE_LAYERS)
+
 check-wire-layers:
 	python3 scripts/wire_layers.py --def $(FLOW_OUT)/final.def --check $(WIRE_LAYERS)
 
-eco-check-wire-layers:
-	python3 scripts/wire_layers.py --def $(ECO_OUT)/final.def --check $(ECO_WIRE_LAYERS)
-
 wide-check-wire-layers:
 	python3 scripts/wire_layers.py --def $(WIDE_OUT)/final.def --check $(WIDE_WIRE_LAYERS)
+
+rg512-check-wire-layers:
+	python3 scripts/wire_layers.py --def $(RG512_OUT)/final.def --check $(RG512_WIRE_LAYERS)
+
+# A release writes all six digests from its final layouts
+release-digests:
+	$(MAKE) --no-print-directory base-layers wire-layers wide-wire-layers rg512-wire-layers
+	python3 scripts/base_layers.py --def $(WIDE_OUT)/final.def --write $(WIDE_BASE_LAYERS)
+	python3 scripts/base_layers.py --def $(RG512_OUT)/final.def --write $(RG512_BASE_LAYERS)
 
 check-wire-layers-bad:
 	@mkdir -p build/checks/wire_layers_bad
@@ -118,49 +128,25 @@ check-wire-layers-bad:
 	    && echo "WIRE LAYERS: a wire moved on M2 failed as expected"
 
 # SIGN-OFF
-# Release 1.5 is built and signed off first, then the release 1.6 fix on its layout, the wide
-# derivative of release 1.7 and the 512-underlying derivative of release 1.8, one after another.
-# Each gets the own checks on its layout netlist, and the hand-off views of all come last.
+# The L is built and signed off first, then the wide derivative and the 512-underlying derivative,
+# one after another, each once its rebuilt layout matches the release's digests. Each gets the own
+# checks on its layout netlist, and the hand-off views of all come last.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: synth
+signoff: eco-synth
 	$(MAKE) final
 	$(MAKE) --no-print-directory check-wire-layers
 	$(MAKE) --no-print-directory check-base-layers
 	$(MAKE) --no-print-directory check-power-sources
 	signoff run signoff/zuera_rg.toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FLOW_OUT)/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	$(MAKE) --no-print-directory rg512-signoff || status=1; \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
-# The fix's own checks run on its final layout and netlist, with the patched synthesis, and its spare
-# check takes the spares that it uses. Its placement is that of 1.5, which its sign-off holds to the
-# rebuilt 1.5 database, so the floorplan check reads the placed 1.5 database.
-ECO_OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share check-floorplan check-spares-used
-ECO_CHECK_ARGS = LAYOUT_NETLIST=$(ECO_OUT)/final.v FINAL_DEF=$(ECO_OUT)/final.def SCAN_CHAINS=$(ECO_OUT)/scan_chains.txt \
-    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(ECO)/checks FLOW_RESULTS=$(ECO_RESULTS) \
-    SCAN_SPARES_USED=$(ECO_OUT)/spares_used.csv OWN_CHECKS='$(ECO_OWN_CHECKS)' \
-    OWN_BAD_CHECKS='$(addsuffix -bad,$(ECO_OWN_CHECKS)) reset-known-fix-bad'
-
-eco-signoff: eco-synth eco-layout
-	$(MAKE) --no-print-directory eco-check-wire-layers
-	python3 scripts/base_layers.py --def $(ECO_OUT)/final.def --check $(BASE_LAYERS)
-	signoff run signoff/zuera_rg_eco.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || status=1; exit $$status
-
-eco-own-checks: eco-synth eco-layout
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS)
-
-eco-own-checks-bad: eco-synth eco-layout
-	$(MAKE) --no-print-directory own-checks-bad $(ECO_CHECK_ARGS)
-
 # The wide derivative is signed off on its own layout of the patched netlist, against its own bump
-# feed file, once its rebuilt layout matches the release 1.7 wire and base-layer digests.
-WIDE_BASE_LAYERS := runs/zuera_rg_wide_base_layers.txt
-
+# feed file.
 wide-signoff: eco-synth wide-final
 	$(MAKE) --no-print-directory wide-check-wire-layers
 	python3 scripts/base_layers.py --def $(WIDE_OUT)/final.def --check $(WIDE_BASE_LAYERS)
@@ -169,22 +155,19 @@ wide-signoff: eco-synth wide-final
 	$(MAKE) --no-print-directory wide-own-checks || status=1; exit $$status
 
 # The 512-underlying derivative is signed off on its own layout of its own netlist, against its own
-# bump feed file, after the proof of its firm datapath, and writes its base-layer and wire digests.
-RG512_BASE_LAYERS := runs/zuera_rg_512_base_layers.txt
-RG512_WIRE_LAYERS := runs/zuera_rg_512_wire_layers.txt
-
+# bump feed file, after the proof of its firm datapath.
 rg512-signoff: rg512-synth rg512-final
+	$(MAKE) --no-print-directory rg512-check-wire-layers
+	python3 scripts/base_layers.py --def $(RG512_OUT)/final.def --check $(RG512_BASE_LAYERS)
 	$(MAKE) --no-print-directory rg512-check-power-sources
 	$(MAKE) --no-print-directory rg512-firm-proof rg512-firm-proof-bad
 	signoff run signoff/zuera_rg_512.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory rg512-own-checks || status=1; \
-	python3 scripts/base_layers.py --def $(RG512_OUT)/final.def --write $(RG512_BASE_LAYERS) || status=1; \
-	python3 scripts/wire_layers.py --def $(RG512_OUT)/final.def --write $(RG512_WIRE_LAYERS) || status=1; exit $$status
+	$(MAKE) --no-print-directory rg512-own-checks || status=1; exit $$status
 
 # PORT SLACK
 # The worst setup and hold slack of each group of ports in func at SS and FF, timed on the layout
-# and parasitics of the fix's last sign-off run. It reports figures for the documents and judges nothing.
-PORT_SLACK_RUN ?= build/signoff/$(DESIGN)_eco
+# and parasitics of the L's last sign-off run. It reports figures for the documents and judges nothing.
+PORT_SLACK_RUN ?= build/signoff/$(DESIGN)
 PORT_SLACK_RECORD ?= $(RUNS_DIR)/zuera_rg_ports.txt
 PORT_SLACK_GROUPS := 7
 
@@ -219,9 +202,9 @@ rg512-parasitics-gap:
 ci:
 	bash .ci/run
 
-.PHONY: all FORCE signoff eco-signoff wide-signoff wide-port-slack eco-own-checks eco-own-checks-bad port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
-    check-spares-bad base-layers check-base-layers check-base-layers-bad wire-layers check-wire-layers eco-check-wire-layers \
-    check-wire-layers-bad wide-wire-layers wide-check-wire-layers rg512-signoff rg512-port-slack rg512-parasitics-gap
+.PHONY: all FORCE signoff wide-signoff wide-port-slack port-slack ci power-sources check-power-sources check-power-sources-bad check-spares \
+    check-spares-bad base-layers check-base-layers check-base-layers-bad wire-layers check-wire-layers release-digests \
+    check-wire-layers-bad wide-wire-layers wide-check-wire-layers rg512-wire-layers rg512-check-wire-layers rg512-signoff rg512-port-slack rg512-parasitics-gap
 
 # WIDE DERIVATIVE CHECKS
 # The derivative's floorplan check holds its placed layout, outline settings, bump map, chains and
@@ -308,7 +291,7 @@ wide-check-power-sources-bad:
 # and the L's floorplan check give way to the derivative's own.
 WIDE_OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share wide-check-floorplan wide-check-spares
 WIDE_CHECK_ARGS = FLOW_OUT=$(WIDE_OUT) LAYOUT_NETLIST=$(WIDE_OUT)/final.v FINAL_DEF=$(WIDE_OUT)/final.def \
-    SCAN_CHAINS=$(WIDE_OUT)/scan_chains.txt SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(WIDE_CHECKS) \
+    SCAN_CHAINS=$(WIDE_OUT)/scan_chains.txt CHECK_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECKS=$(WIDE_CHECKS) \
     FLOW_RESULTS=$(WIDE_RESULTS) SRAM_GATING_BENCH='$(addprefix $(ECO_SRC)/,rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv)' \
     OWN_CHECKS='$(WIDE_OWN_CHECKS)' OWN_BAD_CHECKS='$(addsuffix -bad,$(WIDE_OWN_CHECKS))'
 
@@ -416,7 +399,7 @@ rg512-check-power-sources-bad: $(RG512_OUT)/bumps.csv
 # spare checks replace those of the L.
 RG512_OWN_CHECKS := scan-shift reset-known power-cycle sram-gating clock-slew slvt-share rg512-check-floorplan rg512-check-spares
 RG512_CHECK_ARGS = FLOW_OUT=$(RG512_OUT) LAYOUT_NETLIST=$(RG512_OUT)/final.v FINAL_DEF=$(RG512_OUT)/final.def \
-    SCAN_CHAINS=$(RG512_OUT)/scan_chains.txt SYNTH_NETLIST=$(RG512_SYNTH_NETLIST) CHECKS=$(RG512_CHECKS) \
+    SCAN_CHAINS=$(RG512_OUT)/scan_chains.txt CHECK_SYNTH_NETLIST=$(RG512_SYNTH_NETLIST) CHECKS=$(RG512_CHECKS) \
     FLOW_RESULTS=$(RG512_RESULTS) PNR_MACROS='$(RG512_MACROS)' RG512_SPARES_DEF=$(RG512_OUT)/final.def \
     MACRO_MODELS='tb/macros/fakeram_256x64.v $(RG512_SRC)/tb/macros/fakeregfile_128x64.v' \
     SRAM_GATING_BENCH='$(addprefix $(RG512_SRC)/,rtl/zuera_rg_pkg.sv tb/reference_model.sv tb/zuera_rg_tb.sv)' \

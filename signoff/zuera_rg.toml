@@ -1,8 +1,10 @@
 include = ["signoff/zuera_rg.limits.toml", "signoff/zuera_rg.bumps.toml"]
-design = "design.json"
+# The L holds the release 1.6 function: the base sources with the patches of eco/patches, which
+# make eco-src applies to a copy under build/.
+design = "build/eco/design.json"
 
 [files]
-synth = "build/synth/zuera_rg.v"
+synth = "build/eco/synth/zuera_rg.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
