@@ -1990,6 +1990,8 @@ module zuera_rg_tb;
     reg_check(ADDR_STATUS);
     trip_clear();
 
+    follow_on_steps(5);
+
     step = "errors dead link";
     link_dead[6] = 1'b1;
     model.link_dead[6] = 1;
@@ -2121,6 +2123,115 @@ module zuera_rg_tb;
       @(negedge core_clk);
       waited++;
     end
+  endtask
+
+  // FOLLOW-ON MESSAGES
+  // One venue is enabled, and its receiver frees no beat until the bench plants the credit pulses. Two
+  // trips use the four credits and two more leave a waiting message with a follow-on behind it. A trip
+  // that reaches the trip register from one edge before to one edge after the choice of the waiting
+  // message only renews the follow-on, so one message with that trip's number follows and no third.
+  localparam int GAP_TO_TRIP = 3;       // edges from the take of a record with a gap to the trip register
+  localparam int CREDIT_LEAD = 8;       // edges from planting credit to its first pulse
+  localparam int FOLLOW_ON_WATCH = 40;  // cycles with credit back in which no further message may start
+  localparam int NO_LATER_TRIP = 99;    // offset of the round that sends no later trip
+
+  int credit_to_beat = -1;              // edges from the first credit pulse to the first beat
+
+  // A record with a sequence gap on lane 3, offered after idle cycles
+  function automatic void gap_record(int index, int idle);
+    lane_sequence[3] = lane_sequence[3] + 1;
+    lane_push(3, 4 * (32 + index) + 3, 1'b0, 1, 1, idle);
+  endfunction
+
+  function automatic void credit_plant(int venue, int count, longint due_edge);
+    for (int i = 0; i < count; i++)
+      credit_due[venue].push_back(due_edge);
+  endfunction
+
+  task automatic follow_on_round(int venue, int offset);
+    int first;
+    int idle;
+    longint due_edge;
+    longint choice_edge;
+    longint trip_edge;
+
+    for (int i = 0; i < 4; i++) begin
+      gap_record(i, 0);
+      wait_lanes_idle(20);
+      if (i < 2)
+        wait_messages(500);
+      trip_clear();
+    end
+    core_cycles(20);
+    if (model.message_queue[venue].size() != 2 || link_free[venue] != 0)
+      fail($sformatf("venue %0d owes %0d messages with %0d credits, expected 2 with none", venue,
+                     model.message_queue[venue].size(), link_free[venue]));
+    first = start_venue.size();
+
+    // Credit and the later trip are planned in one high phase, clear of the falling edge at which the lane
+    // and credit drivers act. The record is then taken idle + 1 edges on.
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    due_edge = core_edge + CREDIT_LEAD;
+    credit_plant(venue, LINK_CREDITS, due_edge);
+    if (offset != NO_LATER_TRIP) begin
+      idle = CREDIT_LEAD + credit_to_beat - 1 + offset - GAP_TO_TRIP - 1;
+      gap_record(4, idle);
+    end
+    wait_lanes_idle(20);
+    wait_messages(200);
+
+    // The choice is one edge before the first beat is in the link register
+    if (start_venue.size() == first) begin
+      fail("no message after credit returned");
+    end else if (offset == NO_LATER_TRIP) begin
+      credit_to_beat = int'(start_edge[first] - due_edge);
+      $display("first beat %0d edges after the first credit pulse", credit_to_beat);
+    end else begin
+      choice_edge = start_edge[first] - 1;
+      trip_edge = last_take_edge[3] + GAP_TO_TRIP;
+      if (trip_edge - choice_edge != offset)
+        fail($sformatf("trip at the trip register %0d edges from the choice, planned %0d", trip_edge - choice_edge,
+                       offset));
+    end
+
+    credit_plant(venue, LINK_CREDITS, core_edge + 1);
+    core_cycles(FOLLOW_ON_WATCH);
+    if (start_venue.size() - first != 2)
+      fail($sformatf("%0d messages after credit returned, expected the waiting one and one follow-on",
+                     start_venue.size() - first));
+
+    // Beats of any extra message get their credit too, so that the next round starts with four
+    credit_plant(venue, LINK_CREDITS - link_free[venue], core_edge + 1);
+    core_cycles(10);
+    if (model.tripped)
+      trip_clear();
+  endtask
+
+  task automatic follow_on_steps(int venue);
+    step = "errors follow-on set-up";
+    reg_write(ADDR_VENUE_ENABLE, 32'(1) << venue);
+    reg_write(ADDR_GAP_ENABLE, 32'h08);
+    core_cycles(20);
+    if (link_free[venue] != LINK_CREDITS || credit_due[venue].size() != 0)
+      fail($sformatf("link %0d holds %0d credits with %0d due, expected %0d", venue, link_free[venue],
+                     credit_due[venue].size(), LINK_CREDITS));
+    link_dead[venue] = 1'b1;
+
+    step = "errors follow-on with no later trip";
+    follow_on_round(venue, NO_LATER_TRIP);
+    if (credit_to_beat < 0)
+      return;
+    for (int offset = -1; offset <= 1; offset++) begin
+      step = $sformatf("errors follow-on, trip %s the choice",
+                       offset < 0 ? "one edge before" : offset == 0 ? "at" : "one edge after");
+      follow_on_round(venue, offset);
+    end
+
+    link_dead[venue] = 1'b0;
+    reg_write(ADDR_VENUE_ENABLE, 32'hFF);
+    reg_check(ADDR_TRIP_NUMBER);
+    reg_check(ADDR_STATUS);
   endtask
 
   // TEST: REGISTERS
@@ -2337,6 +2448,59 @@ module zuera_rg_tb;
     word_check(2, 17, WORD_WINDOW);
   endtask
 
+  // BUCKET PERIOD WRITES
+  // A write restarts the timer with the written period, at least 4,096, so the next rotation comes a whole
+  // new period after the write. The write and the STATUS reads cross the same synchronizers, so their
+  // request edges are compared, within SWEEP_EDGE_SLACK.
+  localparam int SWEEP_NEW_PERIOD = 4608;
+  localparam int SWEEP_EDGE_SLACK = 24;
+
+  // Request edges of the last STATUS read that showed no rotation and of the first that showed one
+  task automatic rotation_bounds(int timeout, output longint low, output longint high);
+    bit [31:0] status;
+    longint begin_edge = core_edge;
+    low = core_edge;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (status[5] === 1'b1)
+        break;
+      low = csr_start_edge;
+      if (core_edge - begin_edge > timeout) begin
+        fail("no rotation started");
+        break;
+      end
+    end
+    high = csr_start_edge;
+  endtask
+
+  task automatic period_write_check(bit [31:0] value, int period, bit check_next);
+    longint write_edge;
+    longint low;
+    longint high;
+    longint next_low;
+    longint next_high;
+    reg_write(ADDR_BUCKET_PERIOD, value);
+    write_edge = csr_start_edge;
+    model.rotation_active = 1'b1;
+    rotation_bounds(period + 1000, low, high);
+    $display("rotation %0d to %0d cycles after a BUCKET_PERIOD write of %0d", low - write_edge, high - write_edge,
+             value);
+    if (low - write_edge > period + SWEEP_EDGE_SLACK || high - write_edge < period - SWEEP_EDGE_SLACK)
+      fail($sformatf("rotation %0d to %0d cycles after a BUCKET_PERIOD write of %0d, expected %0d",
+                     low - write_edge, high - write_edge, value, period));
+    wait_rotation_end();
+    if (!check_next)
+      return;
+
+    model.rotation_active = 1'b1;
+    rotation_bounds(period + 1000, next_low, next_high);
+    $display("next rotation %0d to %0d cycles later", next_low - high, next_high - low);
+    if (next_low - high > period + SWEEP_EDGE_SLACK || next_high - low < period - SWEEP_EDGE_SLACK)
+      fail($sformatf("next rotation %0d to %0d cycles later, expected %0d", next_low - high, next_high - low,
+                     period));
+    wait_rotation_end();
+  endtask
+
   // TEST: SWEEP
   // Each late rotation expires two buckets whose deltas cancel, in entry 63 of bank 0 and of a bank that
   // register ops hold back, so that its last RETIRE comes after those of the other banks. The firm totals
@@ -2420,6 +2584,11 @@ module zuera_rg_tb;
       retire_waits_check(b);
     stop_all();
     firm_check();
+
+    step = "sweep period written within a bucket";
+    period_write_check(SWEEP_NEW_PERIOD, SWEEP_NEW_PERIOD, 1'b1);
+    step = "sweep period below the floor written within a bucket";
+    period_write_check(1000, 4096, 1'b0);
     reg_write(ADDR_CONTROL, 32'h0);
   endtask
 
