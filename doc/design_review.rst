@@ -2,30 +2,32 @@
 Design review
 =====================
 
-The plan was reviewed before any design work, from the requirements and the plan
-alone, by working concrete cases through it. Rows DR-1 to DR-14 are its findings.
-Rows SR-1 to SR-6 are the cases of a second review, which held for the plan and were
-settled in the specification. Rows DR-15 to DR-20 are the review of the release 1.2
-change, which rejects records with any of bits 46:32 set and is made as an ECO on the
-routed 1.1 layout. Rows DR-21 to DR-23 are the review of the release 1.3 change, which
-gates the SRAM clocks and wide registers to cut the cancel burst's power. Rows DR-24 to
-DR-28 are the review of release 1.4, the same block at 1.1 GHz (909 ps). Rows DR-29 to
-DR-34 are the review of release 1.5, the 1.4 block with spare cells for metal-only fixes
-and tests for the mutants that survived 1.4. Rows DR-35 to DR-39 are the review of
-release 1.6, which makes a rejected record a trip cause and is made in metal alone, with
-the spare cells, on the 1.5 base layers. Rows DR-40 to DR-45 are the review of release
-1.7, which adds ``zuera_rg_wide``, the release 1.6 function in a rectangle for the
-gateway's second chip. Rows DR-46 to DR-49 are the review of release 1.8, which adds
-``zuera_rg_512``, the release 1.6 function with 128 underlyings a bank in larger memories,
-for the gateway's third chip. Bench runs are named as in the testbench,
-and layout runs by their step. The ECO's runs are E1, E2 and its release run F10, the
-release 1.3 baseline is B1 and its release run F13, the release 1.4 trial is T1, its
-candidates C1 to C5, its first release run F14 and its release run F15, and the release
-1.5 trials are K1 to K3, the bench's front run M1, the first release run F16 and the
-release run F17, and the release 1.6 fix's trials are L1 and L2, its bench's front run M2
-and its release run F18, the wide derivative's trials are W1 and W2 and its release run
-F19, and the 512-underlying derivative's trials are D1 to D4, its bench's front run M3
-and its first sign-off runs F20 and F21, as listed in Runs.
+The plan was reviewed before any design work, from the requirements and the plan alone,
+by working concrete cases through it. Rows DR-1 to DR-14 are its findings. Rows SR-1 to
+SR-6 are the cases of a second review, which held for the plan and were settled in the
+specification. Rows DR-15 to DR-20 are the review of the release 1.2 change, which
+rejects records with any of bits 46:32 set and is made as an ECO on the routed 1.1
+layout. Rows DR-21 to DR-23 are the review of the release 1.3 change, which gates the
+SRAM clocks and wide registers to cut the cancel burst's power. Rows DR-24 to DR-28 are
+the review of release 1.4, the same block at 1.1 GHz (909 ps). Rows DR-29 to DR-34 are
+the review of release 1.5, the 1.4 block with spare cells for metal-only fixes and tests
+for the mutants that survived 1.4. Rows DR-35 to DR-39 are the review of release 1.6,
+which makes a rejected record a trip cause and is made in metal alone, with the spare
+cells, on the 1.5 base layers. Rows DR-40 to DR-45 are the review of release 1.7, which
+adds ``zuera_rg_wide``, the release 1.6 function in a rectangle for the gateway's second
+chip. Rows DR-46 to DR-49 are the review of release 1.8, which adds ``zuera_rg_512``, the
+release 1.6 function with 128 underlyings a bank in larger memories, for the gateway's
+third chip. Rows DR-50 to DR-52 are faults of the RTL and the constraints that release
+1.8 repairs in every product. The RTL repairs change every layer, so the L and the wide
+derivative are laid out again. Bench runs are named as in the testbench, and layout runs
+by their step. The ECO's runs are E1, E2 and its release run F10, the release 1.3
+baseline is B1 and its release run F13, the release 1.4 trial is T1, its candidates C1 to
+C5, its first release run F14 and its release run F15, and the release 1.5 trials are K1
+to K3, the bench's front run M1, the first release run F16 and the release run F17, and
+the release 1.6 fix's trials are L1 and L2, its bench's front run M2 and its release run
+F18, the wide derivative's trials are W1 and W2 and its release run F19, and the
+512-underlying derivative's trials are D1 to D4, its bench's front run M3 and its first
+sign-off runs F20 and F21, as listed in Runs.
 
 .. list-table::
    :header-rows: 1
@@ -603,3 +605,38 @@ and its first sign-off runs F20 and F21, as listed in Runs.
        256x64 macros a bank stands
      - none beyond the documents (the derivative's columns stand 78.1 um tall and leave
        49.9 um of rows, D2)
+   * - DR-50
+     - With the sweep on, a BUCKET_PERIOD write of 6,623 during a period of 4,096 loaded
+       the bucket timer with the old period, which the register still held at that edge,
+       so the next rotation came 4,096 cycles after the write instead of a whole new
+       period later
+     - serious
+     - the write loads the timer with the written value, with the floor of 4,096. The
+       other places where a register write and the logic it steers change at one edge
+       (``sweep_enable``, VENUE_ENABLE, PRIORITY, templates, limits, the GAP_STATUS and
+       LANE_COUNTS clears and TRIP_CLEAR) were read, and each follows its row of the
+       interface (section Where requests meet)
+     - the ``sweep`` run's steps that write BUCKET_PERIOD within a bucket, above and
+       below the floor, and time the rotations after the write
+   * - DR-51
+     - A venue's message waited for credit with a follow-on queued behind it. After the
+       waiting message was chosen, a trip that reached the trip register one edge before
+       the follow-on's choice, or at that edge, queued a third message, and the
+       follow-on went out with the number of the trip before it
+     - serious
+     - the follow-on's number is renewed until its own choice, also by a trip in that
+       cycle, and such a trip queues nothing. A first message keeps the number of its
+       own trip
+     - the ``errors`` run's follow-on steps, with a trip one edge before, at and one
+       edge after the choice
+   * - DR-52
+     - The SRAM views are typical only, and the specification's Timing budgets take the
+       macros' setup and hold of 50 ps as 55 ps. The constraints derated the macros'
+       delay arcs alone (``-cell_delay``), which leaves timing checks as they are, so
+       sign-off judged the setup and hold of every macro input against 50 ps
+     - serious
+     - ``set_timing_derate -cell_check 1.10``, early and late, on the macros in every
+       mode
+     - sign-off's setup and hold on every layout. On the synthesized L netlist at SS,
+       OpenSTA reads a library setup and hold of 55.00 ps at a ``fakeram_256x64``
+       ``we_in`` pin, against 50.00 ps before

@@ -116,9 +116,19 @@ These releases changed what the top level or its software must do.
      - software writes 0 to the CONTROL bits that it does not use. Release 1.5
        ignored bit 2, so a driver that writes ones there would now turn every
        rejected record into a mass cancel (design review, DR-38)
+   * - 1.8
+     - the L and the wide derivative are laid out again from the release 1.6 sources
+       with two repairs, after which both follow the rules of Zuera-RG interface. A
+       BUCKET_PERIOD write restarts the bucket timer with the written period, and a
+       follow-on's trip number is renewed until its own choice, so a trip before or in
+       the cycle of that choice no longer queues a third message. The abstracts are
+       unchanged
+     - replace every view but the abstract. The timing models, netlists, parasitics
+       and constraints are new, and so is every mask layer, the base layers included
 
 Release 1.6 changes no port, pin or other register, nor the latency or throughput, and
-with ``reject_trip`` clear the block behaves as release 1.5.
+with ``reject_trip`` clear the block behaves as release 1.5. Release 1.8 changes none of
+these on the L or the wide derivative either.
 
 Supplies and bumps
 ==================
@@ -571,13 +581,15 @@ therefore already scan-tested, and its clock needs no change to the tree.
 and orientation, fixed), its wiring and domain, and reports the largest distance from
 any logic cell to the nearest spare of each kind.
 
-A metal-only fix on the release 1.5 base layers is made as follows.
+A metal-only fix on the base layers of a release is made as follows.
 
-1. Check out the release 1.5 commit and run ``make final``. Then run
+1. Check out the release's commit and run ``make final``. Then run
    ``make check-base-layers``, which compares the master, place and orientation of
    every instance, fill and spares included, with the digest that the release run
-   committed (``runs/zuera_rg_base_layers.txt``). Any difference stops the fix: the
-   rebuild no longer matches the base masks, and the cause (tool, kit or setting) must
+   committed (``runs/zuera_rg_base_layers.txt``), and ``make check-wire-layers``,
+   which compares the routed and special wires and vias by layer with theirs
+   (``runs/zuera_rg_wire_layers.txt``). Any difference stops the fix: the rebuild no
+   longer matches the masks that were made, and the cause (tool, kit or setting) must
    be found first.
 2. Write the fix as a scripted stage on the routed database. For each spare used,
    clear ``dont_touch`` on the cell and on its group's tie nets, move its inputs from
@@ -591,25 +603,23 @@ A metal-only fix on the release 1.5 base layers is made as follows.
    domain signal on its data input and the load on its output. Use a spare of the
    logic's own domain in every other case.
 4. Sign off with ``[frozen]`` keeping ``base_layers``, ``pins`` and ``outline``
-   against the rebuilt release 1.5 layout, and run the own checks and ``make views``,
-   whose netlist power intent then lists any new crossing.
+   against the rebuilt layout of that release, and run the own checks and
+   ``make views``, whose netlist power intent then lists any new crossing.
 
-Release 1.6 is the first fix made this way (``eco/reject_trip.tcl`` with its table
-``eco/reject_trip.csv``). It uses 27 spares from 11 always-on groups (6 inverters,
-4 NAND2, 11 NOR2, an AOI22, 2 OAI22 and 3 scan flops) and makes no new crossing, since
-it reads the rejects of lanes 4 to 7 at their clamps' outputs. Its list of used spares,
-pin by pin with each group's tie nets, is ``build/eco/flow/spares_used.csv``, and
-``make check-spares-used`` checks the used spares as wired by it and every other spare
-as before. The fix changed M1 to M7 and V1 to V6, M1 only in the landings of V1 vias,
-and nothing on V0, V7 to V9, M8, M9 or the pad layer (``runs/zuera_rg_eco_layers.txt``),
-so the mask order names those 13 layers. The base layers are those of release 1.5.
+Release 1.6 was made this way on the release 1.5 base layers, by the scripted stage
+``eco/reject_trip.tcl`` with its table ``eco/reject_trip.csv``, which run at commit
+b5716cf. It used 27 spares from 11 always-on groups, made no new crossing and changed
+only M1 to M7 and V1 to V6 (``runs/zuera_rg_eco_layers.txt``). From release 1.8 the L
+is laid out from the release 1.6 sources, so its base layers carry that function and no
+spare is used.
 
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/views`` from the final layout of the
-release 1.6 fix in ``build/eco/flow``, which it rebuilds first where one of its inputs
-has changed, and reads each one back. The abstract equals that of release 1.5. From a finished layout it takes about four minutes on four threads.
+``make views`` writes every view into ``build/views`` from the L's final layout in
+``build/flow``, which it rebuilds first where one of its inputs has changed, and reads
+each one back. From release 1.8 that layout is made from the release 1.6 sources, with
+the abstract unchanged. On a finished layout it takes about four minutes on four threads.
 The timing views and constraints are written in one session for each corner and mode,
 because a session holding several corners gives every view the slow clock-to-output.
 
@@ -784,8 +794,9 @@ order-entry engine. Its ports, registers, latency, throughput, clocks, resets, m
 port budgets, scan chains and switched-domain sequence are those of release 1.6, so the
 rules of the sections above and of Zuera-RG interface hold for it, and software sees no
 difference. Only the outline, the pin sides and positions, the bump map and the cell's
-name change. Release 1.6 stays available beside it. The layout is described in Zuera-RG
-specification, section Wide derivative.
+name change. The L stays available beside it, and from release 1.8 both are laid out
+again with the repairs listed in section Interface changes. The layout is described in
+Zuera-RG specification, section Wide derivative.
 
 The figures that the sections above take from the L's layout (clock arrivals, port
 slacks, chain lengths, IR drop and the counts of the netlist power intent) do not carry
@@ -987,8 +998,8 @@ underlyings in larger memories, in a rectangle of its own. Its clocks, resets, m
 ports, port budgets, latency and throughput are those of release 1.6, with ``core_clk`` at
 909 ps. The served range and a few registers change, as listed below. The design is
 described in Zuera-RG specification, section 512-underlying derivative, and the registers
-in Zuera-RG interface, section Derivative zuera_rg_512. Releases 1.6 and 1.7 stay
-available beside it.
+in Zuera-RG interface, section Derivative zuera_rg_512. The L and the wide derivative,
+laid out again in this release (section Interface changes), stay available beside it.
 
 The hand-off views name the cell ``zuera_rg_512``, so that one library can hold all three
 products, and the read-back fails on any view that names ``zuera_rg`` or

@@ -511,11 +511,13 @@ Cancel sequencer and credit links
 =================================
 
 Each venue has a template of two 64-bit beats in flops. Beat 0 bits [15:0] are
-replaced by the trip number when sent. On ``trip_event`` every venue enabled in
-``VENUE_ENABLE`` gets a message. Per venue there is one pending message and one
-queued follow-on. A trip while a message is pending queues a follow-on, which carries
-the newest trip number when it goes out, also that of a trip for which its venue is
-disabled. A trip clear drops nothing.
+replaced by the message's trip number when sent. On ``trip_event`` every venue enabled
+in ``VENUE_ENABLE`` gets a message, which carries the number of that trip. Per venue
+there is one pending message and one queued follow-on. A trip while a message is
+pending queues a follow-on. Every further trip up to and including the cycle in which
+the follow-on is chosen only renews its number, so it goes out with the newest trip
+number, also that of a trip for which its venue is disabled, and no third message is
+queued. A trip after that choice starts the next message. A trip clear drops nothing.
 
 The sequencer sends one beat a cycle over all links. A message's two beats go in
 consecutive cycles on its link, with ``linkN_last`` on beat 1. A message starts only
@@ -1136,22 +1138,22 @@ L. Its function, ports, registers, latency, throughput and every target are thos
 release 1.6, and the other chapters of this specification hold for it, except the L's
 floorplan and bump map, which this chapter replaces. Only the outline, the pin sides, the
 places of the macros and of the VDD_SW region, the bump map and the grid are its own.
-Release 1.6 stays buildable and unchanged beside it.
+The L stays buildable beside it.
 
-The derivative is built from the patched RTL of the release 1.6 fix, synthesized by the
-release 1.5 synthesis script, so its netlist is the fix's equivalence reference, and it
-is tested by the release 1.6 bench. Inside the flow and sign-off the top module stays
-``zuera_rg``. Only the hand-off views name the cell ``zuera_rg_wide``, so that both
-products can stand in one library. The integration notes give its pin positions, bump
-sites and views (section Wide derivative).
+The derivative is built from the release 1.6 sources (the base sources with the release
+1.6 patch), synthesized by the L's synthesis script, and it is tested by the release 1.6
+bench. From release 1.8 the L is laid out from the same netlist. Inside the flow and
+sign-off the top module stays ``zuera_rg``. Only the hand-off views name the cell
+``zuera_rg_wide``, so that both products can stand in one library. The integration notes
+give its pin positions, bump sites and views (section Wide derivative).
 
 The floorplan scripts of the derivative are its own and find objects by query. The
 later stages (placement, scan, clock tree, repair, routing, extraction and GDS) are
-those of release 1.5, and they take the outline, the region, the pin sides and the bump
-map from the database or from the outline's settings. A change to a shared stage must
-leave releases 1.5 and 1.6 exactly as released. The base-layer digest holds only
-instances, so ``make signoff`` also checks both rebuilds against a digest by layer of
-their routed and special wires and vias.
+the L's, and they take the outline, the region, the pin sides and the bump map from the
+database or from the outline's settings. A change to a shared stage must leave the
+released layouts of the other products exactly as they are. The base-layer digest holds
+only instances, so ``make signoff`` also checks each product's rebuild against a digest
+by layer of its routed and special wires and vias.
 
 Outline
 -------
@@ -1160,7 +1162,7 @@ The rectangle is sized by the rule that set the L. The netlist after scan replac
 and the macros fill 52% of it at the start, and the spares are counted apart.
 
 * On the L, release 1.6's placed design without spares fills 54.7% of 25,654 um2 (run
-  F17, whose placement the fix keeps), about 14,030 um2.
+  F17, whose placement the release 1.6 fix kept), about 14,030 um2.
 * 14,030 / 0.52 gives about 27,000 um2, the specification's limit on the derivative's
   die area. For a rectangle that is its whole area.
 
@@ -1360,10 +1362,10 @@ The outline cannot grow to add bumps once it is frozen, so IR was judged on a tr
 placement with the candidate box and bump map first (design review, DR-41). The estimate
 that came with the L's first floorplan, 1.25 times about 48 mW judged against 3%, would
 pass a map that reads up to 3.6% at sign-off's load. ``make wide-ir-trial`` runs the early
-static analysis at the measured load of release 1.6 instead:
+static analysis at the L's measured load instead:
 
-* each macro at its own power in the release 1.6 sign-off power run (F18), 45.55 mW for
-  the twelve,
+* each macro at its own power in the L's last sign-off power run, for these trials the
+  release 1.6 run F18, 45.55 mW for the twelve,
 * the logic at that run's remainder, 26.18 mW, spread over the cells by area,
 * the total of 71.73 mW scaled by 1.073 to 77 mW, the bound on the burst (section Power at
   peak load).
@@ -1432,16 +1434,18 @@ chip serves a venue set of up to 512 underlyings and places the risk gate along 
 edge, under its order-entry engine, as the second chip does. Clocks, modes, ports, port
 budgets, latency, throughput and every target of release 1.6 hold, with ``core_clk`` at
 909 ps. The other chapters of this specification hold for the derivative except where this
-chapter says otherwise, and its floorplan, bump map and grid are its own. Releases 1.5, 1.6
-and 1.7 stay buildable and unchanged beside it.
+chapter says otherwise, and its floorplan, bump map and grid are its own. The same
+release lays out the L and the wide derivative again, from sources in which two faults
+against the documented rules are repaired (design review, DR-50 and DR-51), and the
+derivative carries both repairs.
 
-The derivative's RTL is the patched RTL of the release 1.6 fix with the entry count as a
-parameter set to 128, so it reads as a diff against that RTL. The release 1.5 sources and
-the 1.6 patch stay as they are, because releases 1.6 and 1.7 rebuild from them, and all
-three releases still rebuild to their digests. The hand-off views name the cell
-``zuera_rg_512``, and their read-back fails on any view that names ``zuera_rg`` or
-``zuera_rg_wide``. The integration notes give what changes for software and chip
-integration (section 512-underlying derivative).
+The derivative's RTL is the release 1.6 RTL (the base sources with the release 1.6 patch)
+with the entry count as a parameter set to 128, so it reads as a diff against that RTL. The
+base sources and the 1.6 patch do not take this change, because the L and the wide
+derivative are built from them, and every product rebuilds to its own digests. The hand-off
+views name the cell ``zuera_rg_512``, and their read-back fails on any view that names
+``zuera_rg`` or ``zuera_rg_wide``. The integration notes give what changes for software and
+chip integration (section 512-underlying derivative).
 
 Underlyings and entries
 -----------------------
