@@ -105,6 +105,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call content,flow/eco
 	    DONT_USE_CELLS='$(PNR_DONT_USE)' FILL_CELLS='$(PNR_FILL_CELLS)' \
 	    HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG)) \
 	    SETUP_SLACK_MARGIN=$$(sed -n 's/^export SETUP_SLACK_MARGIN = //p' $(FLOW_CONFIG)) ECO_SPEF=$(FLOW_OUT)/eco.spef \
+	    POWER_RECOVERY=$$(sed -n 's/^export POWER_RECOVERY = //p' $(FLOW_CONFIG)) \
+	    POWER_SLACK=$$(sed -n 's/^export POWER_SLACK = //p' $(FLOW_CONFIG)) \
 	    /usr/bin/time -f 'Elapsed time: %E' $(PNR_EXE) -threads $(PNR_CORES) -exit flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/eco.log; exit 1; }
 	grep '^ECO:' $(FLOW_OUT)/eco.log
