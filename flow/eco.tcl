@@ -108,6 +108,37 @@ if {[slack -max] < $::env(SETUP_SLACK_MARGIN) || [slack -min] < $::env(HOLD_SLAC
   puts "ECO: every end meets the margins, the routed design stays as it is"
 }
 
+# POWER RECOVERY
+# An outline whose cancel burst stands near its power goal sets POWER_RECOVERY, the share of paths
+# whose setup slack above POWER_SLACK may go to smaller and slower cells. Hold only gains from it,
+# and a round of repair follows where an end misses the flow's margins.
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""} {
+  source [file join $flow_dir region_legalize.tcl]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_SLACK) -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  extract
+  if {[slack -max] < $::env(SETUP_SLACK_MARGIN) || [slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+    source [file join $flow_dir region_legalize.tcl]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    extract
+  }
+}
+
 # SPARE FLOPS
 # The chains, the tree and the repairs have wired the spare flops by now, so they join the other
 # spares under dont_touch for the metal-only fixes to come.

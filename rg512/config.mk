@@ -82,6 +82,10 @@ export TNS_END_PERCENT = 100
 # slack and 2.8 ps less hold slack than the flow's.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+# The burst draws within 0.1 % of its 77 mW goal (77.0 mW in sign-off of the first layout with the
+# repairs), so setup slack above 20 ps goes to power on the routed design.
+export POWER_RECOVERY = 100
+export POWER_SLACK = 20
 
 # CLOCK TREE
 # Built to 60 ps at the slow corner, as on the wide derivative, whose leaf clock gates read 58.1 ps
