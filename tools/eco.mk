@@ -26,7 +26,8 @@ $(ECO_SRC)/.patched: $(call content,$(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) d
 	touch $@
 
 # SYNTHESIS OF THE PATCHED RTL
-eco-synth: $(ECO_SYNTH_NETLIST)
+# The flow's SDC comes with it, since every layout of this netlist reads it.
+eco-synth: $(ECO_SYNTH_NETLIST) $(SYNTH)/$(DESIGN).sdc
 
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/.patched $(call content,tools/synth.tcl $(SDC_FILES)) | kit
 	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
