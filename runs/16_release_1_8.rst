@@ -7,13 +7,13 @@ the gateway's third chip. Its RTL, reference model and bench are patches on the 
 sources (``rg512/patches``), so the derivative reads as a diff against release 1.6. Synthesis
 and the layout stages after the floorplan are the shared 1.5 scripts with the derivative's
 macros, and the outline, pins, macro groups, bump map, grid, pin access and spare grid are its
-own (``rg512/``). Releases 1.5, 1.6 and 1.7 stay as released. The design is described in the
+own (``rg512/``). The design is described in the
 specification (section 512-underlying derivative) and for chip integration in the integration
 notes (section 512-underlying derivative).
 
-Release 1.8 has not had its release run. F21 is the derivative's first recorded sign-off, on a
-working build. The release run, ``make signoff`` for all four products from a fresh clone
-followed by each configuration's ``signoff run --release`` one after another, is still to come.
+F21 is the derivative's first recorded sign-off, on a working build. The same release then
+repaired two faults of the shared sources and the SRAM check margin in every product, laid the
+derivative out again with them, and made the release run. Both are in the record of the repairs.
 
 Guarding the releases
 ---------------------
