@@ -176,10 +176,13 @@ the wire, base-layer and bump feed checks, sign-off, the own checks and the view
   +30.9 and +10.0 ps, burst 76.81 mW (SRAMs 48.8, clock 7.5), IR 1.66 / 0.38 / 1.39%, 26 of 30
   mutants and 19 of 20 control mutants. The func setup path at SS runs in the threshold unit,
   from the firm delta total to its cause register. Its own checks passed.
-- Wide derivative: its layout equalled both digests, but its ``--release`` sign-off was not
-  completed. The first try was stopped when the machine ran out of memory beside the
-  512-underlying derivative's run, and a second, beside the CI trial, had not ended when these
-  records were written. Its F22 recorded sign-off on the same layout passed.
+- Wide derivative: ``signoff run signoff/zuera_rg_wide.toml --release`` gave SIGNOFF PASS with 30
+  checks (record 19 of 19, goals 4 of 4) in 58 min beside the CI trial, with the figures of F22,
+  and its own checks passed.
+  Its first try had been stopped when the machine ran out of memory beside the 512-underlying
+  derivative's run. The views of the L and the wide derivative were written and read back in
+  their clone (the L's LEF equal to the release 1.3 abstract, 24 views naming ``zuera_rg_wide``
+  and none naming ``zuera_rg``), and the view checks' bad cases failed as they must.
 
 Two runs side by side ran out of memory. The first try of the 512-underlying derivative's
 release run was killed by the kernel 15 minutes into its sign-off, its main process holding

@@ -21,7 +21,7 @@ and M3 ran sign-off's front checks alone. F20 ran every sign-off check with the 
 whose four runs of 1.6's limits failed on the derivative. N1 gives the worst of the three layouts'
 route reports (the flow alone), and its metal fix on the repaired 1.5 layout stopped at its first
 query. N2 failed only its power goal. F22 gives the worst over the L and the wide derivative, F23 over
-the L and the 512-underlying derivative, and the record gives each product's figures. Their overflow is not recorded.
+all three, and the record gives each product's figures. Their overflow is not recorded.
 
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 Run   Stage reached (commit)                  WNS (ps)   TNS (ps)     Hold     Overflow   DRC             Cell area             Record
@@ -94,6 +94,6 @@ F21   512, recorded sign-off (eb4999c)        +47.5      0            +11.2    1
 N1    repairs, first layouts (b7f21e6)        +16.8      0            +10.6    --         0 router        9,898 um2 (L)         17_release_1_8_repairs.rst
 N2    512, repairs, 77.02 mW (ba246d8)        +32.4      0            +10.0    --         0 routing, 0    11,061 um2            17_release_1_8_repairs.rst
 F22   L and wide, recorded (31da240)          +24.8      0            +10.3    --         0 routing, 0    9,898, 10,037 um2     17_release_1_8_repairs.rst
-F23   release run (247903b, 459c2df)          +27.9      0            +10.0    --         0 routing, 0    9,898, 11,018 um2     17_release_1_8_repairs.rst
+F23   release run (247903b, 459c2df)          +24.8      0            +10.0    --         0 routing, 0    9,898 to 11,018 um2   17_release_1_8_repairs.rst
 ====  ======================================  =========  ===========  =======  =========  ==============  ====================  ===========================
 

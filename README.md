@@ -48,8 +48,8 @@ wide derivative and 459c2df for the 512-underlying derivative (the two trees dif
 test patch that no build step reads). Each ran the steps of `make signoff` with
 `SIGNOFF_ARGS=--release`: the layouts, each held to the committed digests of its instances and of
 its wires and vias, each configuration's `signoff run --release`, its own checks and the views.
-The L and the 512-underlying derivative passed `--release` with nothing open, and every rebuilt layout equalled its digests. The wide derivative's `--release` sign-off was not completed: the first try ran out of memory beside the 512-underlying derivative's and was stopped, and its F22 recorded sign-off on the same layout stands. The figures of the L and the wide derivative come from F22, their recorded sign-off runs
-in a working build, which F23 repeated for the L. The 512-underlying derivative's come from F23.
+All three passed `--release` with 30 checks and nothing open (record 19 of 19 each), and every rebuilt layout equalled its digests. The wide derivative's first try was stopped when it and the 512-underlying derivative's ran out of memory together, and its second ran beside the CI trial. The figures of the L and the wide derivative come from F22, their recorded sign-off runs
+in a working build, which F23 repeated. The 512-underlying derivative's come from F23.
 
 The L's function is that of release 1.6. With `CONTROL[2]` `reject_trip` set and the trip armed, a
 rejected record on any lane, of any cause, is a trip cause, shown in the sticky bit
